@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by reviewers who had no part
+in it and read only the requirements and the plan. They worked concrete cases
+through it and reported only faults that they could show. Every finding below
+was accepted and the specification carries its fix. The last column names the
+test or run that covers it; the testbench plan gives the runs in full.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 28 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A 16-row T32 block whose row 8 returns last. An in-order drain holds
+       rows 9 to 15 behind it, so the first write comes 18 cycles after the
+       last line, and 19 for a block clipped at the bottom that sends its zero
+       rows.
+     - serious
+     - The drain sends the complete rows of the oldest block in any order,
+       slots come from a free list, and clipped rows are zeroed in the slices
+       and never sent.
+     - bench run ``latency`` (middle row last, bottom-clipped block, two-line
+       row)
+   * - 2
+     - Four adjacent 32-row blocks drain only after block 3's last line, and
+       descriptors alternating one and four blocks leave the output idle 96
+       of every 256 cycles.
+     - serious
+     - Staging buffers alternate by block, the address generator walks block
+       by block, and the sequencer sends one command per block.
+     - bench runs ``latency`` (each block of a four-block descriptor) and
+       ``workload`` (one- and four-block descriptors mixed)
+   * - 3
+     - The L1 drops ``l1_req_ready`` for one cycle. With ready only
+       registered, the request is lost, sent twice or the rate halves.
+     - serious
+     - ``l1_req_ready`` drives the request register's hold enable directly,
+       with a skid register behind it.
+     - bench run ``stalls``
+   * - 4
+     - Descriptor A, configuration C and descriptor B back to back while the
+       address generator is busy. B copies the old surface because C waits in
+       the queue.
+     - serious
+     - Configuration packets write the surface registers at acceptance, and
+       each descriptor copies them at its own acceptance.
+     - bench run ``config``
+   * - 5
+     - The BLU is reset alone in mid-traffic while the L1 keeps returning. An
+       old tag-0 line lands in the first request made after reset.
+     - serious
+     - No request and no return is taken after reset until ``l1_idle`` has
+       been sampled high (second review, case 5).
+     - bench run ``reset``; protocol model
+   * - 6
+     - ``rst_n`` falls in mid-cycle while a descriptor is on the port. The
+       engine counts it as taken at the next edge, which also clears the
+       queue.
+     - serious
+     - ``desc_ready`` and ``l1_req_valid`` are gated after their flip-flops
+       by the synchronized reset, and clock-gate enables are forced on in
+       reset.
+     - bench run ``reset`` (reset in mid-cycle during transfers); four-state
+       reset simulation
+   * - 7
+     - Top sinks and slice pins balanced to the same arrival while the slice
+       tree adds 220 ps, so ``seg_`` and ``lane_`` paths see 220 ps of skew.
+     - serious
+     - Arrival-time budget: the slice tree is held to a window, the top
+       drives slice clock pins early by that window, and top sinks meet the
+       slices' flip-flops within 40 ps.
+     - insertion and skew script over both levels; flat timing at SS and FF
+   * - 8
+     - North and south strips of 20 and 15 um give too few tracks at the
+       centre cut for the 540 wires crossing it.
+     - serious
+     - Strips sized so that the centre cut is at most two-thirds used, and
+       re-derived for upright ROB macros (second review, case 3).
+     - top global route with congestion map, in the run records
+   * - 9
+     - A slice outline derived at 54% from synthesis area ends at 61 to 64%
+       after scan, taps, repair and the clock tree.
+     - serious
+     - The outline is derived from the expected final area and corrected from
+       the first placement.
+     - floorplan script on the placed slice in CI, and on the routed slice
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 28 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A configuration packet sets base 0x10000 and pitch 256, then a
+       descriptor asks for base 0x40000 and pitch 512. The plan reads the
+       configured base and pitch, so the engine gets the wrong rows.
+     - serious
+     - Base and pitch come from each descriptor. The configuration packet
+       holds only the surface width and height, and the block's position is
+       given by signed ``x`` and ``y`` against them.
+     - reference model and bench runs ``edges`` and ``config``, which vary
+       base and pitch per descriptor
+   * - 2
+     - An asynchronously asserted reset drops ``l1_req_valid`` or
+       ``desc_ready`` inside the neighbour's setup window, so the neighbour
+       can half-take a transfer.
+     - serious
+     - Both edges of ``rst_n`` are synchronized. The port gates and every
+       internal reset come from the synchronizer's output, so the ports
+       change only just after a clock edge and are timed like any output.
+     - bench run ``reset``; port timing of ``desc_ready`` and
+       ``l1_req_valid`` in every mode
+   * - 3
+     - The plan turns the ROB macros by 90 degrees, which ASAP7 does not
+       allow. Upright they take 28 of the 30 um north strip.
+     - serious
+     - The macros stand upright and are only mirrored. The north strip,
+       centre cut and die are derived again for upright macros.
+     - floorplan script (macro orientation) in CI; top floorplan notes
+   * - 4
+     - Port budgets count from the BLU's own mean clock arrival, while the
+       L1 and register file are clocked at the 595 ps cap. An ``rf_``
+       register launching at 400 ps can then fail hold at the register file.
+     - serious
+     - The integration notes state that the L1 and register file clocks are
+       balanced to the BLU's mean register arrival, which the port budgets
+       assume, and the flat timing script checks port paths at SS and FF with
+       that arrival. The arrival the chip gives them is for the integrator
+       to confirm.
+     - flat timing script; integration notes. Still open until the clock
+       arrival is agreed with the customer.
+   * - 5
+     - A line that misses in the L1 returns after the 64-cycle post-reset
+       wait and is taken as the data of a new request with the same tag.
+     - serious
+     - The wait is replaced by the ``l1_idle`` input: after reset no request
+       is sent and every return dropped until ``l1_idle`` is sampled high.
+     - bench run ``reset`` (old lines returning across reset); protocol
+       model
+   * - 6
+     - An unaligned five-row transpose whose rows each span two lines. Rows
+       complete one cycle apart, but each needs two ROB reads, so the last
+       row leaves four cycles late and the first write takes 16 cycles.
+     - serious
+     - ROB slots hold rows. Each line is rotated into row byte order and
+       written with a byte mask, so a two-line row is one slot and one read,
+       and the completing line merges with its partner in the bypass.
+     - bench run ``latency`` (unaligned transpose with two-line rows)
