@@ -274,7 +274,10 @@ in flight. There is no upper bound on the round trip. The testbench's L1 takes
 32 to 40 cycles, drawn per line.
 
 ``l1_idle`` is high when the L1 holds no request of this BLU that it has not
-returned. It is read only after a reset (see Reset) and ignored otherwise.
+returned. A request counts as held from the edge at which the L1 takes it
+through the cycle in which its line is on ``l1_ret_``, so ``l1_idle`` is low in
+all those cycles. It is read only after a reset (see Reset) and ignored
+otherwise.
 
 Register writes
 ---------------
@@ -382,8 +385,8 @@ Requests that meet
    * - case
      - outcome
    * - a tag returns and is reused
-     - the tag is free from the edge after its return, and a new request can
-       carry it from then on
+     - a new request can carry the tag on the port from the third cycle after
+       its return
    * - two lines of one row return in either order, or in consecutive cycles
      - the row is complete when both are in, and its data is the same in every
        order

@@ -95,7 +95,9 @@ and the drain, and a 4-bit block sequence number never aliases.
 Tracker and L1 port
 -------------------
 
-A tag is free from the edge after its line returns. Each entry holds the row's
+A tag's entry is freed at the end of the lookup cycle, the second edge after
+its line is on the port, so a new request can carry the tag on the port no
+sooner than three cycles after the return. Each entry holds the row's
 ROB slot, ``rot`` and ``half``. The ``l1_req_`` port register holds its request
 while ``l1_req_ready`` is low; ``l1_req_ready`` drives that register's hold
 enable directly, and a skid register behind it takes the request that was in
@@ -119,20 +121,28 @@ disjoint bytes of one slot, and the row leaves the ROB in one read.
 Each slot counts the lines still due. A row is complete when its last line is
 in. The drain sends the complete rows of the oldest block that the sequencer
 allows, in any order among them, and later blocks wait. A slot goes back to the
-free list when its row is read.
+free list when its row is read, or at the bypass of a one-line row, which is
+never read.
 
 Two bypasses keep the first-write latency short:
 
-- a one-line row whose line completes it, with no other complete row of the
-  block waiting, goes from the return register through the rotator straight
-  into the ROB output register, and is never written
-- the completing line of a two-line row, in the same case, reads its partner
-  from the slot in the next cycle and is merged into the ROB output register
-  by the byte mask, which costs one cycle more
+- a one-line row whose line completes it goes from the return register
+  through the rotator straight into the ROB output register, and is never
+  written
+- the completing line of a two-line row reads its partner from the slot in
+  the cycle in which it is in the return register, and is merged into the ROB
+  output register by the byte mask, which costs one cycle more
 
-Otherwise the line is written and the row waits for the drain. The ROB never
-reads and writes one slot in the same cycle: a slot is read only once all its
-lines are written or bypassed.
+A line takes a bypass only when all of these hold: it completes its row, the
+row belongs to the block that the drain is on, that block's command has been
+sent, and no other complete row of that block is waiting. A partner read takes
+the read port, so the drain makes no read in that cycle. A one-line bypass is
+held back in the cycle after any ROB read, because both would load the ROB
+output register at the same edge; the line is then written and the row drained
+later. Otherwise the line is written and the row waits for the drain. The ROB
+never reads and writes one slot in the same cycle: a slot is read only once
+all its lines are written or bypassed. The drain finishes a block that has no
+rows in the cycle after its command.
 
 Crossbar and byte maps
 ----------------------
