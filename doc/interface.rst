@@ -355,9 +355,13 @@ reset from the second rising edge at which ``rst_n`` is sampled low to the
 second rising edge at which it is sampled high, so reset begins and ends just
 after a clock edge. ``clk`` must run during reset. In reset:
 
-- ``desc_ready``, ``l1_req_valid``, ``rf_wr_valid`` and ``desc_err_valid``
-  are low, and the ports they qualify are zero (with the exception given under
-  Top-level ports)
+- ``desc_ready`` and ``l1_req_valid`` are low from the start of reset
+- ``rf_wr_valid`` and ``desc_err_valid`` are low from the second cycle of
+  reset; in the first cycle a write or error response made before reset may
+  still be on the port, complete and in order, since those port registers
+  reset at the first edge in reset
+- the ports that the valids qualify are zero whenever their valid is low (with
+  the exception given under Top-level ports)
 - every return on ``l1_ret_`` is ignored
 - the descriptor queue, every request in flight, every line held and every
   write still to be made are discarded

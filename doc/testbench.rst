@@ -1,0 +1,240 @@
+Testbench
+=========
+
+The top-level testbench ``blu_tb`` (``tb/blu_tb.sv``) drives ``blu`` as
+``dut`` through its ports alone and checks every output against a reference
+model. It was written from the interface specification without reading the
+RTL. Every run builds from the same source under Verilator and differs only
+in its plusargs, so the runs are the ones that the sign-off bench check
+runs.
+
+Reference model
+---------------
+
+``model/blu_model.py`` is the reference model. It takes packets in order of
+acceptance and gives, for each run, the L1 line requests in order, the
+register writes in order (register, dword enables, data, last flag) and the
+error responses in order. Each result is labelled with its packet and block.
+It follows the interface specification: geometry and clipping, the five
+modes, the legality rules, configuration packets that apply only to later
+descriptors, register numbers modulo 256, and reset values of the surface
+registers.
+
+Memory content is a function of the byte address, so the bench and the model
+need no shared image. Dword ``w = address >> 2`` holds a 32-bit hash of
+``w`` (lowbias32 of the low 32 bits, with the upper bits folded in), and
+byte ``address & 3`` of it is the byte. ``memory_word`` has the same text in
+both languages.
+
+``model/gen_cases.py`` builds the packet list of each run with fixed seeds,
+runs the model and writes four files per run into ``tests/cases``.
+``make cases`` regenerates them, byte for byte. Each file starts with a
+comment naming its generator, then the entry count, then one entry a line in
+``$readmemh`` form, with fields separated by underscores:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - file
+     - fields, from the left
+   * - ``RUN_packets.hex``
+     - flags (1 wait for quiet, 2 filler, 4 reset), reset hold in cycles, gap
+       in cycles before the packet, the 128-bit packet
+   * - ``RUN_requests.hex``
+     - segment, packet, block, forced round trip (0 for a random one), line
+       address
+   * - ``RUN_writes.hex``
+     - segment, packet, block, last, register, compared dwords, dword
+       enables, 16 data dwords from dword 15 down
+   * - ``RUN_errors.hex``
+     - segment, packet, ``id``
+
+A segment is the traffic between two resets. Packet numbers count entries of
+the packet file from 1.
+
+Bench parts
+-----------
+
+- The clock period is read from ``+period_ns`` (0.889 if absent). The
+  packet driver changes its inputs a fifth of a period after the rising
+  edge, the L1 model changes its inputs at the edge with nonblocking
+  assignments, and outputs are sampled at the edge. A cycle is numbered by
+  the edge that ends it.
+- The packet driver offers each packet after its gap, holds it until
+  ``desc_ready``, and drives random data on ``desc_data`` while
+  ``desc_valid`` is low. A packet flagged quiet waits until every result of
+  earlier packets is out and the L1 holds nothing.
+- The L1 model takes requests under a ready pattern chosen by the run:
+  always ready, random one-cycle stalls (one cycle in four), long stalls of
+  40 to 90 cycles every 200 to 400 cycles, or both. It returns each line
+  once, 32 to 40 cycles after it was taken (drawn per line with
+  ``$urandom``), at most one a cycle and earliest first, so lines come back
+  out of order. A request entry may force the round trip. ``l1_idle`` is
+  high when the model holds no line and is returning none. The model runs on
+  across a BLU reset.
+- A watchdog stops a run after 40,000 cycles, or after 3,000 cycles in which
+  no packet, request, return, write or error moved.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - check
+     - rule
+   * - requests
+     - Each taken request equals the next expected line address. Its tag is
+       below 48 and not in flight. A tag is in flight from the edge that
+       takes it to the edge that ends its return cycle.
+   * - request hold
+     - A request that was not taken stays on the port, valid and unchanged,
+       at the next edge.
+   * - register writes
+     - Each write equals the next expected one in register, dword enables,
+       last flag and data. Data is compared in the enabled dwords, and in
+       T32 and T64 in all dwords, because there a disabled dword is a row
+       beyond the height and reads as zero.
+   * - error responses
+     - Each response carries the next expected ``id``, 2 to 8 cycles after
+       the packet was taken (edge of the response minus edge of acceptance).
+   * - quiet ports
+     - While a valid is low, the ports it qualifies are zero.
+   * - reset
+     - From the first cycle of reset to its end, ``desc_ready``,
+       ``l1_req_valid``, ``rf_wr_valid`` and ``desc_err_valid`` are low and
+       the qualified ports are zero. In the first cycle only, ``l1_req_addr``
+       and ``l1_req_tag`` may hold the withdrawn request. ``desc_ready`` is
+       high in the first cycle after reset.
+   * - L1 wait after reset
+     - No request is taken before an edge at which ``l1_idle`` was sampled
+       high after reset, counting the edge at which reset ends.
+   * - end of run
+     - Every expected request, write and error of the last segment is seen,
+       nothing more comes in the following 64 cycles, and the L1 holds no
+       line. Only then is ``BENCH PASS`` printed as the last line.
+
+A run that fails prints the cycle, the expected and the seen values, then
+``BENCH FAIL`` with the reason, and calls ``$error``. The power-up reset is
+judged from its second cycle, because registers are still unknown in its
+first.
+
+At a reset, the bench moves to the next segment. Requests, writes and errors
+seen before it are checked in order against the segment's lists, so they
+must be a prefix of them, and what the segment still owed is dropped. After
+reset everything is checked in full.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - run
+     - stimulus
+     - review finding
+   * - ``workload``
+     - 28 descriptors back to back, aligned 64-byte-wide blocks of 16, 24
+       or 32 rows, in plain mode of every element size, T32, T64, V16 and
+       V8, of one or four blocks, L1 always ready. Prints the write rate.
+     - first review 2
+   * - ``latency``
+     - Each case alone, with every round trip forced to 32 cycles and one
+       chosen line to 40: a middle row last in plain, T32 (16 and 32 rows),
+       T64, V16 and V8, a T32 block clipped at the bottom, plain and T32
+       blocks whose rows span two lines, and three four-block descriptors
+       with every block measured. Prints the largest first-write latency.
+     - first review 1 and 2, second review 6
+   * - ``edges``
+     - Clipping at every edge and corner, elements partly inside at the
+       right edge, blocks wholly outside on each side, an empty surface,
+       the largest and smallest blocks, narrow widths in every mode, heights
+       that are not a multiple of the mode's group, rows sharing a line
+       (pitch 16 and 0), addresses near the top of the 40-bit space, and
+       register numbers that wrap. One-cycle L1 stalls.
+     - second review 1
+   * - ``errors``
+     - Every illegal field value and combination, both reserved packet
+       types (one shaped like a configuration packet, which must not change
+       the surface), single and back to back, between legal descriptors at
+       the limits.
+     - none
+   * - ``config``
+     - Configuration packets one to three in a row between descriptors,
+       all back to back behind a descriptor of 128 lines, so that they are
+       taken while earlier descriptors still wait in the queue.
+     - first review 4, second review 1
+   * - ``stalls``
+     - 20 descriptors at full rate, aligned and unaligned, under one-cycle
+       and long L1 request stalls. Fails unless at least 20 one-cycle and 2
+       long stalls met a waiting request.
+     - first review 3
+   * - ``reset``
+     - Power-up reset with a packet already offered, then two resets in
+       mid-traffic. ``rst_n`` falls in mid-cycle while filler descriptors are
+       offered back to back and requests flow. The first reset lasts three
+       cycles, so the L1 still returns old lines after it and ``l1_idle``
+       stays low. The second lasts 60 cycles. Each next segment's first
+       packet is offered through reset and must be taken at the first edge
+       after it. Its first block would be clipped under the surface set
+       before the reset. Fails unless a packet and a request were taken at
+       an edge where reset began and an old line returned after a reset.
+     - first review 5 and 6, second review 2 and 5
+   * - ``random``
+     - 46 random descriptors (every mode, clipping, about one in six
+       illegal, a few reserved types) with random configuration packets and
+       gaps, one reset in mid-traffic, one-cycle and long stalls. Run with
+       ``+seed=7``.
+     - none
+
+Figures
+-------
+
+The workload run prints ``FIGURE write_gbps X`` with ``X = 72 * N / C``.
+``N`` is the number of register writes of the run, and ``C`` counts clock
+cycles from the cycle of the first write to the cycle of the last,
+both included. One write in every cycle gives exactly 72.0.
+
+The latency run prints one line per block and ``FIGURE first_write_cycles
+N``, the largest over its blocks. For each block it counts from the cycle in
+which the block's last line is on the ``l1_ret_`` ports to the cycle in
+which its first register write is on the ``rf_`` ports, as the cycle numbers
+of the two edges that sample them. A block with no line is not measured.
+
+Every run prints ``FIGURE cycles N``, its length in clock cycles.
+
+Four-state reset simulation
+---------------------------
+
+``make xsim`` builds ``tb/reset_x_tb.sv`` with Icarus on the RTL file list
+of ``design.json`` (or ``FILES``), with the ASAP7 sequential cell models for
+the clock gate. It starts from unknown registers, resets, loads one
+descriptor through the whole path with a small L1 that returns each line
+after six cycles, then asserts ``rst_n`` in mid-cycle while a second
+descriptor is offered. From the cycle after reset begins it checks at both
+clock edges that ``desc_ready``, ``desc_err_valid``, ``l1_req_valid``,
+``rf_wr_valid``, ``rf_wr_last`` and ``scan_out`` are neither X nor Z, and
+it fails if no register write came out. The last line is ``XSIM PASS`` or
+``XSIM FAIL`` with the reason.
+
+Commands
+--------
+
+- ``make cases`` regenerates ``tests/cases`` from the model.
+- ``make sim`` builds the bench with the Verilator options of the sign-off
+  bench check and runs every entry of the bench plusargs in ``design.json``
+  from the repository root, with ``+period_ns`` of the first clock.
+- ``make xsim`` runs the four-state reset simulation.
+
+Limits
+------
+
+- Address arithmetic that wraps at 2^40 inside a row is not tested, because
+  the order of the two lines of such a row is not specified.
+- Data in disabled dwords is not compared in plain, V16 and V8 modes, where
+  the specification does not define it.
+- Scan shift and ``test_mode`` are held at 0 here. They are left to the scan
+  shift simulation.

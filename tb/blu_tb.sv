@@ -1,0 +1,753 @@
+`timescale 1ns / 1ps
+
+module blu_tb;
+
+  localparam int MAX_PACKETS = 256;
+  localparam int MAX_REQUESTS = 4096;
+  localparam int MAX_WRITES = 4096;
+  localparam int MAX_ERRORS = 256;
+  localparam int MAX_LINES = 128;
+  localparam int TAGS = 48;
+  localparam int RUN_LIMIT = 40000;
+  localparam int PROGRESS_LIMIT = 3000;
+  localparam int DRAIN_CYCLES = 64;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_SHORT = 1;
+  localparam int READY_LONG = 2;
+  localparam int READY_MIXED = 3;
+
+  // PORTS
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic desc_valid = 1'b0;
+  logic [127:0] desc_data = '0;
+  wire desc_ready;
+  wire desc_err_valid;
+  wire [7:0] desc_err_id;
+  wire l1_req_valid;
+  logic l1_req_ready = 1'b0;
+  wire [33:0] l1_req_addr;
+  wire [5:0] l1_req_tag;
+  logic l1_ret_valid = 1'b0;
+  logic [5:0] l1_ret_tag = '0;
+  logic [511:0] l1_ret_data = '0;
+  logic l1_idle = 1'b1;
+  wire rf_wr_valid;
+  wire [7:0] rf_wr_reg;
+  wire [15:0] rf_wr_dwen;
+  wire [511:0] rf_wr_data;
+  wire rf_wr_last;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+  logic test_mode = 1'b0;
+
+  blu dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .desc_valid     (desc_valid),
+    .desc_data      (desc_data),
+    .desc_ready     (desc_ready),
+    .desc_err_valid (desc_err_valid),
+    .desc_err_id    (desc_err_id),
+    .l1_req_valid   (l1_req_valid),
+    .l1_req_ready   (l1_req_ready),
+    .l1_req_addr    (l1_req_addr),
+    .l1_req_tag     (l1_req_tag),
+    .l1_ret_valid   (l1_ret_valid),
+    .l1_ret_tag     (l1_ret_tag),
+    .l1_ret_data    (l1_ret_data),
+    .l1_idle        (l1_idle),
+    .rf_wr_valid    (rf_wr_valid),
+    .rf_wr_reg      (rf_wr_reg),
+    .rf_wr_dwen     (rf_wr_dwen),
+    .rf_wr_data     (rf_wr_data),
+    .rf_wr_last     (rf_wr_last),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .test_mode      (test_mode)
+  );
+
+  // CASE FILES
+  logic [167:0] packets [0:MAX_PACKETS];
+  logic [75:0] requests [0:MAX_REQUESTS];
+  logic [587:0] writes [0:MAX_WRITES];
+  logic [31:0] errors [0:MAX_ERRORS];
+  int packet_count = 0;
+  int request_count = 0;
+  int write_count = 0;
+  int error_count = 0;
+  int last_segment = 0;
+
+  // SETTINGS
+  string test = "workload";
+  int seed = 1;
+  real period_ns = 0.889;
+  int ready_mode = READY_ALWAYS;
+  bit loaded = 1'b0;
+
+  // RESET STATE
+  int cycle = 0;
+  int low_edges = 0;
+  int high_edges = 0;
+  bit in_reset = 1'b0;
+  bit checking = 1'b0;
+  int reset_count = 0;
+  int reset_begin = -10;
+  int reset_end = -10;
+  int segment = -1;
+  bit idle_seen = 1'b0;
+  bit at_reset_edge = 1'b0;
+
+  // PROGRESS
+  int request_next = 1;
+  int write_next = 1;
+  int error_next = 1;
+  int write_held = 1;
+  int error_held = 1;
+  int requests_seen = 0;
+  int segment_requests = 0;
+  int segment_writes = 0;
+  int writes_seen = 0;
+  int errors_seen = 0;
+  int packets_taken = 0;
+  int last_progress = 0;
+  int first_write_at = -1;
+  int last_write_at = -1;
+  bit driver_done = 1'b0;
+  int drain = -1;
+  int desc_entry = 0;
+  int taken_request = 0;
+  int accepted_at [0:MAX_PACKETS];
+  int block_return_at [0:MAX_PACKETS * 8 - 1];
+  int block_write_at [0:MAX_PACKETS * 8 - 1];
+
+  // L1 MODEL STATE
+  bit line_valid [0:MAX_LINES - 1];
+  logic [5:0] line_tag [0:MAX_LINES - 1];
+  logic [33:0] line_addr [0:MAX_LINES - 1];
+  int line_due [0:MAX_LINES - 1];
+  int line_request [0:MAX_LINES - 1];
+  bit tag_busy [0:63];
+  int lines_held = 0;
+  bit returning = 1'b0;
+  int returning_request = 0;
+  logic [5:0] returning_tag = '0;
+  int stall_left = 0;
+  int stall_run = 0;
+  int long_gap = 200;
+  bit request_waiting = 1'b0;
+  logic [33:0] waiting_addr = '0;
+  logic [5:0] waiting_tag = '0;
+
+  // COVERAGE
+  int short_stalls = 0;
+  int long_stalls = 0;
+  int desc_at_reset = 0;
+  int request_at_reset = 0;
+  int stale_returns = 0;
+
+  // MEMORY CONTENT
+  function automatic logic [31:0] memory_word(logic [37:0] word);
+    logic [31:0] value;
+    value = word[31:0] ^ (32'(word[37:32]) * 32'h9e3779b9);
+    value = value ^ (value >> 16);
+    value = value * 32'h7feb352d;
+    value = value ^ (value >> 15);
+    value = value * 32'h846ca68b;
+    value = value ^ (value >> 16);
+    return value;
+  endfunction
+
+  function automatic logic [511:0] line_data(logic [33:0] line);
+    logic [511:0] data;
+    for (int i = 0; i < 16; i++) begin
+      data[32 * i +: 32] = memory_word({line, 4'(i)});
+    end
+    return data;
+  endfunction
+
+  function automatic logic [511:0] dword_mask(logic [15:0] enables);
+    logic [511:0] mask;
+    for (int d = 0; d < 16; d++) begin
+      mask[32 * d +: 32] = {32{enables[d]}};
+    end
+    return mask;
+  endfunction
+
+  // CASE FIELDS
+  function automatic int request_segment(int n);
+    return int'(requests[n][75:68]);
+  endfunction
+
+  function automatic int request_packet(int n);
+    return int'(requests[n][67:52]);
+  endfunction
+
+  function automatic int write_segment(int n);
+    return int'(writes[n][587:580]);
+  endfunction
+
+  function automatic int write_packet(int n);
+    return int'(writes[n][579:564]);
+  endfunction
+
+  function automatic int write_block(int n);
+    return int'(writes[n][563:556]);
+  endfunction
+
+  function automatic int error_segment(int n);
+    return int'(errors[n][31:24]);
+  endfunction
+
+  function automatic int error_packet(int n);
+    return int'(errors[n][23:8]);
+  endfunction
+
+  function automatic int block_key(int packet, int block);
+    return packet * 8 + block;
+  endfunction
+
+  // FAILURE
+  task automatic fail(string reason);
+    $display("status: cycle %0d segment %0d, requests %0d, writes %0d, errors %0d, packets %0d",
+             cycle, segment, requests_seen, writes_seen, errors_seen, packets_taken);
+    $display("BENCH FAIL %s", reason);
+    $error("%s", reason);
+    $finish;
+  endtask
+
+  // LOAD
+  task automatic load_cases();
+    string prefix;
+    prefix = {"tests/cases/", test};
+    for (int n = 0; n <= MAX_PACKETS; n++) packets[n] = '0;
+    for (int n = 0; n <= MAX_REQUESTS; n++) requests[n] = '0;
+    for (int n = 0; n <= MAX_WRITES; n++) writes[n] = '0;
+    for (int n = 0; n <= MAX_ERRORS; n++) errors[n] = '0;
+    $readmemh({prefix, "_packets.hex"}, packets);
+    $readmemh({prefix, "_requests.hex"}, requests);
+    $readmemh({prefix, "_writes.hex"}, writes);
+    $readmemh({prefix, "_errors.hex"}, errors);
+    packet_count = int'(packets[0][31:0]);
+    request_count = int'(requests[0][31:0]);
+    write_count = int'(writes[0][31:0]);
+    error_count = int'(errors[0][31:0]);
+    if (packet_count == 0 || packet_count > MAX_PACKETS) fail({"no packets in ", prefix, "_packets.hex"});
+    if (request_count > MAX_REQUESTS || write_count > MAX_WRITES || error_count > MAX_ERRORS) begin
+      fail({"case files of ", test, " are larger than the bench holds"});
+    end
+    if (write_count == 0) fail({"no expected writes in ", prefix, "_writes.hex"});
+    for (int n = 1; n <= packet_count; n++) begin
+      if (packets[n][162]) last_segment++;
+    end
+    if (write_segment(write_count) != last_segment) fail({"last segment of ", test, " writes nothing"});
+
+    // a short or garbled file shows as labels out of order
+    for (int n = 1; n <= request_count; n++) begin
+      if (request_packet(n) < 1 || request_packet(n) > packet_count ||
+          (n > 1 && request_packet(n) < request_packet(n - 1))) fail({"bad entry in ", prefix, "_requests.hex"});
+    end
+    for (int n = 1; n <= write_count; n++) begin
+      if (write_packet(n) < 1 || write_packet(n) > packet_count ||
+          (n > 1 && write_packet(n) < write_packet(n - 1))) fail({"bad entry in ", prefix, "_writes.hex"});
+    end
+    for (int n = 1; n <= error_count; n++) begin
+      if (error_packet(n) < 1 || error_packet(n) > packet_count ||
+          (n > 1 && error_packet(n) <= error_packet(n - 1))) fail({"bad entry in ", prefix, "_errors.hex"});
+    end
+  endtask
+
+  // CLOCK
+  initial begin
+    int period_ps;
+    int high_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    forever begin
+      #(high_ps / 1000.0) clk = 1'b1;
+      #((period_ps - high_ps) / 1000.0) clk = 1'b0;
+    end
+  end
+
+  // DRIVER
+  // Inputs change a fifth of a period after the edge, so that the edge
+  // samples them without a race against the driver thread.
+  task automatic after_edge();
+    #(period_ns * 0.2);
+  endtask
+
+  task automatic present(int n);
+    desc_valid = 1'b1;
+    desc_data = packets[n][127:0];
+    desc_entry = n;
+  endtask
+
+  task automatic withdraw();
+    desc_valid = 1'b0;
+    desc_data = {$urandom, $urandom, $urandom, $urandom};
+    desc_entry = 0;
+  endtask
+
+  task automatic wait_taken();
+    do @(posedge clk); while (!desc_ready);
+    after_edge();
+  endtask
+
+  task automatic wait_cycles(int count);
+    if (count == 0) return;
+    repeat (count) @(posedge clk);
+    after_edge();
+  endtask
+
+  function automatic bit quiet_before(int n);
+    if (request_next <= request_count && request_packet(request_next) < n) return 1'b0;
+    if (write_next <= write_count && write_packet(write_next) < n) return 1'b0;
+    if (error_next <= error_count && error_packet(error_next) < n) return 1'b0;
+    return lines_held == 0 && !returning && cycle - last_progress > 8;
+  endfunction
+
+  task automatic reset_in_traffic(inout int n);
+    int hold;
+    int gap;
+    bit taken;
+    hold = int'(packets[n][159:144]);
+    gap = int'(packets[n][143:128]);
+    n++;
+    wait_cycles(gap);
+
+    // rst_n falls in mid-cycle while fillers are offered
+    if (n <= packet_count && packets[n][161]) present(n);
+    #(period_ns * 0.1) rst_n = 1'b0;
+    repeat (2) begin
+      @(posedge clk);
+      taken = desc_valid && desc_ready;
+      after_edge();
+      if (taken) begin
+        n++;
+        if (n <= packet_count && packets[n][161]) present(n);
+        else withdraw();
+      end
+    end
+
+    // reset has begun, so the next segment's first packet waits on the port
+    while (n <= packet_count && packets[n][161]) n++;
+    if (n <= packet_count) present(n);
+    else withdraw();
+    repeat (hold > 2 ? hold - 2 : 0) @(posedge clk);
+    #(period_ns * 0.6) rst_n = 1'b1;
+  endtask
+
+  initial begin
+    int n;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    case (test)
+      "edges": ready_mode = READY_SHORT;
+      "stalls": ready_mode = READY_MIXED;
+      "random": ready_mode = READY_MIXED;
+      default: ready_mode = READY_ALWAYS;
+    endcase
+    for (int k = 0; k <= MAX_PACKETS; k++) accepted_at[k] = -1;
+    for (int k = 0; k < MAX_PACKETS * 8; k++) begin
+      block_return_at[k] = -1;
+      block_write_at[k] = -1;
+    end
+    for (int k = 0; k < MAX_LINES; k++) line_valid[k] = 1'b0;
+    for (int k = 0; k < 64; k++) tag_busy[k] = 1'b0;
+    load_cases();
+    loaded = 1'b1;
+    $display("run %s: %0d packets, %0d requests, %0d writes, %0d errors, %0d resets, seed %0d",
+             test, packet_count, request_count, write_count, error_count, last_segment, seed);
+
+    // power-up reset, with the first packet offered while it lasts
+    n = 1;
+    if (packets[n][162]) fail("a case file may not begin with a reset");
+    wait_cycles(2);
+    present(n);
+    repeat (4) @(posedge clk);
+    #(period_ns * 0.6) rst_n = 1'b1;
+    wait_taken();
+    withdraw();
+    n++;
+
+    while (n <= packet_count) begin
+      if (packets[n][162]) begin
+        reset_in_traffic(n);
+        if (n > packet_count) break;
+      end else begin
+        if (packets[n][160] && !quiet_before(n)) begin
+          do @(posedge clk); while (!quiet_before(n));
+          after_edge();
+        end
+        wait_cycles(int'(packets[n][143:128]));
+        present(n);
+      end
+      wait_taken();
+      withdraw();
+      n++;
+    end
+    driver_done = 1'b1;
+  end
+
+  // MONITOR
+  always @(posedge clk) begin
+    bit was_in_reset;
+    bit request_taken;
+    was_in_reset = in_reset;
+    cycle++;
+    request_taken = l1_req_valid && l1_req_ready;
+    at_reset_edge = !rst_n && low_edges == 1;
+
+    if (loaded && checking) begin
+      if (was_in_reset) check_in_reset();
+      else check_running(request_taken);
+    end
+
+    if (checking && !was_in_reset && desc_valid && desc_ready) begin
+      accepted_at[desc_entry] = cycle;
+      packets_taken++;
+      last_progress = cycle;
+      if (at_reset_edge) desc_at_reset++;
+    end
+
+    track_reset();
+    l1_model(request_taken && checking && !was_in_reset);
+    finish_check();
+  end
+
+  task automatic track_reset();
+    if (!rst_n) begin
+      low_edges++;
+      high_edges = 0;
+    end else begin
+      high_edges++;
+      low_edges = 0;
+    end
+    if (low_edges == 2) begin
+      in_reset = 1'b1;
+      reset_begin = cycle;
+      reset_count++;
+      segment++;
+      checking = 1'b1;
+      request_waiting = 1'b0;
+      idle_seen = 1'b0;
+      write_held = write_next;
+      error_held = error_next;
+      while (request_next <= request_count && request_segment(request_next) < segment) request_next++;
+      while (write_next <= write_count && write_segment(write_next) < segment) write_next++;
+      while (error_next <= error_count && error_segment(error_next) < segment) error_next++;
+      if (reset_count > 1) begin
+        $display("reset %0d begins at cycle %0d, after %0d requests and %0d writes of segment %0d",
+                 reset_count - 1, cycle, requests_seen - segment_requests, writes_seen - segment_writes,
+                 segment - 1);
+      end
+      segment_requests = requests_seen;
+      segment_writes = writes_seen;
+    end
+    if (high_edges == 2 && in_reset) begin
+      in_reset = 1'b0;
+      reset_end = cycle;
+      if (l1_idle) idle_seen = 1'b1;
+    end
+  endtask
+
+  // RESET CHECKS
+  task automatic check_in_reset();
+    bit power_up;
+    power_up = reset_count == 1;
+    if (desc_ready) fail($sformatf("desc_ready high in reset at cycle %0d", cycle));
+    if (l1_req_valid) fail($sformatf("l1_req_valid high in reset at cycle %0d", cycle));
+    if (power_up && cycle == reset_begin + 1) return;
+
+    // A write or error response made before reset may still be on the port
+    // in the first cycle of reset, and must then be the next one in order.
+    if (cycle == reset_begin + 1 && (rf_wr_valid || desc_err_valid)) begin
+      int write_now;
+      int error_now;
+      write_now = write_next;
+      error_now = error_next;
+      write_next = write_held;
+      error_next = error_held;
+      segment--;
+      if (rf_wr_valid) check_write();
+      if (desc_err_valid) check_error();
+      segment++;
+      write_next = write_now;
+      error_next = error_now;
+      check_quiet_ports(1'b1);
+      return;
+    end
+
+    if (rf_wr_valid) fail($sformatf("rf_wr_valid high in reset at cycle %0d", cycle));
+    if (desc_err_valid) fail($sformatf("desc_err_valid high in reset at cycle %0d", cycle));
+    check_quiet_ports(cycle == reset_begin + 1);
+  endtask
+
+  task automatic check_quiet_ports(bit request_exempt);
+    if (!desc_err_valid && desc_err_id != 8'd0) begin
+      fail($sformatf("desc_err_id %h while desc_err_valid is low at cycle %0d", desc_err_id, cycle));
+    end
+    if (!l1_req_valid && !request_exempt && (l1_req_addr != '0 || l1_req_tag != '0)) begin
+      fail($sformatf("l1_req_addr %h tag %0d while l1_req_valid is low at cycle %0d",
+                     l1_req_addr, l1_req_tag, cycle));
+    end
+    if (!rf_wr_valid && (rf_wr_reg != '0 || rf_wr_dwen != '0 || rf_wr_data != '0 || rf_wr_last)) begin
+      fail($sformatf("rf_wr_ ports not zero while rf_wr_valid is low at cycle %0d", cycle));
+    end
+  endtask
+
+  // RUNNING CHECKS
+  task automatic check_running(bit request_taken);
+    check_quiet_ports(1'b0);
+    if (cycle == reset_end + 1 && !desc_ready) begin
+      fail($sformatf("desc_ready low in the first cycle after reset (cycle %0d)", cycle));
+    end
+
+    if (request_waiting) begin
+      if (!l1_req_valid) fail($sformatf("l1_req_valid fell before the L1 took the request at cycle %0d", cycle));
+      if (l1_req_addr != waiting_addr || l1_req_tag != waiting_tag) begin
+        fail($sformatf("request changed while stalled at cycle %0d: %h tag %0d became %h tag %0d",
+                       cycle, waiting_addr, waiting_tag, l1_req_addr, l1_req_tag));
+      end
+    end
+    request_waiting = l1_req_valid && !l1_req_ready;
+    waiting_addr = l1_req_addr;
+    waiting_tag = l1_req_tag;
+
+    if (request_taken) check_request();
+    if (rf_wr_valid) check_write();
+    if (desc_err_valid) check_error();
+    if (l1_idle) idle_seen = 1'b1;
+  endtask
+
+  task automatic check_request();
+    logic [33:0] expected;
+    if (!idle_seen) fail($sformatf("request at cycle %0d before l1_idle was sampled high after reset", cycle));
+    if (l1_req_tag >= TAGS) fail($sformatf("request tag %0d at cycle %0d is beyond the %0d tags", l1_req_tag, cycle, TAGS));
+    if (tag_busy[l1_req_tag]) fail($sformatf("request at cycle %0d reuses tag %0d, which is still in flight", cycle, l1_req_tag));
+    if (request_next > request_count || request_segment(request_next) != segment) begin
+      fail($sformatf("unexpected request %h at cycle %0d, all %0d of segment %0d already seen",
+                     l1_req_addr, cycle, requests_seen, segment));
+    end
+    expected = requests[request_next][33:0];
+    if (l1_req_addr != expected) begin
+      fail($sformatf("request %0d (packet %0d block %0d) at cycle %0d: expected line %h, seen %h",
+                     request_next, request_packet(request_next), int'(requests[request_next][51:44]),
+                     cycle, expected, l1_req_addr));
+    end
+    taken_request = request_next;
+    request_next++;
+    requests_seen++;
+    last_progress = cycle;
+  endtask
+
+  task automatic check_write();
+    logic [587:0] expected;
+    logic [511:0] mask;
+    string where;
+    if (write_next > write_count || write_segment(write_next) != segment) begin
+      fail($sformatf("unexpected write of register %0d at cycle %0d, all %0d of segment %0d already seen",
+                     rf_wr_reg, cycle, writes_seen, segment));
+    end
+    expected = writes[write_next];
+    mask = dword_mask(expected[543:528]);
+    where = $sformatf("write %0d (packet %0d block %0d) at cycle %0d", write_next,
+                      write_packet(write_next), write_block(write_next), cycle);
+    if (rf_wr_reg != expected[551:544]) begin
+      fail($sformatf("%s: expected register %0d, seen %0d", where, expected[551:544], rf_wr_reg));
+    end
+    if (rf_wr_dwen != expected[527:512]) begin
+      fail($sformatf("%s: expected dwen %h, seen %h", where, expected[527:512], rf_wr_dwen));
+    end
+    if (rf_wr_last != expected[552]) begin
+      fail($sformatf("%s: expected last %0d, seen %0d", where, expected[552], rf_wr_last));
+    end
+    if ((rf_wr_data & mask) != (expected[511:0] & mask)) begin
+      for (int d = 15; d >= 0; d--) begin
+        if (expected[528 + d] && rf_wr_data[32 * d +: 32] != expected[32 * d +: 32]) begin
+          $display("  dword %0d: expected %h, seen %h", d, expected[32 * d +: 32], rf_wr_data[32 * d +: 32]);
+        end
+      end
+      fail($sformatf("%s: data differs", where));
+    end
+    if (block_write_at[block_key(write_packet(write_next), write_block(write_next))] < 0) begin
+      block_write_at[block_key(write_packet(write_next), write_block(write_next))] = cycle;
+    end
+    if (first_write_at < 0) first_write_at = cycle;
+    last_write_at = cycle;
+    write_next++;
+    writes_seen++;
+    last_progress = cycle;
+  endtask
+
+  task automatic check_error();
+    int taken;
+    if (error_next > error_count || error_segment(error_next) != segment) begin
+      fail($sformatf("unexpected error response, id %h, at cycle %0d", desc_err_id, cycle));
+    end
+    if (desc_err_id != errors[error_next][7:0]) begin
+      fail($sformatf("error response %0d (packet %0d) at cycle %0d: expected id %h, seen %h",
+                     error_next, error_packet(error_next), cycle, errors[error_next][7:0], desc_err_id));
+    end
+    taken = accepted_at[error_packet(error_next)];
+    if (taken < 0 || cycle - taken < 2 || cycle - taken > 8) begin
+      fail($sformatf("error response for packet %0d at cycle %0d, accepted at cycle %0d: not 2 to 8 cycles later",
+                     error_packet(error_next), cycle, taken));
+    end
+    error_next++;
+    errors_seen++;
+    last_progress = cycle;
+  endtask
+
+  // L1 MODEL
+  task automatic l1_model(bit request_taken);
+    int slot;
+    int best;
+    int delay;
+
+    // the line that was on the port in the cycle just ended is back
+    if (returning) begin
+      tag_busy[returning_tag] = 1'b0;
+      if (reset_count > 1 && cycle > reset_end && !in_reset && !idle_seen) stale_returns++;
+    end
+
+    if (request_taken) begin
+      slot = -1;
+      for (int k = 0; k < MAX_LINES; k++) begin
+        if (!line_valid[k] && slot < 0) slot = k;
+      end
+      if (slot < 0) fail("the L1 model holds too many lines");
+      delay = int'(requests[taken_request][43:36]);
+      if (delay == 0) delay = $urandom_range(40, 32);
+      line_valid[slot] = 1'b1;
+      line_tag[slot] = l1_req_tag;
+      line_addr[slot] = l1_req_addr;
+      line_due[slot] = cycle + delay;
+      line_request[slot] = taken_request;
+      tag_busy[l1_req_tag] = 1'b1;
+      lines_held++;
+      if (at_reset_edge) request_at_reset++;
+    end
+
+    // one line a cycle, the earliest due first
+    best = -1;
+    for (int k = 0; k < MAX_LINES; k++) begin
+      if (line_valid[k] && line_due[k] <= cycle + 1) begin
+        if (best < 0 || line_due[k] < line_due[best] ||
+            (line_due[k] == line_due[best] && line_request[k] < line_request[best])) begin
+          best = k;
+        end
+      end
+    end
+    returning = best >= 0;
+    if (returning) begin
+      line_valid[best] = 1'b0;
+      lines_held--;
+      returning_tag = line_tag[best];
+      returning_request = line_request[best];
+      l1_ret_valid <= 1'b1;
+      l1_ret_tag <= line_tag[best];
+      l1_ret_data <= line_data(line_addr[best]);
+      block_return_at[block_key(request_packet(returning_request), int'(requests[returning_request][51:44]))] = cycle + 1;
+      last_progress = cycle;
+    end else begin
+      l1_ret_valid <= 1'b0;
+      l1_ret_tag <= 6'($urandom);
+      l1_ret_data <= {16{$urandom}};
+    end
+    l1_idle <= lines_held == 0 && !returning;
+
+    l1_ready_pattern();
+  endtask
+
+  task automatic l1_ready_pattern();
+    bit ready;
+    ready = 1'b1;
+    if (ready_mode == READY_LONG || ready_mode == READY_MIXED) begin
+      if (stall_left > 0) begin
+        stall_left--;
+        ready = 1'b0;
+      end else if (long_gap > 0) begin
+        long_gap--;
+      end else begin
+        stall_left = $urandom_range(90, 40);
+        long_gap = $urandom_range(400, 200);
+        ready = 1'b0;
+      end
+    end
+    if ((ready_mode == READY_SHORT || ready_mode == READY_MIXED) && l1_req_ready && $urandom_range(3, 0) == 0) begin
+      ready = 1'b0;
+    end
+
+    // stall statistics, counted only while a request waits
+    if (checking && l1_req_valid && !l1_req_ready) stall_run++;
+    else if (stall_run > 0) begin
+      if (stall_run == 1) short_stalls++;
+      if (stall_run >= 30) long_stalls++;
+      stall_run = 0;
+    end
+    l1_req_ready <= ready;
+  endtask
+
+  // END OF RUN
+  task automatic finish_check();
+    bit complete;
+    if (cycle > RUN_LIMIT) fail($sformatf("watchdog: run limit of %0d cycles", RUN_LIMIT));
+    if (checking && cycle - last_progress > PROGRESS_LIMIT) begin
+      fail($sformatf("watchdog: nothing moved for %0d cycles, waiting for request %0d, write %0d, error %0d",
+                     PROGRESS_LIMIT, request_next, write_next, error_next));
+    end
+    complete = driver_done && segment == last_segment && !in_reset && request_next > request_count &&
+               write_next > write_count && error_next > error_count;
+    if (!complete) return;
+    if (drain < 0) drain = DRAIN_CYCLES;
+    else if (drain > 0) drain--;
+    else begin
+      if (lines_held != 0 || returning) fail("lines still held by the L1 model at the end of the run");
+      report();
+    end
+  endtask
+
+  task automatic report();
+    int worst;
+    int latency;
+    $display("run %s: %0d requests, %0d writes, %0d errors, %0d packets taken in %0d cycles",
+             test, requests_seen, writes_seen, errors_seen, packets_taken, cycle);
+    if (test == "workload") begin
+      $display("FIGURE write_gbps %0.3f", 72.0 * writes_seen / (last_write_at - first_write_at + 1));
+    end
+    if (test == "latency") begin
+      worst = -1;
+      for (int k = 0; k < MAX_PACKETS * 8; k++) begin
+        if (block_return_at[k] >= 0 && block_write_at[k] >= 0) begin
+          latency = block_write_at[k] - block_return_at[k];
+          $display("latency: packet %0d block %0d, last line at cycle %0d, first write at cycle %0d, %0d cycles",
+                   k / 8, k % 8, block_return_at[k], block_write_at[k], latency);
+          if (latency > worst) worst = latency;
+        end
+      end
+      if (worst < 0) fail("no latency case was measured");
+      $display("FIGURE first_write_cycles %0d", worst);
+    end
+    if (test == "stalls") begin
+      $display("stalls: %0d of one cycle and %0d of 30 cycles or more with a request waiting", short_stalls, long_stalls);
+      if (short_stalls < 20 || long_stalls < 2) fail("the stalls run did not stall the L1 request port enough");
+    end
+    if (test == "reset") begin
+      $display("reset: %0d packets and %0d requests taken at the edge where reset began, %0d stale returns",
+               desc_at_reset, request_at_reset, stale_returns);
+      if (desc_at_reset == 0 || request_at_reset == 0 || stale_returns == 0) begin
+        fail("the reset run did not reach transfers at reset or returns across it");
+      end
+    end
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+endmodule
