@@ -14,6 +14,7 @@ cases:
 VERILATOR_FLAGS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique
 RTL_FILES = $(if $(FILES),$(FILES),$(call DESIGN_LIST,d["files"]))
+MACRO_MODELS := $(sort $(wildcard sim/*.sv))
 BENCH_TOP = $(call DESIGN_LIST,[d["bench"]["top"]])
 
 # Verilator does not read the kit's cell models, which are built on UDPs, so
@@ -28,7 +29,7 @@ sim:
 	done > $(SIM_DIR)/cells.sv
 	verilator $(VERILATOR_FLAGS) --cc --main --exe --top-module $(BENCH_TOP) --Mdir $(SIM_DIR)/obj -o bench \
 		$(addprefix -I,$(call DESIGN_LIST,d["inc"] + d["bench"]["inc"])) \
-		$(SIM_DIR)/cells.sv $(RTL_FILES) $(call DESIGN_LIST,d["bench"]["files"])
+		$(SIM_DIR)/cells.sv $(MACRO_MODELS) $(RTL_FILES) $(call DESIGN_LIST,d["bench"]["files"])
 	$(MAKE) -s -C $(SIM_DIR)/obj -f V$(BENCH_TOP).mk -j 2 OPT_FAST=-O1 OPT_GLOBAL=-O1
 	@python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' \
 		> $(SIM_DIR)/runs.txt
@@ -58,7 +59,7 @@ xsim:
 	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' -e 's/altos_/altos_l_/g' $(ASAP7_SEQ) > $(SIM_DIR)/xsim/cells_l.v
 	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' -e 's/altos_/altos_sl_/g' $(ASAP7_SEQ) > $(SIM_DIR)/xsim/cells_sl.v
 	iverilog -g2012 -s reset_x_tb -o $(SIM_DIR)/xsim/reset_x \
-		$(RTL_FILES) $(SIM_DIR)/xsim/cells_r.v $(SIM_DIR)/xsim/cells_l.v $(SIM_DIR)/xsim/cells_sl.v \
+		$(MACRO_MODELS) $(RTL_FILES) $(SIM_DIR)/xsim/cells_r.v $(SIM_DIR)/xsim/cells_l.v $(SIM_DIR)/xsim/cells_sl.v \
 		tb/reset_x_tb.sv 2> $(SIM_DIR)/xsim/compile.log || { cat $(SIM_DIR)/xsim/compile.log; exit 1; }
 	vvp -n $(SIM_DIR)/xsim/reset_x > $(SIM_DIR)/xsim/run.log 2>&1 || true
 	cat $(SIM_DIR)/xsim/run.log

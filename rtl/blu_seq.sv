@@ -1,0 +1,111 @@
+// Drain sequencer that commands the slices once per block and lets the ROB drain that block.
+module blu_seq (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       scan_en,
+
+  input  logic [3:0] block_tail,
+  input  logic [3:0] block_released,
+  output logic [3:0] command_index,
+  input  logic [2:0] command_mode,
+  input  logic [6:0] command_bytes,
+  input  logic [6:0] command_width,
+  input  logic [5:0] command_height,
+  input  logic [5:0] command_row_lo,
+  input  logic [5:0] command_row_hi,
+  input  logic [6:0] command_jlo,
+  input  logic [6:0] command_jhi,
+  input  logic [5:0] command_regs,
+  input  logic [7:0] command_first_reg,
+  input  logic       command_last,
+
+  input  logic       drained,
+  output logic       drain_active,
+  output logic [3:0] drain_seq,
+
+  output logic       cmd_valid,
+  output logic       cmd_buf,
+  output logic [2:0] cmd_mode,
+  output logic [6:0] cmd_width,
+  output logic [5:0] cmd_height,
+  output logic [5:0] cmd_row_lo,
+  output logic [5:0] cmd_row_hi,
+  output logic [6:0] cmd_jlo,
+  output logic [6:0] cmd_jhi,
+  output logic [6:0] cmd_elements,
+  output logic [5:0] cmd_regs,
+  output logic [7:0] cmd_first_reg,
+  output logic       cmd_last
+);
+
+  logic [3:0] next_q;           // next block to command
+  logic [5:0] rows_left_q;
+  logic [3:0] unfinished;
+  logic       pending;
+  logic       buffer_free;
+  logic       drain_done;
+  logic       start;
+
+  // NEXT COMMAND
+  // Block n takes buffer n mod 2, which is free once the last register of
+  // block n - 2 has reached the shuffle's lane station. A block is commanded
+  // once the previous block's rows have all left the ROB, so the drain moves
+  // from block to block in order.
+  assign unfinished = next_q - block_released;
+  assign pending = next_q != block_tail;
+  assign buffer_free = unfinished[3:1] == 3'd0;
+  assign drain_done = ~drain_active | (rows_left_q == 6'd0);
+  assign start = pending & buffer_free & drain_done;
+  assign command_index = next_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_q <= 4'd0;
+      drain_active <= 1'b0;
+      drain_seq <= 4'd0;
+      rows_left_q <= 6'd0;
+    end else if (start) begin
+      next_q <= next_q + 4'd1;
+      drain_active <= 1'b1;
+      drain_seq <= next_q;
+      rows_left_q <= command_row_hi - command_row_lo;
+    end else if (drained) begin
+      rows_left_q <= rows_left_q - 6'd1;
+    end
+  end
+
+  // COMMAND REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_valid <= 1'b0;
+    end else begin
+      cmd_valid <= start;
+    end
+  end
+
+  // The fields after the row range are for the crossbar and the shuffle.
+  logic command_clk;
+
+  blu_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (start | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    cmd_buf <= next_q[0];
+    cmd_mode <= command_mode;
+    cmd_width <= command_bytes;
+    cmd_height <= command_height;
+    cmd_row_lo <= command_row_lo;
+    cmd_row_hi <= command_row_hi;
+    cmd_jlo <= command_jlo;
+    cmd_jhi <= command_jhi;
+    cmd_elements <= command_width;
+    cmd_regs <= command_regs;
+    cmd_first_reg <= command_first_reg;
+    cmd_last <= command_last;
+  end
+
+endmodule
