@@ -442,8 +442,8 @@ ports are driven from registers and drive registers, on both sides.
      - a block command is on the ``cmd_`` ports
    * - ``cmd_buf``
      - in
-     - 1
-     - staging buffer of the block
+     - 2
+     - staging buffer of the block, 0 to 3
    * - ``cmd_mode``
      - in
      - 3
@@ -474,7 +474,7 @@ ports are driven from registers and drive registers, on both sides.
      - a row segment is on the ``seg_`` ports
    * - ``seg_buf``
      - in
-     - 1
+     - 2
      - staging buffer of the row
    * - ``seg_row``
      - in
@@ -515,15 +515,23 @@ ports are driven from registers and drive registers, on both sides.
 
 The top keeps these rules, and the slice relies on them:
 
-- blocks use the buffers alternately, buffer 0 first after reset
+- blocks use the buffers in turn (0, 1, 2, 3, 0), buffer 0 first after reset
 - a command for a buffer is sent only once the buffer's previous block has
-  written its last register on ``lane_``
+  given its last register on ``lane_``
 - a command comes at least one cycle before the first row of its block
 - each row in ``[cmd_row_lo, cmd_row_hi)`` is sent exactly once, in any
   order, and no other row is sent
+- rows of different blocks that have their commands may come in any order
+  between the blocks
 
-A slice starts a block's output once every row in its range is in and the
-previous block's output is done, then gives the block's registers in order,
-one per cycle, and skips the registers that the mode leaves out for it. All
-four copies see the same commands and rows in the same cycles, so they give the
-same register in the same cycle.
+A slice gives the registers of its blocks in buffer order, and those of a
+block in order, one per cycle, skipping the registers that the mode leaves
+out for it. The rows of a block form groups: 1 row in plain mode, 2 in V16,
+4 in V8, 8 in T64 and 16 in T32. Rows outside the range are not waited for.
+A register can be on ``lane_`` no sooner than four cycles after the last row
+of its group is on ``seg_``. A block's first register follows the previous
+block's last register without a gap when its first group allows it.
+Otherwise the block waits for all its rows, and its first register comes at
+the earliest four cycles after the last of them. All four copies see the
+same commands and rows in the same cycles, so they give the same register in
+the same cycle.

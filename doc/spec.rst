@@ -41,18 +41,18 @@ write on the south edge.
    * - ``blu_rob``
      - 64 row slots in eight ``fakeregfile_64x64`` macros. Writes each line
        into its row slot, counts the lines of each row, and drains complete
-       rows of the oldest block.
+       rows of every block that has a command, the oldest block first.
    * - ``blu_xbar``
      - Zero-fills bytes outside the surface and maps the 64 row bytes onto the
        four slices, 16 bytes each, by the mode's byte map.
    * - ``blu_seq``
-     - Sends one command per block to all slices, tracks the slices' two
-       staging buffers, and tells the ROB which block may drain.
+     - Sends one command per block to all slices, tracks the slices' four
+       staging buffers, and tells the ROB which blocks may drain.
    * - ``blu_shuf``
      - Places each slice's four dwords in their register lanes, numbers the
        registers and drives the register-file port.
    * - ``blu_slice``
-     - Stages two blocks in two buffers of two ``fakeram_256x64`` macros each,
+     - Stages up to four blocks in two pairs of ``fakeram_256x64`` macros,
        then gathers, transposes or packs them into four dwords per register.
 
 Descriptor queue and surface
@@ -89,8 +89,9 @@ is the line of ``A`` or the one after it.
 The generator issues one line request per cycle across rows, blocks and
 descriptors, without a gap, as long as a tag, a ROB slot (for a row's first
 line) and a block queue entry (for a block's first row) are free. The block
-queue is eight entries deep, so at most eight blocks lie between the generator
-and the drain, and a 4-bit block sequence number never aliases.
+queue is eight entries deep and a queue entry is freed when its block is
+commanded. Rows in the ROB therefore belong to at most twelve blocks (eight
+queued and four commanded), so a 4-bit block sequence number never aliases.
 
 Tracker and L1 port
 -------------------
@@ -119,10 +120,26 @@ line and the rest from the half-1 line. The two lines of a row so fill
 disjoint bytes of one slot, and the row leaves the ROB in one read.
 
 Each slot counts the lines still due. A row is complete when its last line is
-in. The drain sends the complete rows of the oldest block that the sequencer
-allows, in any order among them, and later blocks wait. A slot goes back to the
-free list when its row is read, or at the bypass of a one-line row, which is
-never read.
+in. The drain sends the complete rows of every block that has a command, in
+any order within a block, and rows of blocks without a command wait. A slot
+goes back to the free list when its row is read, or at the bypass of a
+one-line row, which is never read.
+
+Each slot keeps a commanded bit. It is loaded from the sequencer's drain mask
+when the slot is allocated and set when the command of its block is in the
+command register. A slot is eligible when it is used, has no line due and
+has its commanded bit. The drain prefers the oldest block:
+
+- one picker takes the lowest eligible slot of the preferred buffer, and a
+  second the lowest eligible slot of any buffer, which is used when the
+  first finds none
+- the preferred buffer is the oldest buffer, counted from the sequencer's
+  oldest commanded block, that has an eligible row, and it is registered a
+  cycle ahead so that the picker sees it from a flip-flop
+
+Without this order a steady backlog of rows of later blocks can hold back the
+last row of the oldest block for as long as the backlog lasts. Slot order
+alone held a row for about 60 cycles in the sustained workload.
 
 Two bypasses keep the first-write latency short:
 
@@ -133,16 +150,52 @@ Two bypasses keep the first-write latency short:
   the cycle in which it is in the return register, and is merged into the ROB
   output register by the byte mask, which costs one cycle more
 
-A line takes a bypass only when all of these hold: it completes its row, the
-row belongs to the block that the drain is on, that block's command has been
-sent, and no other complete row of that block is waiting. A partner read takes
-the read port, so the drain makes no read in that cycle. A one-line bypass is
-held back in the cycle after any ROB read, because both would load the ROB
-output register at the same edge; the line is then written and the row drained
-later. Otherwise the line is written and the row waits for the drain. The ROB
-never reads and writes one slot in the same cycle: a slot is read only once
-all its lines are written or bypassed. The drain finishes a block that has no
-rows in the cycle after its command.
+A line takes a bypass only when all of these hold: it completes its row, its
+block is in the drain mask, no complete row of any commanded block is waiting,
+and the ROB read port was idle in the cycle before (no drain read and no
+partner read). A partner read takes the read port, so the drain makes no read
+in that cycle. The last condition is there because a read and a bypass would
+load the ROB output register at the same edge. Otherwise the line is written
+and the row waits for the drain. The ROB never reads and writes one slot in
+the same cycle: a slot is read only once all its lines are written or
+bypassed. A block with no rows needs nothing from the drain.
+
+Drain sequencer
+---------------
+
+Block ``n`` takes buffer ``n mod 4``. The sequencer commands the next block
+in the block queue once its buffer is free, that is once the shuffle has
+counted the last register of block ``n - 4`` at its lane station. The
+command goes to all four slices, to the crossbar and to the shuffle, which
+keep their settings per buffer. The sequencer has these registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - register
+     - bits
+     - content
+   * - ``next_q``
+     - 4
+     - sequence number of the next block to command
+   * - ``released_q``
+     - 4
+     - blocks whose last register has reached the lane station, a cycle
+       after the shuffle's count
+   * - ``drain_mask``
+     - 16
+     - one bit per sequence number, set at the command and cleared at the
+       release
+   * - ``cmd_*``
+     - 71
+     - the command register: valid, sequence number, buffer and the block
+       settings
+
+A block stays in the drain mask until its last register has left the slices.
+All its rows have left the ROB by then, so the mask is correct without a
+count of the rows drained. With four buffers at most four blocks are in the
+mask, and ``released_q`` modulo 4 is the oldest buffer for the drain.
 
 Crossbar and byte maps
 ----------------------
@@ -193,10 +246,20 @@ other modes slice dword ``t`` at ``4s + t``.
 Slice
 -----
 
-The slice writes each row into its staging buffer at its row number (word
-``r`` of the buffer's pair). The buffers alternate by block, so one fills with
-block k+1 while the other drains block k, and a pair is never read and written
-in the same cycle.
+The slice has four staging buffers in its two pairs of ``fakeram_256x64``
+macros. Buffer ``b`` takes words ``32b`` to ``32b + 31`` of both pairs, and
+row ``r`` of the buffer goes to word ``32b + r`` of one of them. The reader
+reads at most one row a cycle, so each row is written into the pair that the
+reader does not address in that cycle (pair 0 when the reader is idle). A
+128-bit table in flip-flops keeps the pair of every row, and the reader
+looks up the pair of the row it reads. A pair therefore never reads and
+writes in the same cycle, and the fill of later blocks goes on while a block
+is read. The upper half of every macro is not used.
+
+Each buffer also keeps a row-present vector of 32 bits. At the command it is
+loaded with ones for the rows outside ``[cmd_row_lo, cmd_row_hi)``, and each
+row that arrives sets its own bit. A block is complete when all 32 bits are
+set.
 
 The slice reads rows in units. A unit is the set of rows that gives a run of
 registers: one row in plain mode, rows ``2p`` and ``2p + 1`` in V16, ``4p`` to
@@ -207,11 +270,27 @@ column of its segment in T32 and T64 (columns beyond ``width`` are skipped),
 and one per half ``h`` below ``K`` in V16 and V8. Rows outside
 ``[cmd_row_lo, cmd_row_hi)`` and rows at or beyond the height read as zero.
 
+A unit's group is the set of rows that holds it in every slice: 1 row in plain
+mode, 2 in V16, 4 in V8, 8 in T64 and 16 in T32. A unit may be read or given
+only when its group is present. Every slice sees the same group, although
+in T32 and T64 the slices read different rows of it, so the slices stay in
+lockstep.
+
 Unit 0 of each buffer is captured into registers as its rows arrive. The
-output of a block starts from that capture in the cycle after the block's last
-row is written, while unit 1 is read from the SRAM, one row a cycle. Each
-later unit is read during the previous unit's output. This gather bypass is
-what lets a transpose start within three cycles of its last row.
+output of a block starts from that capture, while the next unit is read from
+the SRAM, one row a cycle. Each later unit is read during the previous unit's
+output. This gather bypass is what lets a transpose start within three cycles
+of its last row. The output starts a block under one of two rules:
+
+- a block that follows straight on from the previous one, whose last
+  register was given in the cycle before, starts as soon as its first group
+  is present, and a later group that is still missing holds the output back
+- a block that starts after a pause waits until it is complete
+
+The second rule makes the write stream build its margin over the L1 before the
+first write, so that the stream does not stop for a late line once it runs.
+The first rule keeps a running stream going while the tail of the next block
+is still arriving.
 
 Pipeline and latency
 --------------------
@@ -260,9 +339,77 @@ needs. The edges from the cycle that line is on the ``l1_ret_`` ports:
      - ``rf_`` port register
      - south edge
 
-A row that spans two lines adds one edge for the partner read, so the worst
-case is 12 cycles against the limit of 15. Without the ROB bypass and the
-gather bypass the same path takes about 17 cycles, so both are required.
+A row that spans two lines adds one edge for the partner read, so its first
+write comes 12 cycles after its last line when the ROB read port is idle.
+The testbench measures 13. Once one row waits behind the late line, the
+completing line of each later row arrives in the cycle after a drain read,
+cannot take the partner bypass, and is written and read back, which costs
+one cycle. A separate 512-bit hold register would remove it, and we do not
+spend it. Without the ROB bypass and the gather bypass the same path takes
+about 17 cycles, so both are required.
+
+Every block of a descriptor has its own buffer, so the blocks of a
+four-block descriptor drain as their rows complete and each meets the
+single-block latency.
+
+Throughput
+----------
+
+A stream of 64-byte-wide blocks writes one register a cycle only if the next
+block is ready when the previous one ends. Two effects decide this.
+
+The first is the buffer turn. Block ``n + 4`` can only fill once block ``n``
+has given its last register, and then takes one cycle a row plus about eight
+cycles for the release, the command and the path from the ROB to the buffer.
+The three blocks in between give at least 48 registers, and the largest block
+has 32 rows, so ``32 + 8 <= 48`` holds for any mix of heights from 16 to 32.
+With two buffers the fill of one block would have to fit in the output of a
+single block, which fails for every block, and with three it fails when a
+32-row block follows two 16-row blocks.
+
+The second is the margin of the write stream over the L1. The testbench's L1
+returns each line 32 to 40 cycles after the request, at most one a cycle and
+the earliest first, so lines that fall due together are delayed further. In
+the sustained workload the last line of a block reached the ROB 41 to 47
+cycles after the block's last request. With the whole-block start rule
+alone, each 32-row block after the first needs its last line no later,
+relative to its request, than the first block's was. Block 0 (32 rows) took
+42 cycles and set the margin, and two later 32-row blocks took 44 and 45,
+which cost three idle cycles. The group rule removes them. A following block
+then needs only its first group in time. The first block's whole-block wait
+put the first write about 83 cycles after the first request, which covers the
+47-cycle worst line with room to spare.
+
+Measured with the testbench on the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - design
+     - write_gbps
+     - first_write_cycles
+     - idle cycles
+   * - two buffers, drain of the oldest block only
+     - 59.6
+     - 19
+     - 382
+   * - four buffers, drain of every commanded block in slot order
+     - 68.6
+     - 13
+     - 92
+   * - four buffers, oldest block first
+     - 71.9
+     - 13
+     - 3
+   * - four buffers, oldest block first, group start
+     - 72.0
+     - 13
+     - 0
+
+The sustained workload writes 1,832 registers. The worst first-write
+latency of 13 cycles belongs to the two-line rows, and every single-line case
+takes 11 or less.
 
 Reset
 -----

@@ -209,12 +209,13 @@ module blu #(
   );
 
   // REORDER BUFFER
-  logic         drain_active;
-  logic [3:0]   drain_seq;
-  logic         drained;
+  logic [15:0]  drain_mask;
+  logic [1:0]   drain_first;
+  logic         cmd_valid;
+  logic [3:0]   cmd_seq;
   logic         row_valid;
   logic [4:0]   row_index;
-  logic         row_buf;
+  logic [1:0]   row_buf;
   logic [511:0] row_data;
 
   blu_rob u_rob (
@@ -234,9 +235,10 @@ module blu #(
     .line_half    (line_half),
     .line_two     (line_two),
     .line_seq     (line_seq),
-    .drain_active (drain_active),
-    .drain_seq    (drain_seq),
-    .drained      (drained),
+    .drain_mask   (drain_mask),
+    .drain_first  (drain_first),
+    .cmd_valid    (cmd_valid),
+    .cmd_seq      (cmd_seq),
     .out_valid    (row_valid),
     .out_row      (row_index),
     .out_buf      (row_buf),
@@ -244,8 +246,7 @@ module blu #(
   );
 
   // SEQUENCER
-  logic       cmd_valid;
-  logic       cmd_buf;
+  logic [1:0] cmd_buf;
   logic [2:0] cmd_mode;
   logic [6:0] cmd_width;
   logic [5:0] cmd_height;
@@ -276,10 +277,10 @@ module blu #(
     .command_regs      (command_regs),
     .command_first_reg (command_first_reg),
     .command_last      (command_last),
-    .drained           (drained),
-    .drain_active      (drain_active),
-    .drain_seq         (drain_seq),
+    .drain_mask        (drain_mask),
+    .drain_first       (drain_first),
     .cmd_valid         (cmd_valid),
+    .cmd_seq           (cmd_seq),
     .cmd_buf           (cmd_buf),
     .cmd_mode          (cmd_mode),
     .cmd_width         (cmd_width),
@@ -296,11 +297,11 @@ module blu #(
 
   // CROSSBAR
   logic [3:0]        seg_valid;
-  logic [3:0]        seg_buf;
+  logic [3:0][1:0]   seg_buf;
   logic [3:0][4:0]   seg_row;
   logic [3:0][127:0] seg_data;
   logic [3:0]        slice_cmd_valid;
-  logic [3:0]        slice_cmd_buf;
+  logic [3:0][1:0]   slice_cmd_buf;
   logic [3:0][2:0]   slice_cmd_mode;
   logic [3:0][6:0]   slice_cmd_width;
   logic [3:0][5:0]   slice_cmd_height;

@@ -19,18 +19,20 @@ module blu_rob (
   input  logic         line_two,
   input  logic [3:0]   line_seq,
 
-  input  logic         drain_active,
-  input  logic [3:0]   drain_seq,
-  output logic         drained,
+  input  logic [15:0]  drain_mask,
+  input  logic [1:0]   drain_first,   // buffer of the oldest block with a command
+  input  logic         cmd_valid,
+  input  logic [3:0]   cmd_seq,
 
   output logic         out_valid,
   output logic [4:0]   out_row,
-  output logic         out_buf,
+  output logic [1:0]   out_buf,
   output logic [511:0] out_data
 );
 
   // SLOT STATE
   logic [63:0] used_q;
+  logic [63:0] commanded_q;     // the block has its command
   logic [1:0]  due_q [64];      // lines not yet in
   logic [3:0]  seq_q [64];      // block sequence number
   logic [4:0]  row_q [64];      // row in the block
@@ -82,30 +84,73 @@ module blu_rob (
   end
 
   // DRAIN PICK
+  // Rows of the oldest block go first, or a backlog of later rows could hold
+  // its last row back for as long as they keep coming. The block is chosen a
+  // cycle ahead to keep the pick short, and for a cycle in which it has no
+  // row left any other waiting row is taken.
   logic [63:0] eligible;
+  logic [63:0] eligible_first;
   logic        waiting;
+  logic [3:0]  buffer_waiting;
+  logic [1:0]  drain_buffer;
+  logic [1:0]  drain_buffer_q;
+  logic        first_found;
+  logic [5:0]  first_index;
+  logic [5:0]  any_index;
   logic        pick_found;
   logic [5:0]  pick_index;
 
   always_comb begin
     for (int slot = 0; slot < 64; slot++) begin
-      eligible[slot] = used_q[slot] & (due_q[slot] == 2'd0) & drain_active & (seq_q[slot] == drain_seq);
+      eligible[slot] = used_q[slot] & (due_q[slot] == 2'd0) & commanded_q[slot];
+      eligible_first[slot] = eligible[slot] & (seq_q[slot][1:0] == drain_buffer_q);
     end
   end
 
-  assign waiting = |eligible;
+  always_comb begin
+    for (int buffer = 0; buffer < 4; buffer++) begin
+      buffer_waiting[buffer] = 1'b0;
+      for (int slot = 0; slot < 64; slot++) begin
+        buffer_waiting[buffer] = buffer_waiting[buffer] | (eligible[slot] & (seq_q[slot][1:0] == 2'(buffer)));
+      end
+    end
+  end
+
+  always_comb begin
+    drain_buffer = drain_first;
+    for (int age = 3; age >= 0; age--) begin
+      if (buffer_waiting[drain_first + 2'(age)]) begin
+        drain_buffer = drain_first + 2'(age);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_buffer_q <= drain_buffer;
+  end
+
+  blu_rob_pick #(
+    .WIDTH (64)
+  ) u_first_pick (
+    .request (eligible_first),
+    .found   (first_found),
+    .index   (first_index)
+  );
 
   blu_rob_pick #(
     .WIDTH (64)
   ) u_drain_pick (
     .request (eligible),
-    .found   (pick_found),
-    .index   (pick_index)
+    .found   (waiting),
+    .index   (any_index)
   );
 
+  assign pick_found = waiting;
+  assign pick_index = first_found ? first_index : any_index;
+
   // BYPASS
-  // A line that completes a row of the draining block goes straight to the
-  // output register when nothing else is due there. A one-line row is never
+  // A line that completes a row of a block with a command goes straight to
+  // the output register when nothing else is due there. A one-line row is never
   // written. The completing line of a two-line row is held in the output
   // register while its partner is read, and the partner's bytes are merged in
   // at the next edge.
@@ -121,12 +166,11 @@ module blu_rob (
 
   assign line_due = due_q[line_slot];
   assign line_row = row_q[line_slot];
-  assign room = drain_active & (line_seq == drain_seq) & ~waiting & ~read_busy_q & ~merge_q;
+  assign room = drain_mask[line_seq] & ~waiting & ~read_busy_q & ~merge_q;
   assign capture = line_valid & room;
   assign bypass_one = capture & ~line_two;
   assign bypass_two = capture & line_two & (line_due == 2'd1);
   assign write = line_valid & ~bypass_one & ~bypass_two;
-  assign drained = pick_found | bypass_one | bypass_two;
 
   // MACROS
   logic         read_enable;
@@ -154,7 +198,7 @@ module blu_rob (
   // pick. The slot cannot be allocated again before that.
   logic [5:0]  read_index_q;
   logic [4:0]  merge_row_q;
-  logic        merge_buf_q;
+  logic [1:0]  merge_buf_q;
   logic [63:0] merge_mask_q;
 
   always_ff @(posedge clk) begin
@@ -176,7 +220,7 @@ module blu_rob (
   always_ff @(posedge clk) begin
     if (bypass_two) begin
       merge_row_q <= line_row;
-      merge_buf_q <= line_seq[0];
+      merge_buf_q <= line_seq[1:0];
       merge_mask_q <= ~line_mask;
     end
   end
@@ -194,10 +238,10 @@ module blu_rob (
   always_ff @(posedge clk) begin
     if (bypass_one) begin
       out_row <= line_row;
-      out_buf <= line_seq[0];
+      out_buf <= line_seq[1:0];
     end else if (read_busy_q) begin
       out_row <= row_q[read_index_q];
-      out_buf <= seq_q[read_index_q][0];
+      out_buf <= seq_q[read_index_q][1:0];
     end else if (merge_q) begin
       out_row <= merge_row_q;
       out_buf <= merge_buf_q;
@@ -256,6 +300,15 @@ module blu_rob (
         lines_q <= alloc_two ? 2'd2 : 2'd1;
       end else if (line_hit[slot]) begin
         lines_q <= lines_q - 2'd1;
+      end
+    end
+
+    // An allocation in the cycle of the command finds the block in the mask already.
+    always_ff @(posedge clk) begin
+      if (alloc_mask[slot]) begin
+        commanded_q[slot] <= drain_mask[alloc_seq];
+      end else if (cmd_valid & (cmd_seq == block_q)) begin
+        commanded_q[slot] <= 1'b1;
       end
     end
 

@@ -1,4 +1,4 @@
-// Drain sequencer that commands the slices once per block and lets the ROB drain that block.
+// Drain sequencer that commands the slices once per block and tells the ROB which blocks may drain.
 module blu_seq (
   input  logic       clk,
   input  logic       rst_n,
@@ -19,12 +19,12 @@ module blu_seq (
   input  logic [7:0] command_first_reg,
   input  logic       command_last,
 
-  input  logic       drained,
-  output logic       drain_active,
-  output logic [3:0] drain_seq,
+  output logic [15:0] drain_mask,   // blocks with a command, by sequence number
+  output logic [1:0]  drain_first,  // buffer of the oldest of them
 
   output logic       cmd_valid,
-  output logic       cmd_buf,
+  output logic [3:0] cmd_seq,
+  output logic [1:0] cmd_buf,
   output logic [2:0] cmd_mode,
   output logic [6:0] cmd_width,
   output logic [5:0] cmd_height,
@@ -38,41 +38,50 @@ module blu_seq (
   output logic       cmd_last
 );
 
-  logic [3:0] next_q;           // next block to command
-  logic [5:0] rows_left_q;
-  logic [3:0] unfinished;
-  logic       pending;
-  logic       buffer_free;
-  logic       drain_done;
-  logic       start;
+  logic [3:0]  next_q;          // next block to command
+  logic [3:0]  released_q;
+  logic [3:0]  unfinished;
+  logic        pending;
+  logic        buffer_free;
+  logic        start;
+  logic [15:0] command_bit;
+  logic [15:0] release_bit;
 
   // NEXT COMMAND
-  // Block n takes buffer n mod 2, which is free once the last register of
-  // block n - 2 has reached the shuffle's lane station. A block is commanded
-  // once the previous block's rows have all left the ROB, so the drain moves
-  // from block to block in order.
+  // Block n takes buffer n mod 4, which is free once the last register of
+  // block n - 4 has reached the shuffle's lane station. Every block with a
+  // command drains, so its rows go to the slices as they complete.
   assign unfinished = next_q - block_released;
   assign pending = next_q != block_tail;
-  assign buffer_free = unfinished[3:1] == 3'd0;
-  assign drain_done = ~drain_active | (rows_left_q == 6'd0);
-  assign start = pending & buffer_free & drain_done;
+  assign buffer_free = unfinished[3:2] == 2'd0;
+  assign start = pending & buffer_free;
   assign command_index = next_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_q <= 4'd0;
-      drain_active <= 1'b0;
-      drain_seq <= 4'd0;
-      rows_left_q <= 6'd0;
     end else if (start) begin
       next_q <= next_q + 4'd1;
-      drain_active <= 1'b1;
-      drain_seq <= next_q;
-      rows_left_q <= command_row_hi - command_row_lo;
-    end else if (drained) begin
-      rows_left_q <= rows_left_q - 6'd1;
     end
   end
+
+  // DRAIN MASK
+  // A block leaves the mask once its last register is out of the slices, when
+  // all its rows have long left the ROB.
+  assign command_bit = {15'd0, start} << next_q;
+  assign release_bit = {15'd0, released_q != block_released} << released_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      released_q <= 4'd0;
+      drain_mask <= 16'd0;
+    end else begin
+      released_q <= block_released;
+      drain_mask <= (drain_mask & ~release_bit) | command_bit;
+    end
+  end
+
+  assign drain_first = released_q[1:0];
 
   // COMMAND REGISTER
   always_ff @(posedge clk) begin
@@ -94,7 +103,8 @@ module blu_seq (
   );
 
   always_ff @(posedge command_clk) begin
-    cmd_buf <= next_q[0];
+    cmd_seq <= next_q;
+    cmd_buf <= next_q[1:0];
     cmd_mode <= command_mode;
     cmd_width <= command_bytes;
     cmd_height <= command_height;

@@ -10,7 +10,7 @@ module blu_shuf (
 
   output logic [3:0]        block_released,
   input  logic              info_valid,
-  input  logic              info_buf,
+  input  logic [1:0]        info_buf,
   input  logic [2:0]        info_mode,
   input  logic [6:0]        info_width,
   input  logic [5:0]        info_regs,
@@ -56,18 +56,18 @@ module blu_shuf (
   end
 
   // BLOCK INFORMATION
-  // A block is commanded only once the last register of the block two before
-  // it has reached the lane station, so two blocks at most lie between the
+  // A block is commanded only once the last register of the block four before
+  // it has reached the lane station, so four blocks at most lie between the
   // command and the shuffle, one in each staging buffer. Their settings are
   // kept per buffer. A buffer's settings are replaced one edge after the
   // shuffle register has taken the last register of its previous block.
-  logic [2:0] mode_q [2];
-  logic [6:0] width_q [2];
-  logic [5:0] regs_q [2];
-  logic [7:0] reg_q [2];
-  logic       last_q [2];
+  logic [2:0] mode_q [4];
+  logic [6:0] width_q [4];
+  logic [5:0] regs_q [4];
+  logic [7:0] reg_q [4];
+  logic       last_q [4];
 
-  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_info
+  for (genvar buffer = 0; buffer < 4; buffer++) begin : g_info
     logic       info_clk;
     logic [2:0] buffer_mode_q;
     logic [6:0] buffer_width_q;
@@ -77,7 +77,7 @@ module blu_shuf (
 
     blu_clock_gate u_info_gate (
       .clk         (clk),
-      .enable      ((info_valid & (info_buf == 1'(buffer))) | ~rst_n),
+      .enable      ((info_valid & (info_buf == 2'(buffer))) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (info_clk)
     );
@@ -104,11 +104,11 @@ module blu_shuf (
   logic [3:0] arrival_block_q;
   logic [5:0] arrival_count_q;    // register of the block
   logic [3:0] arrival_column_q;   // column of a transposed register
-  logic       arrival_buffer;
+  logic [1:0] arrival_buffer;
   logic       arrival_last;
   logic       arrival_column_end;
 
-  assign arrival_buffer = arrival_block_q[0];
+  assign arrival_buffer = arrival_block_q[1:0];
   assign arrival_last = arrival_count_q == regs_q[arrival_buffer] - 6'd1;
   assign arrival_column_end = {3'd0, arrival_column_q} == width_q[arrival_buffer] - 7'd1;
 
@@ -127,7 +127,7 @@ module blu_shuf (
   assign block_released = arrival_block_q;
 
   // STATION COUNT
-  logic       station_buffer_q;
+  logic [1:0] station_buffer_q;
   logic       station_last_q;
   logic [5:0] count_q;
   logic [1:0] segment_q;          // segment of a transposed register's column

@@ -1,10 +1,10 @@
-// One slice of the BLU: stages two blocks and gives four dwords of every register.
+// One slice of the BLU: stages four blocks and gives four dwords of every register.
 module blu_slice (
     input  logic         clk,
     input  logic         rst_n,
 
     input  logic         cmd_valid,
-    input  logic         cmd_buf,
+    input  logic [1:0]   cmd_buf,
     input  logic [2:0]   cmd_mode,
     input  logic [6:0]   cmd_width,
     input  logic [5:0]   cmd_height,
@@ -13,7 +13,7 @@ module blu_slice (
     input  logic [1:0]   cmd_index,
 
     input  logic         seg_valid,
-    input  logic         seg_buf,
+    input  logic [1:0]   seg_buf,
     input  logic [4:0]   seg_row,
     input  logic [127:0] seg_data,
 
@@ -31,7 +31,7 @@ module blu_slice (
     // These take no reset. The top resets the registers that drive cmd_valid
     // and seg_valid one cycle ahead of the slice, so both are low as it leaves reset.
     logic         cmd_valid_q;
-    logic         cmd_buf_q;
+    logic [1:0]   cmd_buf_q;
     logic [2:0]   cmd_mode_q;
     logic [6:0]   cmd_width_q;
     logic [5:0]   cmd_height_q;
@@ -39,7 +39,7 @@ module blu_slice (
     logic [5:0]   cmd_row_hi_q;
     logic [1:0]   cmd_index_q;
     logic         seg_valid_q;
-    logic         seg_buf_q;
+    logic [1:0]   seg_buf_q;
     logic [4:0]   seg_row_q;
     logic [127:0] seg_data_q;
 
@@ -59,22 +59,24 @@ module blu_slice (
     end
 
     // BLOCK STATE
-    logic [1:0]      load;
-    logic [1:0][4:0] mode;
-    logic [1:0][5:0] height;
-    logic [1:0][5:0] row_lo;
-    logic [1:0][5:0] row_hi;
-    logic [1:0][4:0] major_last;
-    logic [1:0][1:0] minor_last;
-    logic [1:0][1:0] index_last;
-    logic [1:0][6:0] dword_limit;
-    logic [1:0][4:0] lead_row;
-    logic [1:0]      ready;
-    logic [1:0]      read_ready;
+    logic [3:0]      load;
+    logic [3:0][4:0] mode;
+    logic [3:0][5:0] height;
+    logic [3:0][5:0] row_lo;
+    logic [3:0][5:0] row_hi;
+    logic [3:0][4:0] major_last;
+    logic [3:0][1:0] minor_last;
+    logic [3:0][1:0] index_last;
+    logic [3:0][6:0] dword_limit;
+    logic [3:0][4:0] lead_row;
+    logic [3:0][31:0] rows_in;
+    logic [3:0]      complete;
+    logic [3:0]      pending;
+    logic [3:0]      read_ready;
     logic            read_done;
-    logic            read_done_buf;
+    logic [1:0]      read_done_buf;
     logic            out_done;
-    logic            out_done_buf;
+    logic [1:0]      out_done_buf;
 
     blu_slice_block u_block (
         .clk           (clk),
@@ -90,6 +92,7 @@ module blu_slice (
         .slice_index   (cmd_index_q),
         .row_valid     (seg_valid_q),
         .row_buf       (seg_buf_q),
+        .row_number    (seg_row_q),
         .read_done     (read_done),
         .read_done_buf (read_done_buf),
         .out_done      (out_done),
@@ -104,13 +107,15 @@ module blu_slice (
         .index_last    (index_last),
         .dword_limit   (dword_limit),
         .lead_row      (lead_row),
-        .ready         (ready),
+        .rows_in       (rows_in),
+        .complete      (complete),
+        .pending       (pending),
         .read_ready    (read_ready)
     );
 
     // CAPTURE
-    logic [1:0][4:0][127:0] capture_data;
-    logic [1:0][4:0]        present;
+    logic [3:0][4:0][127:0] capture_data;
+    logic [3:0][4:0]        present;
 
     blu_slice_capture u_capture (
         .clk          (clk),
@@ -129,21 +134,40 @@ module blu_slice (
     );
 
     // STAGING BUFFERS
-    // A buffer takes rows only after its previous block is out and is read only
-    // once its block is complete, so a write and a read never meet in one buffer.
-    logic                   ram_read;
-    logic                   ram_read_buf;
-    logic [4:0]             ram_read_row;
-    logic [1:0][127:0]      ram_read_data;
+    // Buffer b holds its rows at words 32b to 32b + 31 of both pairs. The reader
+    // takes at most one row a cycle, so each row is written into the pair that
+    // the reader does not address in that cycle and its pair is kept for the read.
+    logic              ram_read;
+    logic [1:0]        ram_read_buf;
+    logic [4:0]        ram_read_row;
+    logic              ram_read_pair;
+    logic              read_pair_q;
+    logic              write_pair;
+    logic [127:0]      row_pair_q;      // pair of row r of buffer b at bit 32b + r
+    logic [1:0][127:0] pair_data;
+    logic [127:0]      ram_read_data;
 
-    for (genvar b = 0; b < 2; b++) begin : g_stage
+    assign ram_read_pair = row_pair_q[{ram_read_buf, ram_read_row}];
+    assign write_pair = ram_read && !ram_read_pair;
+
+    always_ff @(posedge clk) begin
+        if (seg_valid_q) begin
+            row_pair_q[{seg_buf_q, seg_row_q}] <= write_pair;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        read_pair_q <= ram_read_pair;
+    end
+
+    for (genvar p = 0; p < 2; p++) begin : g_stage
         logic       write;
         logic       read;
-        logic [4:0] address;
+        logic [6:0] address;
 
-        assign write = seg_valid_q && (seg_buf_q == 1'(b));
-        assign read = ram_read && (ram_read_buf == 1'(b));
-        assign address = write ? seg_row_q : ram_read_row;
+        assign write = seg_valid_q && (write_pair == 1'(p));
+        assign read = ram_read && (ram_read_pair == 1'(p));
+        assign address = write ? {seg_buf_q, seg_row_q} : {ram_read_buf, ram_read_row};
 
         blu_stage_ram u_ram (
             .clk        (clk),
@@ -151,9 +175,11 @@ module blu_slice (
             .write      (write),
             .address    (address),
             .write_data (seg_data_q),
-            .read_data  (ram_read_data[b])
+            .read_data  (pair_data[p])
         );
     end
+
+    assign ram_read_data = read_pair_q ? pair_data[1] : pair_data[0];
 
     // GATHER
     logic                   out_free;
@@ -172,6 +198,7 @@ module blu_slice (
         .row_hi        (row_hi),
         .major_last    (major_last),
         .minor_last    (minor_last),
+        .rows_in       (rows_in),
         .read_ready    (read_ready),
         .read_done     (read_done),
         .read_done_buf (read_done_buf),
@@ -198,7 +225,9 @@ module blu_slice (
         .minor_last   (minor_last),
         .index_last   (index_last),
         .dword_limit  (dword_limit),
-        .ready        (ready),
+        .rows_in      (rows_in),
+        .complete     (complete),
+        .pending      (pending),
         .out_done     (out_done),
         .out_done_buf (out_done_buf),
         .capture_data (capture_data),

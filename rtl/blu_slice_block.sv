@@ -1,11 +1,11 @@
-// Block parameters and fill state of the two staging buffers.
+// Block parameters and fill state of the four staging buffers.
 module blu_slice_block (
     input  logic            clk,
     input  logic            rst_n,
     input  logic            scan_en,
 
     input  logic            cmd_valid,
-    input  logic            cmd_buf,
+    input  logic [1:0]      cmd_buf,
     input  logic [2:0]      cmd_mode,
     input  logic [6:0]      cmd_width,
     input  logic [5:0]      cmd_height,
@@ -14,24 +14,27 @@ module blu_slice_block (
     input  logic [1:0]      slice_index,
 
     input  logic            row_valid,
-    input  logic            row_buf,
+    input  logic [1:0]      row_buf,
+    input  logic [4:0]      row_number,
     input  logic            read_done,
-    input  logic            read_done_buf,
+    input  logic [1:0]      read_done_buf,
     input  logic            out_done,
-    input  logic            out_done_buf,
+    input  logic [1:0]      out_done_buf,
 
-    output logic [1:0]      load,
-    output logic [1:0][4:0] mode,
-    output logic [1:0][5:0] height,
-    output logic [1:0][5:0] row_lo,
-    output logic [1:0][5:0] row_hi,
-    output logic [1:0][4:0] major_last,
-    output logic [1:0][1:0] minor_last,
-    output logic [1:0][1:0] index_last,     // last register of the last segment or of a VNNI unit
-    output logic [1:0][6:0] dword_limit,
-    output logic [1:0][4:0] lead_row,       // first row of unit 1, captured on arrival
-    output logic [1:0]      ready,
-    output logic [1:0]      read_ready
+    output logic [3:0]      load,
+    output logic [3:0][4:0] mode,
+    output logic [3:0][5:0] height,
+    output logic [3:0][5:0] row_lo,
+    output logic [3:0][5:0] row_hi,
+    output logic [3:0][4:0] major_last,
+    output logic [3:0][1:0] minor_last,
+    output logic [3:0][1:0] index_last,     // last register of the last segment or of a VNNI unit
+    output logic [3:0][6:0] dword_limit,
+    output logic [3:0][4:0] lead_row,       // first row of unit 1, captured on arrival
+    output logic [3:0][31:0] rows_in,       // row written, or outside the row range
+    output logic [3:0]      complete,
+    output logic [3:0]      pending,
+    output logic [3:0]      read_ready
 );
 
     // COMMAND DECODE
@@ -42,7 +45,7 @@ module blu_slice_block (
     logic [1:0] new_minor_last;
     logic [1:0] new_index_last;
     logic [6:0] new_dword_limit;
-    logic [5:0] new_count;
+    logic [31:0] new_outside;
     logic [1:0] first_offset;
     logic [1:0] second_offset;
     logic [4:0] new_lead_row;
@@ -69,7 +72,9 @@ module blu_slice_block (
                            | ({7{new_mode[3]}} & (cmd_width >> 1))
                            | ({7{new_mode[4]}} & cmd_width);
 
-    assign new_count = (cmd_row_hi > cmd_row_lo) ? cmd_row_hi - cmd_row_lo : 6'd0;
+    for (genvar r = 0; r < 32; r++) begin : g_outside
+        assign new_outside[r] = (6'(r) < cmd_row_lo) || (6'(r) >= cmd_row_hi);
+    end
 
     assign first_offset = 2'd0 - slice_index;
     assign second_offset = 2'd1 - slice_index;
@@ -80,11 +85,12 @@ module blu_slice_block (
                         | ({5{new_mode[1]}} & ((new_minor_last != 2'd0) ? {3'd0, second_offset} : {3'b100, first_offset}))
                         | ({5{new_mode[2]}} & ((new_minor_last != 2'd0) ? {3'd0, second_offset} : {3'b010, first_offset}));
 
-    assign load[0] = cmd_valid && !cmd_buf;
-    assign load[1] = cmd_valid && cmd_buf;
+    for (genvar b = 0; b < 4; b++) begin : g_load
+        assign load[b] = cmd_valid && (cmd_buf == 2'(b));
+    end
 
     // PER BUFFER
-    for (genvar b = 0; b < 2; b++) begin : g_buffer
+    for (genvar b = 0; b < 4; b++) begin : g_buffer
         logic       params_clk;
         logic [4:0] mode_q;
         logic [5:0] height_q;
@@ -95,8 +101,8 @@ module blu_slice_block (
         logic [1:0] index_last_q;
         logic [6:0] dword_limit_q;
         logic [4:0] lead_row_q;
-        logic [5:0] remaining;
-        logic       pending;
+        logic [31:0] rows_in_q;
+        logic       pending_q;
         logic       read_finished;
 
         blu_clock_gate u_params_gate (
@@ -128,35 +134,37 @@ module blu_slice_block (
         assign dword_limit[b] = dword_limit_q;
         assign lead_row[b] = lead_row_q;
 
-        // Rows in range still to come
+        // Rows in
         always_ff @(posedge clk) begin
             if (load[b]) begin
-                remaining <= new_count;
-            end else if (row_valid && (row_buf == 1'(b))) begin
-                remaining <= remaining - 6'd1;
+                rows_in_q <= new_outside;
+            end else if (row_valid && (row_buf == 2'(b))) begin
+                rows_in_q[row_number] <= 1'b1;
             end
         end
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
-                pending <= 1'b0;
+                pending_q <= 1'b0;
             end else if (load[b]) begin
-                pending <= 1'b1;
-            end else if (out_done && (out_done_buf == 1'(b))) begin
-                pending <= 1'b0;
+                pending_q <= 1'b1;
+            end else if (out_done && (out_done_buf == 2'(b))) begin
+                pending_q <= 1'b0;
             end
         end
 
         always_ff @(posedge clk) begin
             if (load[b]) begin
                 read_finished <= 1'b0;
-            end else if (read_done && (read_done_buf == 1'(b))) begin
+            end else if (read_done && (read_done_buf == 2'(b))) begin
                 read_finished <= 1'b1;
             end
         end
 
-        assign ready[b] = pending && (remaining == 6'd0);
-        assign read_ready[b] = ready[b] && !read_finished;
+        assign rows_in[b] = rows_in_q;
+        assign complete[b] = &rows_in_q;
+        assign pending[b] = pending_q;
+        assign read_ready[b] = pending_q && !read_finished;
     end
 
 endmodule

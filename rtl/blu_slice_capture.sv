@@ -6,16 +6,16 @@ module blu_slice_capture (
     input  logic [1:0]             slice_index,
 
     input  logic                   row_valid,
-    input  logic                   row_buf,
+    input  logic [1:0]             row_buf,
     input  logic [4:0]             row_number,
     input  logic [127:0]           row_data,
 
-    input  logic [1:0]             load,
-    input  logic [1:0][4:0]        mode,
-    input  logic [1:0][4:0]        lead_row,
+    input  logic [3:0]             load,
+    input  logic [3:0][4:0]        mode,
+    input  logic [3:0][4:0]        lead_row,
 
-    output logic [1:0][4:0][127:0] capture_data,    // slots 0 to 3 hold unit 0, slot 4 the lead row
-    output logic [1:0][4:0]        present
+    output logic [3:0][4:0][127:0] capture_data,    // slots 0 to 3 hold unit 0, slot 4 the lead row
+    output logic [3:0][4:0]        present
 );
 
     // SLOT DECODE
@@ -44,14 +44,14 @@ module blu_slice_capture (
     assign slot_hit[4] = (row_number == lead_row[row_buf]);
 
     // CAPTURE REGISTERS
-    for (genvar b = 0; b < 2; b++) begin : g_buffer
+    for (genvar b = 0; b < 4; b++) begin : g_buffer
         for (genvar m = 0; m < 5; m++) begin : g_slot
             logic         write;
             logic         slot_clk;
             logic [127:0] data_q;
             logic         present_q;
 
-            assign write = row_valid && (row_buf == 1'(b)) && slot_hit[m];
+            assign write = row_valid && (row_buf == 2'(b)) && slot_hit[m];
 
             blu_clock_gate u_gate (
                 .clk         (clk),

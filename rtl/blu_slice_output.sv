@@ -5,18 +5,20 @@ module blu_slice_output (
     input  logic                   scan_en,
     input  logic [1:0]             slice_index,
 
-    input  logic [1:0][4:0]        mode,
-    input  logic [1:0][5:0]        height,
-    input  logic [1:0][4:0]        major_last,
-    input  logic [1:0][1:0]        minor_last,
-    input  logic [1:0][1:0]        index_last,
-    input  logic [1:0][6:0]        dword_limit,
-    input  logic [1:0]             ready,
+    input  logic [3:0][4:0]        mode,
+    input  logic [3:0][5:0]        height,
+    input  logic [3:0][4:0]        major_last,
+    input  logic [3:0][1:0]        minor_last,
+    input  logic [3:0][1:0]        index_last,
+    input  logic [3:0][6:0]        dword_limit,
+    input  logic [3:0][31:0]       rows_in,
+    input  logic [3:0]             complete,
+    input  logic [3:0]             pending,
     output logic                   out_done,
-    output logic                   out_done_buf,
+    output logic [1:0]             out_done_buf,
 
-    input  logic [1:0][4:0][127:0] capture_data,
-    input  logic [1:0][4:0]        present,
+    input  logic [3:0][4:0][127:0] capture_data,
+    input  logic [3:0][4:0]        present,
     input  logic [1:0][3:0][127:0] gather_data,
     input  logic [1:0][3:0]        gather_valid,
     input  logic [1:0]             gather_full,
@@ -33,7 +35,7 @@ module blu_slice_output (
     localparam logic [1:0] LATER_UNIT = 2'd2;
 
     // OUTPUT SEQUENCER STATE
-    logic       buffer;
+    logic [1:0] buffer;
     logic       set;
     logic [1:0] phase;
     logic [4:0] major;
@@ -46,6 +48,7 @@ module blu_slice_output (
     logic [1:0] block_minor_last;
     logic       single_row;
     logic [3:0][4:0] unit_rows;
+    logic       unit_ready;
     logic       last_unit;
     logic [4:0] next_major;
     logic [1:0] next_minor;
@@ -62,13 +65,20 @@ module blu_slice_output (
         .minor       (minor),
         .major_last  (major_last[buffer]),
         .minor_last  (block_minor_last),
+        .rows_in     (rows_in[buffer]),
         .rows        (unit_rows),
+        .unit_ready  (unit_ready),
         .last_unit   (last_unit),
         .next_major  (next_major),
         .next_minor  (next_minor)
     );
 
     // NEXT REGISTER
+    // A block that follows straight on from the previous one starts once its
+    // first group is in, and later groups can hold its output back. A block
+    // that starts after a pause waits for all its rows, so that the stream it
+    // starts does not stop for a late line.
+    logic       format_valid;
     logic       uses_gather;
     logic       fire;
     logic [1:0] unit_index_last;
@@ -79,11 +89,11 @@ module blu_slice_output (
 
     always_comb begin
         if (phase == FIRST_UNIT) begin
-            fire = ready[buffer];
+            fire = pending[buffer] && (complete[buffer] || (format_valid && unit_ready));
         end else if (uses_gather) begin
             fire = gather_full[set];
         end else begin
-            fire = 1'b1;
+            fire = unit_ready;
         end
     end
 
@@ -99,7 +109,7 @@ module blu_slice_output (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            buffer <= 1'b0;
+            buffer <= 2'd0;
             set <= 1'b0;
             phase <= FIRST_UNIT;
             major <= 5'd0;
@@ -114,7 +124,7 @@ module blu_slice_output (
                     set <= !set;
                 end
                 if (last_unit) begin
-                    buffer <= !buffer;
+                    buffer <= buffer + 2'd1;
                     phase <= FIRST_UNIT;
                     major <= 5'd0;
                     minor <= 2'd0;
@@ -131,23 +141,30 @@ module blu_slice_output (
     logic [3:0][127:0] rows;
 
     for (genvar m = 0; m < 4; m++) begin : g_row
-        logic [1:0] from_capture;
+        logic [3:0] from_capture;
+        logic [3:0] from_lead;
         logic [1:0] from_gather;
-        logic [1:0] from_lead;
         logic       gather_row;
 
         assign gather_row = (phase == LATER_UNIT) || ((phase == SECOND_UNIT) && (m != 0));
 
-        for (genvar b = 0; b < 2; b++) begin : g_source
-            assign from_capture[b] = (phase == FIRST_UNIT) && (buffer == 1'(b)) && present[b][m];
-            assign from_lead[b] = (m == 0) && (phase == SECOND_UNIT) && (buffer == 1'(b)) && present[b][4];
-            assign from_gather[b] = gather_row && (set == 1'(b)) && gather_valid[b][m];
+        for (genvar b = 0; b < 4; b++) begin : g_buffer
+            assign from_capture[b] = (phase == FIRST_UNIT) && (buffer == 2'(b)) && present[b][m];
+            assign from_lead[b] = (m == 0) && (phase == SECOND_UNIT) && (buffer == 2'(b)) && present[b][4];
+        end
+
+        for (genvar x = 0; x < 2; x++) begin : g_set
+            assign from_gather[x] = gather_row && (set == 1'(x)) && gather_valid[x][m];
         end
 
         assign rows[m] = ({128{from_capture[0]}} & capture_data[0][m])
                        | ({128{from_capture[1]}} & capture_data[1][m])
+                       | ({128{from_capture[2]}} & capture_data[2][m])
+                       | ({128{from_capture[3]}} & capture_data[3][m])
                        | ({128{from_lead[0]}} & capture_data[0][4])
                        | ({128{from_lead[1]}} & capture_data[1][4])
+                       | ({128{from_lead[2]}} & capture_data[2][4])
+                       | ({128{from_lead[3]}} & capture_data[3][4])
                        | ({128{from_gather[0]}} & gather_data[0][m])
                        | ({128{from_gather[1]}} & gather_data[1][m]);
     end
@@ -176,7 +193,6 @@ module blu_slice_output (
 
     // FORMAT STAGE
     logic         format_clk;
-    logic         format_valid;
     logic [3:0]   format_dwen;
     logic [127:0] format_data;
 

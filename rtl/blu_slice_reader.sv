@@ -5,19 +5,20 @@ module blu_slice_reader (
     input  logic                   scan_en,
     input  logic [1:0]             slice_index,
 
-    input  logic [1:0][4:0]        mode,
-    input  logic [1:0][5:0]        row_lo,
-    input  logic [1:0][5:0]        row_hi,
-    input  logic [1:0][4:0]        major_last,
-    input  logic [1:0][1:0]        minor_last,
-    input  logic [1:0]             read_ready,
+    input  logic [3:0][4:0]        mode,
+    input  logic [3:0][5:0]        row_lo,
+    input  logic [3:0][5:0]        row_hi,
+    input  logic [3:0][4:0]        major_last,
+    input  logic [3:0][1:0]        minor_last,
+    input  logic [3:0][31:0]       rows_in,
+    input  logic [3:0]             read_ready,
     output logic                   read_done,
-    output logic                   read_done_buf,
+    output logic [1:0]             read_done_buf,
 
     output logic                   ram_read,
-    output logic                   ram_read_buf,
+    output logic [1:0]             ram_read_buf,
     output logic [4:0]             ram_read_row,
-    input  logic [1:0][127:0]      ram_read_data,
+    input  logic [127:0]           ram_read_data,   // the cycle after the read
 
     input  logic                   out_free,        // the output releases gather set out_set at this edge
     input  logic                   out_set,
@@ -28,7 +29,7 @@ module blu_slice_reader (
 
     // READ SEQUENCER STATE
     logic       busy;
-    logic       buffer;
+    logic [1:0] buffer;
     logic       set;
     logic [4:0] major;
     logic [1:0] minor;
@@ -58,6 +59,7 @@ module blu_slice_reader (
     logic [1:0] unit_minor;
     logic [1:0] unit_index;
     logic [3:0][4:0] unit_rows;
+    logic       unit_ready;
     logic       last_unit;
     logic [4:0] next_major;
     logic [1:0] next_minor;
@@ -99,7 +101,9 @@ module blu_slice_reader (
         .minor       (unit_minor),
         .major_last  (block_major_last),
         .minor_last  (block_minor_last),
+        .rows_in     (rows_in[buffer]),
         .rows        (unit_rows),
+        .unit_ready  (unit_ready),
         .last_unit   (last_unit),
         .next_major  (next_major),
         .next_minor  (next_minor)
@@ -110,7 +114,7 @@ module blu_slice_reader (
 
     assign active = busy || (start && has_reads);
     assign set_free = !gather_full[set] || (out_free && (out_set == set));
-    assign issue = active && set_free;
+    assign issue = active && set_free && unit_ready;
     assign unit_end = (unit_index == index_last);
     assign block_end = unit_end && last_unit;
 
@@ -126,18 +130,18 @@ module blu_slice_reader (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             busy <= 1'b0;
-            buffer <= 1'b0;
+            buffer <= 2'd0;
             set <= 1'b0;
         end else if (issue) begin
             busy <= !block_end;
             if (block_end) begin
-                buffer <= !buffer;
+                buffer <= buffer + 2'd1;
             end
             if (unit_end) begin
                 set <= !set;
             end
         end else if (skip) begin
-            buffer <= !buffer;
+            buffer <= buffer + 2'd1;
         end
     end
 
@@ -158,11 +162,9 @@ module blu_slice_reader (
     // READ DATA STAGE
     logic       pipe_valid;
     logic       pipe_in_range;
-    logic       pipe_buf;
     logic       pipe_set;
     logic [1:0] pipe_index;
     logic       pipe_last;
-    logic [127:0] read_data;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -174,13 +176,10 @@ module blu_slice_reader (
 
     always_ff @(posedge clk) begin
         pipe_in_range <= row_in_range;
-        pipe_buf <= buffer;
         pipe_set <= set;
         pipe_index <= unit_index;
         pipe_last <= unit_end;
     end
-
-    assign read_data = pipe_buf ? ram_read_data[1] : ram_read_data[0];
 
     // GATHER SETS
     for (genvar x = 0; x < 2; x++) begin : g_set
@@ -200,7 +199,7 @@ module blu_slice_reader (
             );
 
             always_ff @(posedge row_clk) begin
-                data_q <= read_data;
+                data_q <= ram_read_data;
             end
 
             always_ff @(posedge clk) begin

@@ -1,17 +1,17 @@
-// One staging buffer of 256 words of 128 bits, built from two single-port macros.
+// One staging pair of 256 words of 128 bits, built from two single-port macros.
 module blu_stage_ram (
     input  logic         clk,
     input  logic         enable,
     input  logic         write,
-    input  logic [4:0]   address,
+    input  logic [6:0]   address,
     input  logic [127:0] write_data,
     output logic [127:0] read_data
 );
 
-    // Row r sits at word r; the upper words are not used.
+    // Row r of buffer b sits at word 32b + r, and the upper half is not used.
     logic [7:0] word;
 
-    assign word = {3'd0, address};
+    assign word = {1'b0, address};
 
     fakeram_256x64 u_low (
         .clk     (clk),

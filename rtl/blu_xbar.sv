@@ -6,11 +6,11 @@ module blu_xbar (
 
   input  logic                  row_valid,
   input  logic [4:0]            row_index,
-  input  logic                  row_buf,
+  input  logic [1:0]            row_buf,
   input  logic [511:0]          row_data,
 
   input  logic                  cmd_valid,
-  input  logic                  cmd_buf,
+  input  logic [1:0]            cmd_buf,
   input  logic [2:0]            cmd_mode,
   input  logic [6:0]            cmd_width,
   input  logic [5:0]            cmd_height,
@@ -20,11 +20,11 @@ module blu_xbar (
   input  logic [6:0]            cmd_jhi,
 
   output logic [3:0]            seg_valid,
-  output logic [3:0]            seg_buf,
+  output logic [3:0][1:0]       seg_buf,
   output logic [3:0][4:0]       seg_row,
   output logic [3:0][127:0]     seg_data,
   output logic [3:0]            slice_cmd_valid,
-  output logic [3:0]            slice_cmd_buf,
+  output logic [3:0][1:0]       slice_cmd_buf,
   output logic [3:0][2:0]       slice_cmd_mode,
   output logic [3:0][6:0]       slice_cmd_width,
   output logic [3:0][5:0]       slice_cmd_height,
@@ -39,19 +39,19 @@ module blu_xbar (
 
   // BLOCK SETTINGS PER BUFFER
   // Loaded from the command register, a cycle before the block's first row can
-  // reach this stage. Consecutive blocks use the two buffers in turn, so the
-  // settings of the previous block stay in place for its last rows.
-  logic [63:0] keep_q [2];
-  logic [1:0]  transpose_q;
-  logic [1:0]  pairs_q;
-  logic [1:0]  quads_q;
+  // reach this stage. Blocks use the four buffers in turn, so the settings of
+  // earlier blocks stay in place for their last rows.
+  logic [63:0] keep_q [4];
+  logic [3:0]  transpose_q;
+  logic [3:0]  pairs_q;
+  logic [3:0]  quads_q;
   logic [63:0] keep;
 
   for (genvar j = 0; j < 64; j++) begin : g_keep
     assign keep[j] = (7'(j) >= cmd_jlo) & (7'(j) < cmd_jhi);
   end
 
-  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_settings
+  for (genvar buffer = 0; buffer < 4; buffer++) begin : g_settings
     logic        settings_clk;
     logic [63:0] keep_bits_q;
     logic        transpose_bit_q;
@@ -60,7 +60,7 @@ module blu_xbar (
 
     blu_clock_gate u_settings_gate (
       .clk         (clk),
-      .enable      ((cmd_valid & (cmd_buf == 1'(buffer))) | ~rst_n),
+      .enable      ((cmd_valid & (cmd_buf == 2'(buffer))) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (settings_clk)
     );
@@ -134,7 +134,7 @@ module blu_xbar (
   // MAP REGISTER
   logic              map_valid_q;
   logic [4:0]        map_row_q;
-  logic              map_buf_q;
+  logic [1:0]        map_buf_q;
   logic [3:0][127:0] map_data_q;
   logic              map_clk;
 
@@ -165,7 +165,7 @@ module blu_xbar (
   for (genvar s = 0; s < 4; s++) begin : g_station
     logic         station_clk;
     logic         valid_q;
-    logic         buf_q;
+    logic [1:0]   buf_q;
     logic [4:0]   row_q;
     logic [127:0] data_q;
     logic         cmd_valid_q;
