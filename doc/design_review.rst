@@ -162,3 +162,68 @@ Second review
        written with a byte mask, so a two-line row is one slot and one read,
        and the completing line merges with its partner in the bypass.
      - bench run ``latency`` (unaligned transpose with two-line rows)
+
+Review of the four-buffer staging
+---------------------------------
+
+Two staging buffers per slice left 382 idle cycles in the sustained workload
+and 19-cycle first writes on later blocks of a four-block descriptor, so each
+slice now stages four blocks and the ROB drains every commanded block. The
+change was reviewed the same way, from the requirements and the changed
+specification only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 28 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - ``rst_n`` sampled low at one edge only while the slices give a
+       block. The top leaves reset one cycle before the slices enter theirs,
+       so the lane station takes the slices' last register after reset and
+       the register count of buffer 0 starts one off.
+     - serious
+     - The lane station ignores ``lane_valid`` while the slices' reset copy
+       is asserted.
+     - bench run ``reset`` (one-cycle reset during output)
+   * - 2
+     - The requirements describe each slice staging two descriptors in its
+       four macros, a 128-bit pair each. The design stages four blocks (one
+       four-block descriptor) across both pairs, and leaves the upper half of
+       every macro unused.
+     - serious (deviation from the requirements)
+     - None yet. Four buffers are what the sustained rate and the
+       first-write latency need; eight buffers in the upper halves would stage
+       two four-block descriptors for about 2,000 more flops per slice. The
+       deviation stands open until the customer accepts it or the eight
+       buffers are built.
+     - workload and latency runs; open item in the sign-off list
+   * - 3
+     - Four one-row plain blocks and then nothing. The next buffer's
+       row-present bits still read all ones from its old block, so by the
+       written rule a slice could start it again.
+     - minor (gap in the text)
+     - Each buffer has a bit that says it holds a block, set by the command
+       and cleared by the last register and by reset. The RTL had it; the
+       interface specification now states it.
+     - bench run ``edges`` (one-row blocks)
+   * - 4
+     - Two 32-row blocks whose last lines arrive one cycle apart. The second
+       block's first write follows the first block's 32 writes, 42 cycles
+       after its last line.
+     - minor (definition)
+     - The latency of a later block counts from the later of its last line
+       and the end of the earlier blocks' writes, since the port is busy
+       before that.
+     - bench run ``latency``
+   * - 5
+     - The protocol model still encodes the old drain, and one of its
+       planted faults is now the intended behaviour.
+     - serious (process)
+     - The pipeline model is brought to the four-buffer drain with its own
+       planted faults.
+     - ``make model``

@@ -341,9 +341,12 @@ Latency and throughput
 
 The first-write latency of a block is counted from the cycle in which its last
 line is on the ``l1_ret_`` ports to the cycle in which its first register write
-is on the ``rf_`` ports, with no other traffic in the BLU. It is at most 15
-cycles in every mode, for every block of a descriptor, for rows of one or two
-lines, and for clipped blocks. With lines that return in 32 to 40 cycles, a
+is on the ``rf_`` ports, with no other traffic in the BLU. For a later block of a descriptor, whose
+first write must follow the earlier blocks' writes, the count starts at the
+later of its last line and the cycle after the earlier blocks' last write,
+because the register-file port is then busy and the 15 cycles are allowed
+without contention. The latency is at most 15 cycles in every mode, for every
+block of a descriptor, for rows of one or two lines, and for clipped blocks. With lines that return in 32 to 40 cycles, a
 stream of descriptors of aligned 64-byte-wide blocks of 16 or more rows writes
 one register per cycle once the first write is out.
 
@@ -524,8 +527,11 @@ The top keeps these rules, and the slice relies on them:
 - rows of different blocks that have their commands may come in any order
   between the blocks
 
-A slice gives the registers of its blocks in buffer order, and those of a
-block in order, one per cycle, skipping the registers that the mode leaves
+Each buffer has a bit that says it holds a block: the command sets it, the
+block's last register on ``lane_`` clears it, and reset clears it. A slice
+starts only a block whose buffer holds one, so a buffer's old rows and
+settings are never given twice. A slice gives the registers of its blocks in
+buffer order, and those of a block in order, one per cycle, skipping the registers that the mode leaves
 out for it. The rows of a block form groups: 1 row in plain mode, 2 in V16,
 4 in V8, 8 in T64 and 16 in T32. Rows outside the range are not waited for.
 A register can be on ``lane_`` no sooner than four cycles after the last row

@@ -439,12 +439,19 @@ module blu #(
     .test_mode  (test_mode)
   );
 
+  // A slice's output register still holds its last register in the first
+  // cycle of the slice's reset, which a one-cycle reset leaves after the
+  // top's, so the lane station ignores it then.
+  logic lane_valid_live;
+
+  assign lane_valid_live = lane_valid & slice_rst_n[0];
+
   // SHUFFLE
   blu_shuf u_shuf (
     .clk             (clk),
     .rst_n           (rst_sync_n),
     .scan_en         (scan_en),
-    .lane_valid      (lane_valid),
+    .lane_valid      (lane_valid_live),
     .lane_dwen       (lane_dwen),
     .lane_data       (lane_data),
     .block_released  (block_released),
