@@ -2,20 +2,23 @@ Protocol model
 ==============
 
 The L1 return path is the part of the BLU where requests meet. A tag is
-reused as soon as its line is back, lines come back in any order, a BLU
-reset can cut in while the L1 still holds lines, and the reorder buffer
-sends rows out by block through two bypasses. We checked this protocol in
-Murphi before its RTL, with two small models in ``model/murphi``:
+reused as soon as its line is back, lines come back in any order, and a BLU
+reset can cut in while the L1 still holds lines. The reorder buffer drains
+the complete rows of every commanded block, oldest block first, through two
+bypasses, and rows of different blocks may interleave on their way to the
+slices. Each slice stages four blocks, and block ``n`` takes buffer
+``n mod 4`` once block ``n - 4`` has given its last register. We check this
+protocol in Murphi with two small models in ``model/murphi``:
 
 - ``l1_messages.m`` holds the messages between the BLU and the L1
-- ``rob_pipeline.m`` holds the tracker, the ROB slot table, the drain and
-  the slice buffer handshake, cycle by cycle
+- ``rob_pipeline.m`` holds the address generator, the tracker, the ROB slot
+  table, the drain, the sequencer and the staging buffers, cycle by cycle
 
 ``make model`` generates each verifier with rumur, compiles it with
 ``-O2 -mcx16``, runs it on two threads and fails on any error, on a
 missing rumur, or when a model runs past 300 s. ``make model-faults`` runs
-the planted faults (see below) and fails unless each one is found. Both
-targets are in ``mk/model.mk`` and run outside CI.
+the planted faults (see below) and fails unless each one is found with its
+expected error. Both targets are in ``mk/model.mk`` and run outside CI.
 
 Message model
 -------------
@@ -57,64 +60,114 @@ line and one of two. Three requests then compete for two tags. The descriptor
 repeats, with a parity bit in the address so that a line of the previous
 descriptor cannot pass for one of the current.
 
+The drain of this model takes no account of block commands, which only
+narrow the rows that may leave, so the model still holds for the four-buffer
+design and was not changed.
+
 Pipeline model
 --------------
 
 One rule firing is one clock edge. The inputs of each cycle are chosen
 freely: which held tag the L1 returns (or none), ``l1_req_ready``, a BLU
-reset, which complete row the drain picks, and whether the L1 raises
+reset, which eligible slot the drain reads, and whether the L1 raises
 ``l1_idle`` in the cycle of its last return. The model holds these
 registers and tables:
 
-- the ``l1_req_`` port register with its hold, the ``l1_ret_`` return
-  register and the ``l1_idle`` port register
-- the tracker entries (slot and half of each tag) and the wait flag after
-  reset
-- the ROB slot table with the block, row and count of lines due per slot,
-  and the data of each half
-- the ROB read data register, the merge register that holds a completing
-  line for its partner, and the ROB output register
-- the address generator step, the block queue count, the drain head with
-  its count of rows sent, and the count of blocks with a command
-- both staging buffers of the slices (free, filling with a block, or giving
-  its registers) and the buffer that gives its output next
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
-The workload is a descriptor of three blocks, repeated. Block 0 is a
-one-line row then a two-line row, block 1 the reverse, and block 2 lies
-wholly outside the surface. The sizes are three tags, two ROB slots and two
-block queue entries. With these sizes both the tracker and the ROB
-fill. A block gives
-two registers at the slices.
+   * - unit
+     - state
+   * - ports
+     - ``l1_req_`` port register with its hold, ``l1_ret_`` return
+       register, ``l1_idle`` register and the wait flag after reset
+   * - address generator
+     - block queue tail, next block register, row stage (block, row, upper
+       line next) and the slot of a two-line row
+   * - tracker
+     - slot and half of each tag
+   * - ROB
+     - per slot: block sequence number, row, lines due, commanded bit and
+       the data of each half. ROB read register, merge register and ROB
+       output register
+   * - sequencer
+     - next block to command, ``released_q``, ``drain_mask`` and the
+       command register
+   * - slices
+     - per buffer: pending flag, block and row-present bits. Output
+       buffer, register count, a flag for a register given in the cycle
+       before, and the count of released blocks
 
-Data is the identity of a line. The L1 answers with the line of the request
-(or a marker for a line requested before the last reset), and each slot
-half keeps what was written into it. The model checks:
+The workload is a descriptor of four blocks, repeated, so block ``n`` is of
+kind ``n mod 4`` and goes to buffer ``n mod 4``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 12 44 44
+
+   * - kind
+     - row 0
+     - row 1
+   * - 0
+     - one line
+     - two lines
+   * - 1
+     - two lines
+     - one line
+   * - 2
+     - outside the surface
+     - outside the surface
+   * - 3
+     - outside the surface
+     - one line
+
+Each block gives two registers at the slices, register ``k`` from row ``k``,
+as in plain mode where a group is one row. The sizes are three tags, two ROB
+slots, two block queue entries, four staging buffers and 3-bit block
+sequence numbers. With these sizes the tracker and the ROB both fill, all
+four buffers hold a block at once, and blocks wrap onto their buffers every
+four. The ROB (2 of 64 slots), the tracker (3 of 48 tags) and the block
+queue (2 of 8 entries) are cut. The buffers are at full size.
+
+Data is the identity of a line, made of its block sequence number, row and
+half. The L1 answers with the line of the request, or with a marker for a
+line requested before the last reset. Each slot half keeps what was written
+into it. The model checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
    * - property
      - check
-   * - ownership
+   * - slot ownership
      - No tag is in flight twice. No two tracker entries name one slot half,
        and no tracker entry names a free slot. A line goes only to a slot
-       that still expects one. No slot is read and written in one cycle.
-       At most one row loads the ROB output register at an edge.
+       that still expects one. No slot is read and written in one cycle. At
+       most one row loads the ROB output register at an edge. The commanded
+       bit of a used slot equals its block's ``drain_mask`` bit, except in
+       the cycle in which the block's command is in the command register.
+       No block sequence number is held by two blocks at once.
    * - complete before read
      - A row read before all its lines are in fails the data check, because
        its unwritten half is undefined and rumur stops on reading it.
-   * - slices
-     - A row only goes to a buffer that is filling with its block. The
-       block's command therefore came first. Each row arrives once.
-   * - order
-     - Every row of a block reaches the slices before any row of a later
-       block.
+   * - delivery
+     - A row goes only to the buffer of its own block, and only while that
+       buffer holds the block. No row arrives twice. When a block gives its
+       last register, no row of it is left in the ROB or its registers.
+   * - buffer reuse
+     - A command only goes to a buffer whose previous block has given its
+       last register. With the delivery check, no row of a new block reaches
+       a buffer before the output of its previous block is done.
+   * - output order
+     - The slices start the blocks in sequence order.
    * - data
      - Each row holds its own lines, and no line from before a reset.
    * - progress
-     - Once resets stop, a block can finish its output at the slices from
-       any reachable state. The stuttering deadlock check of rumur is also on.
+     - Once resets stop, a block can finish its output from any reachable
+       state, including those with a full tracker and a full ROB. The
+       stuttering deadlock check of rumur is also on.
 
 Progress is judged only from states where resets have stopped. A reset
 leads to a fresh start from any state. With resets allowed, a stuck state
@@ -139,107 +192,129 @@ Results
      - 11,792
      - no error, under 1 s
    * - ``rob_pipeline``
-     - 3 tags, 2 slots, 2 queue entries
-     - 11,616
-     - 87,446
-     - no error, about 1 s
+     - 3 tags, 2 slots, 2 queue entries, 4 buffers
+     - 167,754
+     - 1,298,243
+     - no error, 15 to 20 s
    * - ``rob_pipeline``, run once by hand
-     - 4 tags, 3 slots, 3 queue entries
-     - 1,724,290
-     - 16,381,631
-     - no error, 224 s
+     - 3 tags, 3 slots, 2 queue entries, 4 buffers
+     - 3,823,138
+     - 30,564,611
+     - no error, 476 s
 
-``make model`` takes about 11 s on two threads, most of it to compile the
-generated C. Every cover statement in both models is reached, which shows
-that the full tracker and ROB, both bypasses, a held-back bypass, the
-clipped block, a line dropped after reset, a tag reused after reset and
-``l1_idle`` rising in the cycle of the last return all occur.
+``make model`` takes 25 to 35 s on two threads, and ``make model-faults``
+about 90 s, most of it to compile the generated C. Every cover statement in both
+models is reached. In the pipeline model this shows that the full tracker
+and ROB, four blocks staged at once, a slot allocated before its block's
+command, rows of two blocks interleaved, a block started on its first row,
+both bypasses, a held-back bypass, the clipped block, a line dropped after
+reset and ``l1_idle`` rising in the cycle of the last return all occur.
 
 Decisions
 ---------
 
-The specification leaves these points open. The pipeline model takes the
-choice given here, and the specification must state it.
+The pipeline model follows the specification (Reorder buffer, Drain
+sequencer, Slice) and the interface specification (Partition ports). Where
+these are not precise it follows ``blu_rob`` and ``blu_seq``:
 
-- The ``l1_ret_`` and ``l1_idle`` ports are registered. The tracker looks up
-  a returned tag in the cycle after the line is on the port and frees the
-  entry at the end of that cycle, so a new request carries the tag on the
-  port no sooner than three cycles after the return.
-- Reset sets a wait flag. The flag clears at the end of the first cycle in
-  which the ``l1_idle`` register holds 1. A return on the port while the
-  flag is set is dropped, and no request is made.
-- A request taken at the edge at which reset begins is held by the L1 like
-  any other. A request that is not taken by then is withdrawn, and the L1
-  does not see it again.
-- A ROB slot is allocated with the first line request of a row. It is freed
-  when the row is read, by the drain or by a partner read, or when the row
-  leaves by the one-line bypass.
-- The partner read is made in the cycle in which the completing line is in
-  the return register. Its data comes back in the next cycle and is merged
-  with the held line into the ROB output register. The read port is then
-  busy, and the drain makes no read in that cycle.
-- A returning line takes a bypass only when it completes its row, the row
-  belongs to the block that the drain is on, that block has its command,
-  and no other complete row of the block is waiting. A one-line bypass is
-  also held back in the cycle after any ROB read. A held-back line is
-  written, and the row is drained later.
-- The drain picks any complete row of its block. The model tries each
-  choice.
-- The drain moves to the next block when the last row of its block is read
-  or bypassed. A block with no row is finished in the cycle after its
-  command.
-- The sequencer sends block commands in order into alternate buffers, each
-  once the buffer's previous block has given its last register. The drain
-  sends a block's rows from the cycle after its command.
+- A ROB slot is allocated with the first line request of a row and loads
+  its commanded bit from ``drain_mask``. The bit is set while the block's
+  command is in the command register. A slot allocated in the cycle that
+  issues the command therefore gets its bit a cycle later.
+- A slot is eligible when it is used, has no line due and has its
+  commanded bit. The drain reads one eligible slot each cycle. The model
+  tries every eligible slot, so the oldest-first preference of the RTL is
+  one of the choices tried and its order is not checked.
+- A line takes a bypass when it completes its row, its block is in
+  ``drain_mask``, no slot is eligible and no ROB read was made in the cycle
+  before. The specification words the third condition as "no complete row
+  of any commanded block is waiting". The RTL tests the commanded bits, so
+  a complete row of a block whose command is in the command register does
+  not hold a bypass back. Both readings are safe, because that row is not
+  read in that cycle either. The specification should say which is meant.
+- The block stage pushes a block into the block queue ahead of its first
+  request, so a block can be commanded before any of its rows has a slot.
+- Block ``n`` is commanded when it is queued and ``n`` is less than four
+  blocks ahead of the released count. Its ``drain_mask`` bit is set at the
+  command and cleared one cycle after its release.
+- A command is loaded into its buffer in the cycle in which it is in the
+  command register, and a row in the cycle in which it is in the ROB output
+  register. In the RTL the row path has one more register than the command
+  path, so the model gives the command less lead than the RTL does.
+- A block is released at the edge that gives its last register. The RTL
+  counts it at the shuffle's lane station, two edges later. An earlier
+  release only brings the next command to the buffer sooner, so the buffer
+  check is stricter in the model.
+- A block that follows straight on, with a register given in the cycle
+  before, starts once row 0 is in. Otherwise it starts when all its rows
+  are in. Register ``k`` waits for row ``k``.
 
 Counterexamples
 ---------------
 
-The model found five faults in the rules as written. Each is kept as a
-planted fault, and the make target named reproduces its trace.
+The current design passes. No property fails and every cover is reached,
+and we found no fault in the specification or in the protocol that
+``blu_rob`` and ``blu_seq`` implement. The five counterexamples below were
+found in earlier rules. Each is kept as a planted fault, now written
+against the four-buffer design, and the make target named reproduces its
+trace.
 
-One-line bypass against a ROB read (``model-fault-rob_pipeline.3``). The
-specification (Reorder buffer) lets a one-line row bypass when no other
-complete row of its block is waiting. In the trace the L1 returns the two
-lines of a two-line row in consecutive cycles and then the line of a
-one-line row of the same block. The second line completes its row and
-starts a partner read. In the next cycle the one-line row completes, no
-complete row is waiting, and it bypasses. The partner data and the bypassed
-line load the ROB output register at the same edge, and one row is lost. A
-drain read followed by a one-line bypass in the next cycle fails the same
-way. We hold the one-line bypass back in the cycle after a ROB read.
+One-line bypass against a ROB read (``model-fault-rob_pipeline.3``). In
+block 0 the two lines of row 1 return in consecutive cycles, and the line of
+row 0 in the next cycle. The second line of row 1 completes its row and
+starts a partner read. In the next cycle row 0 completes, no slot is
+eligible, and without the read-port condition it bypasses. The partner
+data and the bypassed line load the ROB output register at the same edge,
+and one row is lost. A drain read followed by a one-line bypass fails the
+same way. A line now bypasses only when no ROB read was made in the cycle
+before.
 
-Bypass of a later block (``model-fault-rob_pipeline.4``). The bypass rule
-names no block. In the trace block 0 waits for the upper line of its
-two-line row while both lines of block 1's first row come back. The second
-completes the row, no row of block 1 is waiting, and the row is bypassed to
-the slices ahead of block 0's last row, into block 0's staging buffer. We
-bypass only rows of the block that the drain is on.
+Bypass of a block without its command (``model-fault-rob_pipeline.4``).
+Blocks 0 to 3 hold the four buffers. The line of block 4's row 0 completes
+its row in the cycle in which block 0 gives its last register. Without the
+``drain_mask`` condition the row bypasses and reaches buffer 0 in the next
+cycle, before block 4's command. A bypass now requires the block's
+``drain_mask`` bit.
 
-Slot of a bypassed row (``model-fault-rob_pipeline.5``). A slot goes back
-to the free list when its row is read, and a row that takes the one-line
-bypass is never read. After two such bypasses both slots are taken, the
-address generator waits for a slot for ever, and rumur reports a deadlock.
-We free the slot at the bypass.
+Slot of a bypassed row (``model-fault-rob_pipeline.5``). A slot goes back to
+the free list when its row is read, and a row that takes the one-line bypass
+is never read. In the trace the slot of block 0's row 0 stays in use after
+the row bypasses, and when block 0 gives its last register the slot still
+names it. Two such slots fill the ROB for good and stop the address
+generator. The slot is now freed at the bypass.
 
-Block with no row (``model-fault-rob_pipeline.7``). A block wholly outside
-the surface has a block queue entry and a command but sends no row. A drain
-that leaves a block at its last row stays on such a block for ever, and the
-complete rows of the next descriptor wait behind it. Rumur reports a
-deadlock. We finish a block with no row in the cycle after its command.
+``l1_idle`` late after a take (``model-fault-rob_pipeline.6``). The L1 takes
+tag 2 at the edge at which a one-cycle reset begins. An L1 that updates
+``l1_idle`` a cycle after a take still shows it high, so the BLU leaves the
+wait. The old line of tag 2 then returns and is looked up with no entry in
+flight. The interface specification (L1 returns) now says that a request is
+held from the edge at which the L1 takes it through the cycle in which its
+line is on ``l1_ret_``, and that ``l1_idle`` is low in all of those cycles.
+The BLU also copes with an L1 that raises ``l1_idle`` in the cycle of its
+last return, because both ports are registered and a return registered in
+the wait is dropped. The model allows that case and passes.
 
-``l1_idle`` late after a take (``model-fault-rob_pipeline.6``). The
-interface specification (L1 returns) says when ``l1_idle`` is high but not
-from which cycle a taken request counts. In the trace the L1 takes tag 2 at
-the edge at which reset begins, reset lasts one cycle, and an L1 that
-updates ``l1_idle`` a cycle after a take still shows it high in that cycle.
-The BLU samples it high, leaves the wait and sends tag 2 again while the L1
-still holds the old request. The interface must say that a request is held
-from the edge at which the L1 takes it through the cycle in which its line
-is on ``l1_ret_``, and that ``l1_idle`` is low in all of those cycles. The
-BLU also copes with an L1 that raises ``l1_idle`` in the cycle of its last
-return, because both ports are registered and a return registered in the
-wait is dropped. The model allows that case and passes.
+Block with no row (``model-fault-rob_pipeline.7``). Block 2 lies wholly
+outside the surface and sends no row. If its command does not mark the rows
+outside the block as present, the slices wait after block 1 for rows that
+never come, and rumur reports a deadlock. The earlier form of this fault, a
+drain that waited on its head block for a row, has no counterpart now that
+every commanded block drains. The command marks the rows outside
+``[cmd_row_lo, cmd_row_hi)``, which also covers kind 3.
+
+Two more planted faults check the four-buffer drain. They are not faults
+that we found in the design.
+
+Buffer counted free early (``model-fault-rob_pipeline.8``). The sequencer
+takes a buffer as free when the block is up to four ahead of the released
+count. Block 4 is commanded into buffer 0 before block 0 has given its
+registers.
+
+Commanded bit set only at allocation (``model-fault-rob_pipeline.9``).
+Block 4's row 0 gets its slot in the cycle that issues block 4's command,
+when the ``drain_mask`` bit is still clear, and the bit is never set. The
+invariant fails a cycle later. Without the invariant the row never drains
+and rumur reports a deadlock, which we checked once by hand.
 
 Bench cases
 -----------
@@ -257,33 +332,43 @@ first column names the planted fault that the case covers.
    * - pipeline 3
      - In one block, the two lines of a two-line row return in consecutive
        cycles, then the line of a one-line row in the next cycle. Again with
-       the one-line row returning in the cycle after the drain reads a
-       waiting row.
+       the one-line row returning in the cycle after a drain read.
      - each row is written once with its data
    * - pipeline 4
-     - In a two-block descriptor, all lines of block 1 return before the
-       upper line of a two-line row of block 0.
-     - all registers of block 0 are written before those of block 1
+     - Two four-block descriptors back to back. The last line of block 0
+       is held back until the lines of the first rows of block 4 are in.
+     - all registers of block 0 are written before those of block 4, and
+       block 4's data is correct
    * - pipeline 5
      - More than 64 one-line rows whose lines return in request order with
        no backlog, so that each row takes the bypass.
      - no hang, one register per cycle
-   * - pipeline 7
-     - A descriptor whose second block lies wholly outside the surface,
-       followed at once by another descriptor.
-     - the clipped block writes its zero registers and the next descriptor
-       completes
    * - pipeline 6
      - Reset of one cycle, beginning at an edge at which the L1 takes a
        request. The bench L1 holds ``l1_idle`` low from the cycle after
        the take and returns the line after reset.
      - the old line is dropped, and no tag appears on ``l1_req_`` while the
        L1 holds it
+   * - pipeline 7
+     - A four-block descriptor whose third block lies wholly outside the
+       surface and whose fourth starts above it, followed at once by another
+       descriptor. Again with a pause before the clipped block's command.
+     - the clipped block writes zero registers, the rows above the surface
+       are zero, and the next descriptor completes
+   * - pipeline 8
+     - Four blocks staged, with the last line of block 0 returning long
+       after all lines of block 4.
+     - block 4's registers follow all of block 0's, with the right data
+   * - pipeline 9
+     - Descriptors of short blocks back to back with a full block queue, so
+       that a block's first request often falls in the cycle in which its
+       command is issued.
+     - every block completes and no run hangs
    * - messages 3
      - ``l1_req_ready`` low while a request waits on the port when reset
        begins, then high after reset.
      - the request is withdrawn and not taken after reset
-   * - messages 1
+   * - messages 1, pipeline 2
      - Reset in mid-traffic while the L1 returns lines across it, with a
        descriptor in the first cycle after reset.
      - old lines are dropped and new rows have the right data
@@ -319,28 +404,34 @@ Planted faults
      - return for a tag not in flight
    * - ``rob_pipeline.2``
      - no wait for ``l1_idle`` after reset
-     - tag in flight twice
+     - return for a tag not in flight
    * - ``rob_pipeline.3``
      - one-line bypass not held back after a ROB read
      - two rows into the ROB output register
    * - ``rob_pipeline.4``
-     - bypass of rows of any block
+     - bypass of rows of a block without its command
      - row for a buffer that is not filling with its block
    * - ``rob_pipeline.5``
      - slot of a bypassed row kept
-     - deadlock
+     - row left in the ROB after its block
    * - ``rob_pipeline.6``
      - ``l1_idle`` a cycle behind the L1's takes
-     - tag in flight twice
+     - return for a tag not in flight
    * - ``rob_pipeline.7``
-     - drain waits for a row of a block with none
+     - rows outside the block not marked at the command
      - deadlock
+   * - ``rob_pipeline.8``
+     - buffer counted free one block early
+     - command for a buffer still in use
+   * - ``rob_pipeline.9``
+     - commanded bit loaded only at allocation
+     - commanded bit against the drain mask
 
 What the models leave out
 -------------------------
 
 The message model has no timing. It says nothing about the cycle in which
-a tag is freed or ``l1_idle`` is sampled. It has no drain order, no
+a tag is freed or ``l1_idle`` is sampled. It has no block commands, no
 slices and no sequencer, and a single descriptor shape.
 
 The pipeline model leaves out:
@@ -349,31 +440,40 @@ The pipeline model leaves out:
   the byte mask, zero fill and the byte maps are not checked
 - the skid register behind the request port, which is taken as a port
   register that holds its request while ``l1_req_ready`` is low
+- the registered free lists of tags and slots. The model allocates from the
+  current tables, a cycle sooner than the RTL
 - the L1's minimum round trip of 4 cycles. The model's L1 may return a line
   in the cycle after it takes it, which only adds behaviours
-- the crossbar, the stations, the slice internals (unit capture and the
-  gather bypass) and the shuffle. A row reaches its slice in the cycle in
-  which it is in the ROB output register, and each block's output takes a
-  fixed two cycles
-- the sequencer's copy of the slice buffer state. The model reads the slice
-  state directly
+- the oldest-first preference of the drain, as all eligible slots are tried
+- the crossbar, the stations and the shuffle, with the timing given under
+  Decisions
+- the slice internals (unit capture, the gather bypass, the pair choice of
+  each row) and every mode but plain. Groups of 2, 4, 8 and 16 rows are
+  not checked
 - the slices' reset one cycle after the top's, and the two quiet cycles
   after reset
 - the descriptor queue, configuration packets, error responses, geometry
-  and partial clipping, and rows that share a line. One workload is
-  repeated
-- the 4-bit block sequence number. Blocks are numbered modulo 3, which
-  cannot alias with two block queue entries
-- the free list order. Tags and slots are taken by a fixed priority
+  other than the two clipped kinds, and rows that share a line. One
+  workload is repeated
+- the 4-bit block sequence number and the 8-entry block queue. The model
+  has 3-bit numbers and two entries, and checks that no number is held by
+  two blocks. In the RTL at most eight queued and four commanded blocks
+  hold a number, so 16 numbers suffice
 - fairness. Progress means that a finished block can be reached, not that
   it must be
 
 What was run
 ------------
 
-We ran ``make model`` and ``make model-faults``. Both models pass, and
-each planted fault is found with the error in the table. The pipeline
-model was also run once by hand at four tags, three slots and three block
-queue entries, with the result in the table above. That size is not part
-of ``make model``. No RTL exists yet. The models have not been compared
-with it, and the bench cases above are still to be written.
+We ran ``make model`` and ``make model-faults``. Both models pass, and each
+planted fault is found with the error in the table. Covers were read from a
+run of each model generated without ``--quiet``. The pipeline model was also
+run once by hand with three ROB slots, with the result in the table above.
+That size is not part of ``make model``, because it runs past 300 s.
+
+The pipeline model was written from the specification, with ``blu_rob``,
+``blu_seq``, ``blu_agen``, ``blu_slice_output`` and ``blu_shuf`` read for
+the points listed under Decisions. It has not been compared with the RTL by
+simulation. The bench cases above are not yet directed runs of the
+testbench. The runs ``workload``, ``latency``, ``edges`` and ``reset`` carry
+similar traffic, but we have not checked which of these traces they reach.

@@ -151,7 +151,9 @@ Two bypasses keep the first-write latency short:
   output register by the byte mask, which costs one cycle more
 
 A line takes a bypass only when all of these hold: it completes its row, its
-block is in the drain mask, no complete row of any commanded block is waiting,
+block is in the drain mask, no complete row is waiting in a slot whose
+commanded bit is set (the bit lags the drain mask by one cycle for a row
+allocated before its command, which only withholds a bypass),
 and the ROB read port was idle in the cycle before (no drain read and no
 partner read). A partner read takes the read port, so the drain makes no read
 in that cycle. The last condition is there because a read and a bypass would

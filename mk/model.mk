@@ -14,18 +14,21 @@ MODEL_NAMES := l1_messages rob_pipeline
 
 MODEL_FAULTS := l1_messages.1 l1_messages.2 l1_messages.3
 MODEL_FAULTS += rob_pipeline.1 rob_pipeline.2 rob_pipeline.3 rob_pipeline.4
-MODEL_FAULTS += rob_pipeline.5 rob_pipeline.6 rob_pipeline.7
+MODEL_FAULTS += rob_pipeline.5 rob_pipeline.6 rob_pipeline.7 rob_pipeline.8
+MODEL_FAULTS += rob_pipeline.9
 
 MODEL_ERROR_l1_messages.1 := return for a tag not in flight
 MODEL_ERROR_l1_messages.2 := tag owned by one request
 MODEL_ERROR_l1_messages.3 := tag owned by one request
 MODEL_ERROR_rob_pipeline.1 := return for a tag not in flight
-MODEL_ERROR_rob_pipeline.2 := tag in flight twice
+MODEL_ERROR_rob_pipeline.2 := return for a tag not in flight
 MODEL_ERROR_rob_pipeline.3 := two rows into the ROB output register
 MODEL_ERROR_rob_pipeline.4 := row for a buffer that is not filling with its block
-MODEL_ERROR_rob_pipeline.5 := deadlock
-MODEL_ERROR_rob_pipeline.6 := tag in flight twice
+MODEL_ERROR_rob_pipeline.5 := row left in the ROB after its block
+MODEL_ERROR_rob_pipeline.6 := return for a tag not in flight
 MODEL_ERROR_rob_pipeline.7 := deadlock
+MODEL_ERROR_rob_pipeline.8 := command for a buffer still in use
+MODEL_ERROR_rob_pipeline.9 := commanded bit against the drain mask
 
 .PHONY: model model-faults $(MODEL_NAMES:%=model-%) $(MODEL_FAULTS:%=model-fault-%)
 

@@ -153,8 +153,8 @@ module blu_agen (
 
   // BLOCK QUEUE
   // An entry is freed when the sequencer commands its block. Eight blocks
-  // wait here at most and one more is draining, so the 4-bit block sequence
-  // number never aliases in the ROB.
+  // wait here at most and four more are commanded, so the 4-bit block
+  // sequence number never aliases in the ROB.
   block_t queue [8];
   block_t push_block;
 

@@ -2,24 +2,25 @@ const
   TAGS: 3;
   SLOTS: 2;
   QUEUE: 2;       -- block queue entries
-  REGISTERS: 2;   -- register writes of a block at the slices
-  STALE: 6;       -- data of a line requested before the last reset
+  BUFFERS: 4;     -- staging buffers of each slice
+  SEQUENCE: 8;    -- block sequence numbers
+  REGISTERS: 2;   -- register writes of a block, one per row
+  STALE: 32;      -- data of a line requested before the last reset
   FAULT: 0;       -- planted fault, 0 for none
 
 type
   Tag: 0..TAGS-1;
   Answer: 0..TAGS;   -- TAGS when the L1 returns nothing
   Slot: 0..SLOTS-1;
-  Block: 0..2;
-  Buffer: 0..1;
+  Sequence: 0..SEQUENCE-1;
+  Buffer: 0..BUFFERS-1;
   Row: 0..1;
   Half: 0..1;
-  Line: 0..5;
-  Step: 0..6;        -- address generator step, 6 queues the clipped block
+  Line: 0..STALE-1;  -- block, row and half of a line
   Data: 0..STALE;
   Count: 0..2;
+  Register: 0..REGISTERS-1;
   Bypass: enum { NONE, DIRECT, PARTNER };
-  BufferState: enum { FREE, FILL, OUTPUT };
 
   Request: record
     valid: boolean;
@@ -49,16 +50,16 @@ type
 
   RobSlot: record
     busy: boolean;
-    block: Block;
+    block: Sequence;
     row: Row;
-    due: Count;   -- lines still to come
+    due: Count;            -- lines still to come
+    commanded: boolean;
     data: RowData;
   end;
 
   RowRegister: record
     valid: boolean;
-    block: Block;
-    buffer: Buffer;
+    block: Sequence;
     row: Row;
     data: RowData;
   end;
@@ -69,11 +70,15 @@ type
     data: Data;
   end;
 
+  Command: record
+    valid: boolean;
+    block: Sequence;
+  end;
+
   Staging: record
-    state: BufferState;
-    block: Block;
+    pending: boolean;
+    block: Sequence;
     rows: array [Row] of boolean;
-    left: 0..REGISTERS;
   end;
 
   State: record
@@ -95,93 +100,99 @@ type
     output: RowRegister;    -- ROB output register
 
     -- address generator
-    next: Step;
+    tail: Sequence;         -- next block to push into the block queue
+    next_valid: boolean;    -- next block register, holds block tail - 1
+    row_valid: boolean;
+    row_block: Sequence;
+    row: Row;
+    second: boolean;        -- upper line of a two-line row is next
     row_slot: Slot;
-    queued: 0..QUEUE;
 
-    -- drain and sequencer
-    head: Block;
-    head_buffer: Buffer;
-    issued: Count;
-    commanded: Count;
+    -- sequencer
+    next: Sequence;         -- next block to command
+    released_q: Sequence;
+    mask: array [Sequence] of boolean;
+    command: Command;
 
     -- slices
     staging: array [Buffer] of Staging;
-    output_next: Buffer;
+    out_buffer: Buffer;
+    out_register: Register;
+    follow: boolean;        -- a register was given in the cycle before
+    released: Sequence;     -- blocks whose last register is out
 
     -- checks
     resets_over: boolean;
-    expect: Block;
+    live: 0..SEQUENCE;      -- blocks from released_q to tail
     finished: boolean;
     bypassed: boolean;
+    partnered: boolean;
     held_back: boolean;
     early_idle: boolean;
+    interleaved: boolean;
+    group_start: boolean;
+    early_slot: boolean;
   end;
 
 var
   s: State;
 
 -- WORKLOAD
--- Block 0 is a one-line row then a two-line row, block 1 the reverse, and
--- block 2 lies wholly outside the surface. Lines are numbered in request
--- order, lower line of a row first.
+-- A descriptor of four blocks, repeated, so that block n is of kind n mod 4
+-- and goes to buffer n mod 4. Kind 0 is a one-line row then a two-line row,
+-- kind 1 the reverse, kind 2 lies wholly outside the surface, and kind 3 has
+-- row 0 outside and a one-line row 1.
 
-function StepBlock(l: Step): Block;
+function Kind(b: Sequence): 0..3;
 begin
-  if l < 3 then return 0; elsif l < 6 then return 1; else return 2; end;
+  return b % 4;
 end;
 
-function StepRow(l: Step): Row;
+function RowLines(b: Sequence; r: Row): Count;
 begin
-  switch l
-    case 0, 3, 4: return 0;
-    else return 1;
+  switch Kind(b)
+    case 0: if r = 0 then return 1; else return 2; end;
+    case 1: if r = 0 then return 2; else return 1; end;
+    case 2: return 0;
+    else if r = 0 then return 0; else return 1; end;
   end;
 end;
 
-function StepHalf(l: Step): Half;
+function HasRows(b: Sequence): boolean;
 begin
-  switch l
-    case 2, 4: return 1;
-    else return 0;
-  end;
+  return Kind(b) != 2;
 end;
 
-function BlockStart(l: Step): boolean;
+function FirstRow(b: Sequence): Row;
 begin
-  return l = 0 | l = 3 | l = 6;
+  if Kind(b) = 3 then return 1; else return 0; end;
 end;
 
-function Rows(b: Block): Count;
+function LineOf(b: Sequence; r: Row; h: Half): Line;
 begin
-  if b = 2 then return 0; else return 2; end;
+  return 4 * b + 2 * r + h;
 end;
 
-function RowLines(b: Block; r: Row): Count;
+function BufferOf(b: Sequence): Buffer;
 begin
-  if (b = 0) = (r = 0) then return 1; else return 2; end;
+  return b % BUFFERS;
 end;
 
-function FirstLine(b: Block; r: Row): Line;
+function Distance(a: Sequence; b: Sequence): Sequence;
 begin
-  return 3 * b + (1 + b) * r;
-end;
-
-function NextWithRows(b: Block): Block;
-begin
-  if b = 0 then return 1; else return 0; end;
+  return (a + SEQUENCE - b) % SEQUENCE;
 end;
 
 -- HELPERS
 
-function Complete(k: Slot): boolean;
+function Eligible(k: Slot): boolean;
 begin
-  return s.rob[k].busy & s.rob[k].due = 0 & s.rob[k].block = s.head;
+  return s.rob[k].busy & s.rob[k].due = 0 & s.rob[k].commanded;
 end;
 
-function AnyComplete(): boolean;
+function AnyEligible(): boolean;
 begin
-  return exists k: Slot do Complete(k) end;
+  return exists k: Slot do Eligible(k) end;
 end;
 
 function OnlyHeld(t: Tag): boolean;
@@ -202,7 +213,14 @@ end;
 
 function Filled(b: Buffer): boolean;
 begin
-  return forall r: Row do s.staging[b].rows[r] | r >= Rows(s.staging[b].block) end;
+  return forall r: Row do s.staging[b].rows[r] end;
+end;
+
+function InRob(b: Sequence): boolean;
+begin
+  return (exists k: Slot do s.rob[k].busy & s.rob[k].block = b end)
+       | (s.read.valid & s.read.block = b)
+       | (s.output.valid & s.output.block = b);
 end;
 
 procedure ResetBlu(var n: State);
@@ -228,25 +246,40 @@ begin
   undefine n.output;
   n.output.valid := false;
 
-  n.next := 0;
+  n.tail := 0;
+  n.next_valid := false;
+  n.row_valid := false;
+  undefine n.row_block;
+  undefine n.row;
+  undefine n.second;
   undefine n.row_slot;
-  n.queued := 0;
-  n.head := 0;
-  n.head_buffer := 0;
-  n.issued := 0;
-  n.commanded := 0;
+
+  n.next := 0;
+  n.released_q := 0;
+  for b: Sequence do
+    n.mask[b] := false;
+  end;
+  undefine n.command;
+  n.command.valid := false;
 
   for b: Buffer do
     undefine n.staging[b];
-    n.staging[b].state := FREE;
+    n.staging[b].pending := false;
   end;
-  n.output_next := 0;
+  n.out_buffer := 0;
+  n.out_register := 0;
+  n.follow := false;
+  n.released := 0;
 
-  n.expect := 0;
+  n.live := 0;
   n.finished := false;
   n.bypassed := false;
+  n.partnered := false;
   n.held_back := false;
   n.early_idle := false;
+  n.interleaved := false;
+  n.group_start := false;
+  n.early_slot := false;
 end;
 
 startstate
@@ -263,7 +296,7 @@ end;
 
 -- CYCLE
 -- One firing is one clock edge. The parameters are the inputs of the cycle:
--- the tag the L1 returns, l1_req_ready, a BLU reset, the complete row the
+-- the tag the L1 returns, l1_req_ready, a BLU reset, the eligible slot the
 -- drain picks, and whether the L1 raises l1_idle in the cycle of its last
 -- return.
 
@@ -272,35 +305,44 @@ rule "cycle"
   Returned(answer)
   & (!reset | !s.resets_over)
   & (!early | (answer != TAGS & OnlyHeld(answer)))
-  & ((reset & pick = 0) | (!reset & (Complete(pick) | (pick = 0 & !AnyComplete()))))
+  & ((reset & pick = 0) | (!reset & (Eligible(pick) | (pick = 0 & !AnyEligible()))))
 ==>
 var
   n: State;
   port_valid: boolean;
   port_data: Data;
   take: boolean;
+  waiting: boolean;
+  room: boolean;
   bypass: Bypass;
   direct: RowRegister;
-  written: boolean;
-  write_slot: Slot;
   tag: Tag;
   slot: Slot;
   half: Half;
-  block: Block;
+  block: Sequence;
   buffer: Buffer;
   row: Row;
-  allowed: boolean;
-  drained: boolean;
-  pop: boolean;
-  command: boolean;
-  push: boolean;
+  start: boolean;
+  free_limit: 0..BUFFERS+1;
+  port_free: boolean;
+  send: boolean;
+  line_last: boolean;
+  row_last: boolean;
+  finish: boolean;
+  next_take: boolean;
+  advance: boolean;
   new_tag: Tag;
   new_slot: Slot;
+  fire: boolean;
 begin
   n := s;
   n.finished := false;
   n.bypassed := false;
+  n.partnered := false;
   n.held_back := false;
+  n.interleaved := false;
+  n.group_start := false;
+  n.early_slot := false;
   n.early_idle := early & s.waiting;
 
   -- L1 RETURN AND IDLE
@@ -361,9 +403,9 @@ begin
     n.returned.data := port_data;
   end;
 
-  -- TRACKER LOOKUP AND ROB WRITE
+  -- TRACKER LOOKUP, BYPASS AND ROB WRITE
+  waiting := AnyEligible();
   bypass := NONE;
-  written := false;
   undefine n.read;
   n.read.valid := false;
   undefine n.merge;
@@ -383,36 +425,38 @@ begin
     block := s.rob[slot].block;
     row := s.rob[slot].row;
 
-    allowed := s.rob[slot].due = 1 & !AnyComplete();
-    if FAULT != 4 then   -- fault 4 bypasses rows of any block
-      allowed := allowed & block = s.head & s.commanded > 0;
+    room := !waiting;
+    if FAULT != 4 then   -- fault 4 bypasses rows of blocks without a command
+      room := room & s.mask[block];
     end;
 
-    -- A one-line bypass would reach the ROB output register at the same
-    -- edge as the data of a read made in the previous cycle, so the line is
-    -- written instead and the row waits for the drain.
-    if allowed & RowLines(block, row) = 1 & s.read.valid & FAULT != 3 then   -- fault 3 never holds back
-      allowed := false;
+    -- A read made in the cycle before loads the ROB output register at this
+    -- edge, so the line is written instead and its row drained later.
+    if room & s.read.valid & s.rob[slot].due = 1 then
       n.held_back := true;
     end;
+    if FAULT = 3 then   -- fault 3 lets a one-line row pass a read
+      room := room & (!s.read.valid | RowLines(block, row) = 1);
+    else
+      room := room & !s.read.valid;
+    end;
 
-    if allowed & RowLines(block, row) = 1 then
+    if room & RowLines(block, row) = 1 then
       bypass := DIRECT;
       n.bypassed := true;
       direct.valid := true;
       direct.block := block;
-      direct.buffer := s.head_buffer;
       direct.row := row;
       direct.data[half] := s.returned.data;
       if FAULT != 5 then   -- fault 5 keeps the slot of a bypassed row
         undefine n.rob[slot];
         n.rob[slot].busy := false;
       end;
-    elsif allowed then
+    elsif room & s.rob[slot].due = 1 then
       bypass := PARTNER;
+      n.partnered := true;
       n.read.valid := true;
       n.read.block := block;
-      n.read.buffer := s.head_buffer;
       n.read.row := row;
       n.read.data := s.rob[slot].data;
       n.merge.valid := true;
@@ -421,21 +465,17 @@ begin
       undefine n.rob[slot];
       n.rob[slot].busy := false;
     else
-      written := true;
-      write_slot := slot;
       n.rob[slot].data[half] := s.returned.data;
       n.rob[slot].due := s.rob[slot].due - 1;
     end;
   end;
 
   -- DRAIN READ
-  drained := false;
-  if bypass != PARTNER & s.commanded > 0 & Complete(pick) then
-    assert !(written & write_slot = pick) "slot read and written in one cycle";
-    drained := true;
+  -- A partner read only happens with no eligible row, so the port is free.
+  if waiting then
+    assert !(s.returned.valid & s.tracker[s.returned.tag].slot = pick) "slot read and written in one cycle";
     n.read.valid := true;
     n.read.block := s.rob[pick].block;
-    n.read.buffer := s.head_buffer;
     n.read.row := s.rob[pick].row;
     n.read.data := s.rob[pick].data;
     undefine n.rob[pick];
@@ -456,67 +496,77 @@ begin
     n.output.valid := false;
   end;
 
-  -- BLOCK QUEUE HEAD
-  -- A block with no row is finished once it has its command.
-  pop := false;
-  if bypass != NONE | drained then
-    pop := s.issued + 1 = Rows(s.head);
-    n.issued := s.issued + 1;
-  elsif Rows(s.head) = 0 & s.commanded > 0 & FAULT != 7 then   -- fault 7 waits for a row
-    pop := true;
-  end;
-  if pop then
-    n.head := (s.head + 1) % 3;
-    n.head_buffer := 1 - s.head_buffer;
-    n.issued := 0;
-  end;
-
-  -- SEQUENCER COMMAND
-  command := false;
-  if s.commanded < s.queued then
-    block := (s.head + s.commanded) % 3;
-    buffer := (s.head_buffer + s.commanded) % 2;
-    if s.staging[buffer].state = FREE then
-      command := true;
-      n.staging[buffer].state := FILL;
-      n.staging[buffer].block := block;
-      for r: Row do
-        n.staging[buffer].rows[r] := false;
+  -- COMMANDED BITS
+  if FAULT != 9 then   -- fault 9 loads the bit only at allocation
+    for k: Slot do
+      if n.rob[k].busy & s.command.valid then
+        if n.rob[k].block = s.command.block then
+          n.rob[k].commanded := true;
+        end;
       end;
     end;
   end;
 
-  -- ADDRESS GENERATOR AND REQUEST PORT
-  push := false;
-  if !s.request.valid | take then
+  -- SEQUENCER
+  -- Block n takes buffer n mod 4 once block n - 4 is released.
+  free_limit := BUFFERS;
+  if FAULT = 8 then   -- fault 8 counts a buffer free one block early
+    free_limit := BUFFERS + 1;
+  end;
+  start := s.next != s.tail & Distance(s.next, s.released) < free_limit;
+
+  if s.released_q != s.released then
+    n.mask[s.released_q] := false;
+    n.live := s.live - 1;
+  end;
+  n.released_q := s.released;
+
+  undefine n.command;
+  n.command.valid := false;
+  if start then
+    n.mask[s.next] := true;
+    n.command.valid := true;
+    n.command.block := s.next;
+    n.next := (s.next + 1) % SEQUENCE;
+  end;
+
+  -- ROW STAGE AND REQUEST PORT
+  port_free := !s.request.valid | take;
+  if port_free then
     undefine n.request;
     n.request.valid := false;
   end;
 
-  if s.next = 6 then
-    if s.queued < QUEUE then
-      push := true;
-      n.next := 0;
-    end;
-  elsif (!s.request.valid | take)
+  send := s.row_valid
+        & port_free
         & !s.waiting
         & (exists t: Tag do !s.tracker[t].busy end)
-        & (StepHalf(s.next) = 1 | exists k: Slot do !s.rob[k].busy end)
-        & (!BlockStart(s.next) | s.queued < QUEUE) then
+        & (s.second | exists k: Slot do !s.rob[k].busy end);
+
+  finish := false;
+  if send then
+    block := s.row_block;
+    row := s.row;
+
     for t: Tag do
       if !s.tracker[t].busy then new_tag := t; end;
     end;
 
-    if StepHalf(s.next) = 0 then
+    if !s.second then
       for k: Slot do
         if !s.rob[k].busy then new_slot := k; end;
       end;
       n.rob[new_slot].busy := true;
-      n.rob[new_slot].block := StepBlock(s.next);
-      n.rob[new_slot].row := StepRow(s.next);
-      n.rob[new_slot].due := RowLines(StepBlock(s.next), StepRow(s.next));
-      if n.rob[new_slot].due = 2 then
+      n.rob[new_slot].block := block;
+      n.rob[new_slot].row := row;
+      n.rob[new_slot].due := RowLines(block, row);
+      n.rob[new_slot].commanded := s.mask[block];
+      undefine n.rob[new_slot].data;
+      if RowLines(block, row) = 2 then
         n.row_slot := new_slot;
+      end;
+      if !s.mask[block] then
+        n.early_slot := true;
       end;
     else
       new_slot := s.row_slot;
@@ -525,57 +575,112 @@ begin
 
     n.tracker[new_tag].busy := true;
     n.tracker[new_tag].slot := new_slot;
-    n.tracker[new_tag].half := StepHalf(s.next);
+    n.tracker[new_tag].half := (s.second ? 1 : 0);
 
     n.request.valid := true;
     n.request.tag := new_tag;
-    n.request.line := s.next;
+    n.request.line := LineOf(block, row, (s.second ? 1 : 0));
 
-    push := BlockStart(s.next);
-    n.next := s.next + 1;
+    line_last := s.second | RowLines(block, row) = 1;
+    row_last := row = 1;
+    finish := line_last & row_last;
+    if line_last & !row_last then
+      n.row := row + 1;
+      n.second := false;
+    elsif !line_last then
+      n.second := true;
+    end;
   end;
 
-  n.queued := s.queued + (push ? 1 : 0) - (pop ? 1 : 0);
-  n.commanded := s.commanded + (command ? 1 : 0) - (pop ? 1 : 0);
+  -- BLOCK STAGE
+  -- A block is pushed into the block queue ahead of its first request, so
+  -- its command can come before any of its rows has a slot.
+  next_take := s.next_valid & (!s.row_valid | finish);
+  if next_take then
+    block := (s.tail + SEQUENCE - 1) % SEQUENCE;
+    n.row_valid := true;
+    n.row_block := block;
+    n.row := FirstRow(block);
+    n.second := false;
+  elsif finish then
+    n.row_valid := false;
+    undefine n.row_block;
+    undefine n.row;
+    undefine n.second;
+  end;
+
+  advance := Distance(s.tail, s.next) < QUEUE & (!s.next_valid | next_take);
+  if advance then
+    assert s.live < SEQUENCE "sequence number in use twice";
+    n.live := n.live + 1;
+    n.next_valid := HasRows(s.tail);
+    n.tail := (s.tail + 1) % SEQUENCE;
+  elsif next_take then
+    n.next_valid := false;
+  end;
 
   -- SLICE OUTPUT
-  for b: Buffer do
-    switch s.staging[b].state
-      case OUTPUT:
-        if s.staging[b].left = 1 then
-          undefine n.staging[b];
-          n.staging[b].state := FREE;
-          n.output_next := 1 - b;
-          n.finished := true;
-        else
-          n.staging[b].left := s.staging[b].left - 1;
-        end;
-      case FILL:
-        if s.output_next = b & Filled(b) then
-          undefine n.staging[b].rows;
-          n.staging[b].state := OUTPUT;
-          n.staging[b].left := REGISTERS;
-        end;
-      else
+  -- Registers of a block leave in order, register k once row k is in. A
+  -- block that follows straight on starts with its first row. Otherwise it
+  -- waits for all its rows.
+  buffer := s.out_buffer;
+  fire := false;
+  if s.staging[buffer].pending then
+    if s.out_register = 0 then
+      fire := Filled(buffer) | (s.follow & s.staging[buffer].rows[0]);
+    else
+      fire := s.staging[buffer].rows[s.out_register];
+    end;
+  end;
+  n.follow := fire;
+
+  if fire then
+    block := s.staging[buffer].block;
+    if s.out_register = 0 then
+      assert block = s.released "block given out of order";
+      n.group_start := !Filled(buffer);
+    end;
+    if s.out_register = REGISTERS - 1 then
+      assert !InRob(block) "row left in the ROB after its block";
+      undefine n.staging[buffer];
+      n.staging[buffer].pending := false;
+      n.out_buffer := (buffer + 1) % BUFFERS;
+      n.out_register := 0;
+      n.released := (s.released + 1) % SEQUENCE;
+      n.finished := true;
+    else
+      n.out_register := s.out_register + 1;
+    end;
+  end;
+
+  -- SLICE COMMAND
+  if s.command.valid then
+    block := s.command.block;
+    buffer := BufferOf(block);
+    assert !s.staging[buffer].pending "command for a buffer still in use";
+    n.staging[buffer].pending := true;
+    n.staging[buffer].block := block;
+    for r: Row do
+      n.staging[buffer].rows[r] := RowLines(block, r) = 0 & FAULT != 7;   -- fault 7 leaves rows outside unmarked
     end;
   end;
 
   -- SLICE ROW WRITE AND CHECKS
   if s.output.valid then
     block := s.output.block;
-    buffer := s.output.buffer;
+    buffer := BufferOf(block);
     row := s.output.row;
-    assert s.staging[buffer].state = FILL & s.staging[buffer].block = block
+    assert s.staging[buffer].pending & s.staging[buffer].block = block
       "row for a buffer that is not filling with its block";
     assert !s.staging[buffer].rows[row] "row sent twice";
-    assert block = s.expect "row of a later block sent first";
-    assert s.output.data[0] = FirstLine(block, row) "row holds another line";
-    if RowLines(block, row) = 2 then
-      assert s.output.data[1] = FirstLine(block, row) + 1 "row holds another line";
+    for h: Half do
+      if h < RowLines(block, row) then
+        assert s.output.data[h] = LineOf(block, row, h) "row holds another line";
+      end;
     end;
     n.staging[buffer].rows[row] := true;
-    if forall r: Row do r = row | s.staging[buffer].rows[r] end then
-      n.expect := NextWithRows(block);
+    if block != s.released & s.staging[BufferOf(s.released)].pending then
+      n.interleaved := !Filled(BufferOf(s.released));
     end;
   end;
 
@@ -607,23 +712,45 @@ invariant "tracker entry on a free slot"
     s.tracker[t].busy -> s.rob[s.tracker[t].slot].busy
   end;
 
+-- The bit of a slot lags the mask only in the cycle in which its block's
+-- command is in the command register.
+invariant "commanded bit against the drain mask"
+  forall k: Slot do
+    s.rob[k].busy ->
+      (s.rob[k].commanded -> s.mask[s.rob[k].block])
+      & ((s.mask[s.rob[k].block] & !s.rob[k].commanded)
+           -> (s.command.valid & s.command.block = s.rob[k].block))
+  end;
+
 liveness "a block is written"
   s.finished & s.resets_over;
 
 cover "tracker and ROB full"
   (forall t: Tag do s.tracker[t].busy end) & (forall k: Slot do s.rob[k].busy end);
 
+cover "four blocks staged"
+  forall b: Buffer do s.staging[b].pending end;
+
 cover "one-line bypass"
   s.bypassed;
 
 cover "partner read"
-  s.merge.valid;
+  s.partnered;
 
 cover "bypass held back by a read"
   s.held_back;
 
+cover "slot allocated before its command"
+  s.early_slot;
+
+cover "rows of two blocks interleaved"
+  s.interleaved;
+
+cover "block started on its first row"
+  s.group_start;
+
 cover "clipped block written"
-  exists b: Buffer do s.staging[b].state = OUTPUT & s.staging[b].block = 2 end;
+  s.finished & Kind((s.released + SEQUENCE - 1) % SEQUENCE) = 2;
 
 cover "old line dropped after reset"
   s.waiting & exists t: Tag do s.held[t].valid & s.held[t].stale end;
