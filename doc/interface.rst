@@ -353,10 +353,11 @@ one register per cycle once the first write is out.
 Reset
 -----
 
-``rst_n`` passes through a two-stage synchronizer on ``clk``. The BLU is in
-reset from the second rising edge at which ``rst_n`` is sampled low to the
-second rising edge at which it is sampled high, so reset begins and ends just
-after a clock edge. ``clk`` must run during reset. In reset:
+``rst_n`` passes through a two-stage synchronizer on ``clk``. Reset begins
+one edge after the first edge at which ``rst_n`` is sampled low, and ends one
+edge after the first edge at which it is sampled high again, so it begins and
+ends just after a clock edge. A pulse that is sampled low at one edge only
+gives one cycle of reset. ``clk`` must run during reset. In reset:
 
 - ``desc_ready`` and ``l1_req_valid`` are low from the start of reset
 - ``rf_wr_valid`` and ``desc_err_valid`` are low from the second cycle of

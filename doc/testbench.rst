@@ -21,7 +21,7 @@ descriptors, register numbers modulo 256, and reset values of the surface
 registers.
 
 Memory content is a function of the byte address, so the bench and the model
-need no shared image. Dword ``w = address >> 2`` holds a 32-bit hash of
+need no common memory image. Dword ``w = address >> 2`` holds a 32-bit hash of
 ``w`` (lowbias32 of the low 32 bits, with the upper bits folded in), and
 byte ``address & 3`` of it is the byte. ``memory_word`` has the same text in
 both languages.
@@ -39,8 +39,9 @@ comment naming its generator, then the entry count, then one entry a line in
    * - file
      - fields, from the left
    * - ``RUN_packets.hex``
-     - flags (1 wait for quiet, 2 filler, 4 reset), reset hold in cycles, gap
-       in cycles before the packet, the 128-bit packet
+     - flags (1 wait for quiet, 2 filler, 4 reset, 8 reset gap in writes),
+       reset hold in edges, gap in cycles before the packet, the 128-bit
+       packet
    * - ``RUN_requests.hex``
      - segment, packet, block, forced round trip (0 for a random one), line
        address
@@ -51,7 +52,10 @@ comment naming its generator, then the entry count, then one entry a line in
      - segment, packet, ``id``
 
 A segment is the traffic between two resets. Packet numbers count entries of
-the packet file from 1.
+the packet file from 1. The hold of a reset entry is the number of edges at
+which ``rst_n`` is sampled low. With flag 8 its gap counts register writes of
+the packet before it instead of cycles, which places the reset inside a
+block's output whatever the L1 timing.
 
 Bench parts
 -----------
@@ -69,10 +73,17 @@ Bench parts
   always ready, random one-cycle stalls (one cycle in four), long stalls of
   40 to 90 cycles every 200 to 400 cycles, or both. It returns each line
   once, 32 to 40 cycles after it was taken (drawn per line with
-  ``$urandom``), at most one a cycle and earliest first, so lines come back
-  out of order. A request entry may force the round trip. ``l1_idle`` is
-  high when the model holds no line and is returning none. The model runs on
-  across a BLU reset.
+  ``$urandom``), at most one a cycle, the earliest due first and the older
+  request first among those due together, so lines come back out of order.
+  A request entry may force the round trip. ``l1_idle`` is low from the edge
+  that takes a request through the cycle in which its line is returned, and
+  high otherwise. The model runs on across a BLU reset.
+- The bench follows ``rst_n`` through its own copy of the two-stage
+  synchronizer. Reset begins at the edge after the first low sample and ends
+  at the edge after the first high sample, so a pulse sampled low at one
+  edge gives exactly one cycle of reset. The interface specification words
+  this as the second edge at which ``rst_n`` is sampled low, which does not
+  cover a single low sample. We take the synchronizer's behaviour.
 - A watchdog stops a run after 40,000 cycles, or after 3,000 cycles in which
   no packet, request, return, write or error moved.
 
@@ -86,28 +97,43 @@ Checks
    * - check
      - rule
    * - requests
-     - Each taken request equals the next expected line address. Its tag is
-       below 48 and not in flight. A tag is in flight from the edge that
-       takes it to the edge that ends its return cycle.
+     - Each taken request equals the next expected line address.
+   * - request tags
+     - In every cycle with ``l1_req_valid`` high, the tag is below 48, not in
+       flight, and at least three cycles past its last return (a tag that
+       returned in cycle 100 may be on the port from cycle 103). A tag is in
+       flight from the edge that takes it to the edge that ends its return
+       cycle. Returns that the BLU ignores after a reset are not counted.
    * - request hold
      - A request that was not taken stays on the port, valid and unchanged,
        at the next edge.
    * - register writes
      - Each write equals the next expected one in register, dword enables,
-       last flag and data. Data is compared in the enabled dwords, and in
-       T32 and T64 in all dwords, because there a disabled dword is a row
-       beyond the height and reads as zero.
+       last flag and data, and its packet has been taken. Data is compared
+       in the enabled dwords, and in T32 and T64 in all dwords, because there
+       a disabled dword is a row beyond the height and reads as zero. A
+       write that equals one still owed from before the last reset is named
+       as such in the failure.
    * - error responses
      - Each response carries the next expected ``id``, 2 to 8 cycles after
        the packet was taken (edge of the response minus edge of acceptance).
    * - quiet ports
      - While a valid is low, the ports it qualifies are zero.
    * - reset
-     - From the first cycle of reset to its end, ``desc_ready``,
-       ``l1_req_valid``, ``rf_wr_valid`` and ``desc_err_valid`` are low and
-       the qualified ports are zero. In the first cycle only, ``l1_req_addr``
-       and ``l1_req_tag`` may hold the withdrawn request. ``desc_ready`` is
-       high in the first cycle after reset.
+     - In every cycle of reset ``desc_ready`` and ``l1_req_valid`` are low.
+       ``rf_wr_valid`` and ``desc_err_valid`` are low from the second cycle.
+       In the first cycle they may carry a write or error response made
+       before reset, which must then be the next one owed by the segment that
+       the reset ends. The qualified ports are zero while their valid is low,
+       except that ``l1_req_addr`` and ``l1_req_tag`` may hold the withdrawn
+       request in the first cycle. ``desc_ready`` is high in the first cycle
+       after reset.
+   * - port timing
+     - ``desc_ready``, ``desc_err_valid``, ``l1_req_valid`` and
+       ``rf_wr_valid`` are sampled a tenth of a period after each edge, and
+       must hold that value up to the next edge. ``rst_n`` moves in
+       mid-cycle, so a port that followed it without the synchronizer fails
+       here.
    * - L1 wait after reset
      - No request is taken before an edge at which ``l1_idle`` was sampled
        high after reset, counting the edge at which reset ends.
@@ -142,20 +168,30 @@ Runs
        V8, of one or four blocks, L1 always ready. Prints the write rate.
      - first review 2
    * - ``latency``
-     - Each case alone, with every round trip forced to 32 cycles and one
-       chosen line to 40: a middle row last in plain, T32 (16 and 32 rows),
+     - Each case alone, with every round trip forced to 32 cycles and chosen
+       lines held longer: a middle row last in plain, T32 (16 and 32 rows),
        T64, V16 and V8, a T32 block clipped at the bottom, plain and T32
        blocks whose rows span two lines, and three four-block descriptors
-       with every block measured. Prints the largest first-write latency.
-     - first review 1 and 2, second review 6
+       with every block measured. Two descriptors have blocks whose last
+       lines come close together: two 32-row plain blocks one cycle apart,
+       and four T32 blocks in four consecutive cycles. Three unaligned
+       five-row transposes (T32 with the upper or the lower line last, and
+       T64) have every row on two lines, and the completing lines of the
+       five rows come in consecutive cycles. Fails unless some later block
+       whose last line came within 2 cycles of the earlier block's was
+       counted from the earlier block's last write. Prints the largest
+       first-write latency.
+     - first review 1 and 2, second review 6, four-buffer review 4
    * - ``edges``
      - Clipping at every edge and corner, elements partly inside at the
        right edge, blocks wholly outside on each side, an empty surface,
        the largest and smallest blocks, narrow widths in every mode, heights
        that are not a multiple of the mode's group, rows sharing a line
        (pitch 16 and 0), addresses near the top of the 40-bit space, and
-       register numbers that wrap. One-cycle L1 stalls.
-     - second review 1
+       register numbers that wrap. A descriptor of four one-row plain blocks
+       runs alone and is followed by 400 idle cycles, in which any write
+       beyond its four fails. One-cycle L1 stalls.
+     - second review 1, four-buffer review 3
    * - ``errors``
      - Every illegal field value and combination, both reserved packet
        types (one shaped like a configuration packet, which must not change
@@ -165,7 +201,10 @@ Runs
    * - ``config``
      - Configuration packets one to three in a row between descriptors,
        all back to back behind a descriptor of 128 lines, so that they are
-       taken while earlier descriptors still wait in the queue.
+       taken while earlier descriptors still wait in the queue. One
+       configuration packet carries base 0x10000 and pitch 256 in its ignored
+       bits, and the descriptors after it ask for base 0x40000 with pitch
+       512 and base 0x49000 with pitch 768.
      - first review 4, second review 1
    * - ``stalls``
      - 20 descriptors at full rate, aligned and unaligned, under one-cycle
@@ -180,9 +219,16 @@ Runs
        stays low. The second lasts 60 cycles. Each next segment's first
        packet is offered through reset and must be taken at the first edge
        after it. Its first block would be clipped under the surface set
-       before the reset. Fails unless a packet and a request were taken at
-       an edge where reset began and an old line returned after a reset.
-     - first review 5 and 6, second review 2 and 5
+       before the reset. Then come two resets in which ``rst_n`` is sampled
+       low at one edge only, each while a four-block descriptor of 32-row
+       blocks is written and its later lines still return: one after 10
+       writes of block 0 and one after 25. The descriptors after each
+       of them write registers from 144 up, which the interrupted
+       descriptor does not write, and their six blocks use buffer 0 twice. Fails unless a packet
+       and a request were taken at an edge where reset began, an old line
+       returned after a reset, and both one-cycle resets began with a write
+       on the port and lines held by the L1.
+     - first review 5 and 6, second review 2 and 5, four-buffer review 1
    * - ``random``
      - 46 random descriptors (every mode, clipping, about one in six
        illegal, a few reserved types) with random configuration packets and
@@ -202,7 +248,10 @@ The latency run prints one line per block and ``FIGURE first_write_cycles
 N``, the largest over its blocks. For each block it counts from the cycle in
 which the block's last line is on the ``l1_ret_`` ports to the cycle in
 which its first register write is on the ``rf_`` ports, as the cycle numbers
-of the two edges that sample them. A block with no line is not measured.
+of the two edges that sample them. For a later block of a descriptor the
+count starts at the later of its last line and the cycle after the earlier
+block's last write. A block with no line is not measured. The sign-off goal
+is 15 cycles at most.
 
 Every run prints ``FIGURE cycles N``, its length in clock cycles.
 
@@ -214,10 +263,15 @@ of ``design.json`` (or ``FILES``), with the ASAP7 sequential cell models for
 the clock gate. It starts from unknown registers, resets, loads one
 descriptor through the whole path with a small L1 that returns each line
 after six cycles, then asserts ``rst_n`` in mid-cycle while a second
-descriptor is offered. From the cycle after reset begins it checks at both
-clock edges that ``desc_ready``, ``desc_err_valid``, ``l1_req_valid``,
-``rf_wr_valid``, ``rf_wr_last`` and ``scan_out`` are neither X nor Z, and
-it fails if no register write came out. The last line is ``XSIM PASS`` or
+descriptor is offered. After that it loads four blocks of 32 rows and, once
+their writes have begun, gives a pulse on ``rst_n`` that is sampled low at
+one edge. A last descriptor of four rows follows.
+
+From the cycle after reset begins it checks at both clock edges that
+``desc_ready``, ``desc_err_valid``, ``l1_req_valid``, ``rf_wr_valid``,
+``rf_wr_last`` and ``scan_out`` are neither X nor Z. It fails if no register
+write came out, or if the writes after the one-cycle reset are not exactly
+the four of the last descriptor. The last line is ``XSIM PASS`` or
 ``XSIM FAIL`` with the reason.
 
 Commands
@@ -229,6 +283,55 @@ Commands
   from the repository root, with ``+period_ns`` of the first clock.
 - ``make xsim`` runs the four-state reset simulation.
 
+Results
+-------
+
+``make sim`` on the current RTL passes every run. The runs take about 0.5 s of
+simulation together, and the sign-off bench check, with its Verilator build,
+18 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - run
+     - cycles
+     - result
+   * - ``workload``
+     - 1,994
+     - ``write_gbps`` 72.0
+   * - ``latency``
+     - 1,946
+     - ``first_write_cycles`` 13, from the two-line rows. Later blocks take
+       0 to 12 cycles. The second of the two 32-row blocks writes 42 cycles
+       after its own last line, and 1 cycle after the first block's last
+       write.
+   * - ``edges``
+     - 1,465
+     - pass
+   * - ``errors``
+     - 621
+     - pass
+   * - ``config``
+     - 421
+     - pass
+   * - ``stalls``
+     - 2,399
+     - 367 one-cycle and 5 long stalls met a waiting request
+   * - ``reset``
+     - 1,085
+     - 80 old lines returned after a reset, 3 writes from before reset came
+       out in the first cycle of reset, and both one-cycle resets began
+       with a write on the port
+   * - ``random``
+     - 1,449
+     - pass
+
+In every run the RTL reuses a tag 4 cycles after its return at the
+earliest, so the 3-cycle bound is met with one cycle to spare and is never
+reached exactly. ``make xsim`` passes, with 4 writes after the one-cycle
+reset.
+
 Limits
 ------
 
@@ -238,3 +341,7 @@ Limits
   the specification does not define it.
 - Scan shift and ``test_mode`` are held at 0 here. They are left to the scan
   shift simulation.
+- The port timing check covers the four valid and ready outputs only.
+- The design review's findings on the floorplan, clocking, port timing and
+  the protocol model are covered by their own scripts and models, not by
+  this testbench.

@@ -13,6 +13,7 @@ GENERATOR = "python3 model/gen_cases.py"
 QUIET = 1
 FILLER = 2
 RESET = 4
+AFTER_WRITES = 8
 
 
 def packet(value, gap=0, quiet=False):
@@ -23,8 +24,8 @@ def filler(value):
     return {"kind": "packet", "packet": value, "gap": 0, "quiet": False, "filler": True}
 
 
-def reset(gap, hold):
-    return {"kind": "reset", "packet": 0, "gap": gap, "hold": hold}
+def reset(gap, hold, after_writes=False):
+    return {"kind": "reset", "packet": 0, "gap": gap, "hold": hold, "after_writes": after_writes}
 
 
 # MODEL RUN
@@ -70,7 +71,8 @@ def write_run(run, entries, delay=None):
     lines = []
     for entry in entries:
         if entry["kind"] == "reset":
-            lines.append("%02x_%04x_%04x_%032x" % (RESET, entry["hold"], entry["gap"], 0))
+            flags = RESET | (AFTER_WRITES if entry["after_writes"] else 0)
+            lines.append("%02x_%04x_%04x_%032x" % (flags, entry["hold"], entry["gap"], 0))
             continue
         flags = (QUIET if entry["quiet"] else 0) | (FILLER if entry["filler"] else 0)
         lines.append("%02x_%04x_%04x_%032x" % (flags, 0, entry["gap"], entry["packet"]))
@@ -133,32 +135,49 @@ def latency():
     pitch = 0x800
     cases = []
 
-    def case(value, slow, config=None):
-        cases.append((value, slow, config))
+    # delays gives forced round trips by (block, row, half), and every other line takes 32
+    def case(value, delays, config=None):
+        cases.append((value, delays, config))
 
-    case(descriptor(base, pitch, 0, 0, 64, 16), (0, 8, 0))
-    case(descriptor(base, pitch, 0, 0, 16, 16, esize=2, transpose=1), (0, 8, 0))
-    case(descriptor(base, pitch, 16, 4, 16, 32, esize=2, transpose=1), (0, 20, 0))
-    case(descriptor(base, pitch, 0, 0, 8, 16, esize=3, transpose=1), (0, 5, 0))
-    case(descriptor(base, pitch, 0, 0, 32, 16, esize=1, vnni=1), (0, 9, 0))
-    case(descriptor(base, pitch, 0, 0, 64, 16, esize=0, vnni=1), (0, 6, 0))
-    case(descriptor(base, pitch, 0, 40, 16, 16, esize=2, transpose=1), (0, 4, 0),
+    case(descriptor(base, pitch, 0, 0, 64, 16), {(0, 8, 0): 40})
+    case(descriptor(base, pitch, 0, 0, 16, 16, esize=2, transpose=1), {(0, 8, 0): 40})
+    case(descriptor(base, pitch, 16, 4, 16, 32, esize=2, transpose=1), {(0, 20, 0): 40})
+    case(descriptor(base, pitch, 0, 0, 8, 16, esize=3, transpose=1), {(0, 5, 0): 40})
+    case(descriptor(base, pitch, 0, 0, 32, 16, esize=1, vnni=1), {(0, 9, 0): 40})
+    case(descriptor(base, pitch, 0, 0, 64, 16, esize=0, vnni=1), {(0, 6, 0): 40})
+    case(descriptor(base, pitch, 0, 40, 16, 16, esize=2, transpose=1), {(0, 4, 0): 40},
          config=configuration(4096, 50))
-    case(descriptor(base + 32, pitch, 0, 0, 64, 16), (0, 8, 1))
-    case(descriptor(base + 16, pitch, 0, 0, 16, 16, esize=2, transpose=1), (0, 8, 1))
-    case(descriptor(base, pitch, 0, 0, 4, 16, blocks=4, esize=2, transpose=1), (2, 7, 0))
-    case(descriptor(base, pitch, 4, 0, 16, 8, blocks=4, esize=0, vnni=1), (1, 3, 0))
-    case(descriptor(base, pitch, 0, 0, 64, 8, blocks=4), (3, 2, 0))
+    case(descriptor(base + 32, pitch, 0, 0, 64, 16), {(0, 8, 1): 40})
+    case(descriptor(base + 16, pitch, 0, 0, 16, 16, esize=2, transpose=1), {(0, 8, 1): 40})
+    case(descriptor(base, pitch, 0, 0, 4, 16, blocks=4, esize=2, transpose=1), {(2, 7, 0): 40})
+    case(descriptor(base, pitch, 4, 0, 16, 8, blocks=4, esize=0, vnni=1), {(1, 3, 0): 40})
+    case(descriptor(base, pitch, 0, 0, 64, 8, blocks=4), {(3, 2, 0): 40})
+
+    # Requests go out one a cycle, so row 20 of block 0 held for 75 cycles falls
+    # due with row 31 of block 1, and the L1 returns the older request first.
+    case(descriptor(base, pitch, 0, 0, 64, 32, blocks=2), {(0, 20, 0): 75})
+
+    # row 8 of every block lands in four consecutive cycles after all other lines
+    case(descriptor(base, pitch, 0, 0, 16, 16, blocks=4, esize=2, transpose=1),
+         {(b, 8, 0): 88 - 15 * b for b in range(4)})
+
+    # two-line rows whose completing lines land in consecutive cycles, upper or lower line last
+    case(descriptor(base + 16, pitch, 0, 0, 16, 5, esize=2, transpose=1),
+         {(0, i, 1): 44 - i for i in range(5)})
+    case(descriptor(base + 48, pitch, 0, 0, 16, 5, esize=2, transpose=1),
+         {(0, i, 0): 46 - i for i in range(5)})
+    case(descriptor(base + 8, pitch, 0, 0, 8, 5, esize=3, transpose=1),
+         {(0, i, 1): 44 - i for i in range(5)})
 
     entries = []
-    slow = {}
-    for value, slow_line, config in cases:
+    forced = {}
+    for value, delays, config in cases:
         if config is not None:
             entries.append(packet(config, quiet=True))
             entries.append(packet(value))
         else:
             entries.append(packet(value, quiet=True))
-        slow[len(entries)] = slow_line
+        forced[len(entries)] = delays
 
     seen = {}
 
@@ -166,7 +185,7 @@ def latency():
         key = (request.packet, request.block, request.row)
         half = seen.get(key, -1) + 1
         seen[key] = half
-        return 40 if slow.get(request.packet) == (request.block, request.row, half) else 32
+        return forced.get(request.packet, {}).get((request.block, request.row, half), 32)
 
     return entries, delay
 
@@ -232,8 +251,11 @@ def edges():
     entries.append(packet(descriptor(base, 300, 5, 0, 33, 7, esize=0, vnni=1, reg=202)))
     entries.append(packet(descriptor(base, 300, 0, 0, 2, 2, esize=3, reg=210)))
 
+    # four one-row blocks alone, then a long pause in which nothing more may be written
+    entries.append(packet(descriptor(base + 0x4000, 300, 0, 3, 64, 1, blocks=4, reg=212), quiet=True))
+
     # rows that share a line, high addresses
-    entries.append(packet(descriptor(base + 7, 16, 0, 0, 40, 6, reg=220)))
+    entries.append(packet(descriptor(base + 7, 16, 0, 0, 40, 6, reg=220), gap=400))
     entries.append(packet(descriptor(base + 64, 0, 2, 0, 8, 4, esize=2, transpose=1, reg=230)))
     entries.append(packet(descriptor(0xFF_FFFF_0000, 1000, 0, 0, 64, 8, blocks=2, reg=240)))
     return entries
@@ -323,6 +345,11 @@ def config():
     entries.append(packet(descriptor(base, pitch, 20, 2, 64, 12, blocks=2, reg=200)))
     entries.append(packet(configuration(262143, 65535)))
     entries.append(packet(descriptor(base, pitch, 20, 2, 64, 12, blocks=2, reg=230)))
+
+    # base and pitch bits in the ignored part of a configuration packet change nothing
+    entries.append(packet(configuration(4096, 256, other=descriptor(0x10000, 256, 0, 0, 0, 0, blocks=0))))
+    entries.append(packet(descriptor(0x40000, 512, 0, 0, 64, 8, reg=240)))
+    entries.append(packet(descriptor(0x40000 + 0x9000, 768, 2, 3, 16, 8, esize=2, transpose=1, reg=248)))
     return entries
 
 
@@ -374,6 +401,21 @@ def reset_run():
     entries.append(packet(configuration(120, 30)))
     entries.append(packet(descriptor(base + 3, 2048, 100, 25, 40, 8, blocks=2, reg=110)))
     entries += aligned_stream(rng, 3, first_reg=130)
+
+    # One-cycle resets while the writes of a four-block descriptor run and its
+    # later lines still return. The gap counts writes of that descriptor, so the
+    # first lands in the middle of block 0 and the second near its end.
+    for count, base in ((10, 0x7_8000_0000), (25, 0x7_C000_0000)):
+        entries.append(packet(descriptor(base, 4096, 0, 0, 64, 32, blocks=4, reg=0), quiet=True))
+        entries.append(reset(gap=count, hold=1, after_writes=True))
+        entries.append(filler(descriptor(base + 0x200000, 4096, 0, 0, 64, 16, reg=4)))
+        entries.append(filler(descriptor(base + 0x210000, 4096, 0, 0, 64, 16, reg=5)))
+        entries.append(filler(descriptor(base + 0x220000, 4096, 0, 0, 64, 16, reg=6)))
+        entries.append(packet(descriptor(base + 0x400000, 4096, 0, 0, 64, 8, blocks=3, reg=0x90)))
+        entries.append(packet(descriptor(base + 0x500000, 4096, 0, 0, 16, 16, blocks=2, esize=2,
+                                         transpose=1, reg=0xB0)))
+        entries.append(packet(descriptor(base + 0x600000, 2048, 8, 0, 32, 6, esize=1, vnni=1,
+                                         reg=0xD8)))
     return entries
 
 

@@ -90,8 +90,8 @@ module blu_tb;
 
   // RESET STATE
   int cycle = 0;
-  int low_edges = 0;
-  int high_edges = 0;
+  bit sync_first = 1'b1;
+  bit sync_second = 1'b1;
   bit in_reset = 1'b0;
   bit checking = 1'b0;
   int reset_count = 0;
@@ -123,6 +123,7 @@ module blu_tb;
   int accepted_at [0:MAX_PACKETS];
   int block_return_at [0:MAX_PACKETS * 8 - 1];
   int block_write_at [0:MAX_PACKETS * 8 - 1];
+  int block_last_write_at [0:MAX_PACKETS * 8 - 1];
 
   // L1 MODEL STATE
   bit line_valid [0:MAX_LINES - 1];
@@ -131,6 +132,7 @@ module blu_tb;
   int line_due [0:MAX_LINES - 1];
   int line_request [0:MAX_LINES - 1];
   bit tag_busy [0:63];
+  int tag_returned_at [0:63];
   int lines_held = 0;
   bit returning = 1'b0;
   int returning_request = 0;
@@ -148,6 +150,15 @@ module blu_tb;
   int desc_at_reset = 0;
   int request_at_reset = 0;
   int stale_returns = 0;
+  int short_resets = 0;
+  int late_writes = 0;
+  int shortest_reuse = 1 << 30;
+  bit writing_at_reset = 1'b0;
+  int lines_at_reset = 0;
+
+  // PORT TIMING
+  logic [3:0] settled = '0;
+  bit settled_valid = 1'b0;
 
   // MEMORY CONTENT
   function automatic logic [31:0] memory_word(logic [37:0] word);
@@ -310,22 +321,41 @@ module blu_tb;
     return lines_held == 0 && !returning && cycle - last_progress > 8;
   endfunction
 
+  task automatic wait_writes(int packet, int count);
+    int target;
+    target = 0;
+    for (int k = write_count; k >= 1; k--) begin
+      if (write_packet(k) == packet) target = k + count - 1;
+    end
+    if (target == 0) fail($sformatf("packet %0d has no write for a reset to wait for", packet));
+    do begin
+      @(posedge clk);
+      after_edge();
+    end while (write_next <= target);
+  endtask
+
   task automatic reset_in_traffic(inout int n);
     int hold;
     int gap;
     bit taken;
     hold = int'(packets[n][159:144]);
     gap = int'(packets[n][143:128]);
+    if (packets[n][163]) wait_writes(n - 1, gap);
+    else wait_cycles(gap);
     n++;
-    wait_cycles(gap);
 
     // rst_n falls in mid-cycle while fillers are offered
     if (n <= packet_count && packets[n][161]) present(n);
-    #(period_ns * 0.1) rst_n = 1'b0;
-    repeat (2) begin
+    if (hold == 1) #(period_ns * 0.55) rst_n = 1'b0;
+    else #(period_ns * 0.1) rst_n = 1'b0;
+    for (int k = 0; k < 2; k++) begin
       @(posedge clk);
       taken = desc_valid && desc_ready;
       after_edge();
+
+      // A pulse around one edge gives the synchronizer a single low sample,
+      // and so one cycle of reset.
+      if (hold == 1 && k == 0) rst_n = 1'b1;
       if (taken) begin
         n++;
         if (n <= packet_count && packets[n][161]) present(n);
@@ -337,8 +367,10 @@ module blu_tb;
     while (n <= packet_count && packets[n][161]) n++;
     if (n <= packet_count) present(n);
     else withdraw();
-    repeat (hold > 2 ? hold - 2 : 0) @(posedge clk);
-    #(period_ns * 0.6) rst_n = 1'b1;
+    if (hold >= 2) begin
+      repeat (hold - 2) @(posedge clk);
+      #(period_ns * 0.6) rst_n = 1'b1;
+    end
   endtask
 
   initial begin
@@ -356,9 +388,13 @@ module blu_tb;
     for (int k = 0; k < MAX_PACKETS * 8; k++) begin
       block_return_at[k] = -1;
       block_write_at[k] = -1;
+      block_last_write_at[k] = -1;
     end
     for (int k = 0; k < MAX_LINES; k++) line_valid[k] = 1'b0;
-    for (int k = 0; k < 64; k++) tag_busy[k] = 1'b0;
+    for (int k = 0; k < 64; k++) begin
+      tag_busy[k] = 1'b0;
+      tag_returned_at[k] = -10;
+    end
     load_cases();
     loaded = 1'b1;
     $display("run %s: %0d packets, %0d requests, %0d writes, %0d errors, %0d resets, seed %0d",
@@ -401,9 +437,10 @@ module blu_tb;
     was_in_reset = in_reset;
     cycle++;
     request_taken = l1_req_valid && l1_req_ready;
-    at_reset_edge = !rst_n && low_edges == 1;
+    at_reset_edge = !sync_first && sync_second;
 
     if (loaded && checking) begin
+      check_port_timing();
       if (was_in_reset) check_in_reset();
       else check_running(request_taken);
     end
@@ -416,19 +453,40 @@ module blu_tb;
     end
 
     track_reset();
-    l1_model(request_taken && checking && !was_in_reset);
+    l1_model(request_taken && checking && !was_in_reset, was_in_reset);
     finish_check();
   end
 
-  task automatic track_reset();
-    if (!rst_n) begin
-      low_edges++;
-      high_edges = 0;
-    end else begin
-      high_edges++;
-      low_edges = 0;
+  // Outputs are sampled again a tenth of a period after each edge, before any
+  // input moves, and must hold that value up to the next edge. A port that
+  // followed rst_n without the synchronizer would change in between.
+  always @(posedge clk) begin
+    #(period_ns * 0.1);
+    settled = {desc_ready, desc_err_valid, l1_req_valid, rf_wr_valid};
+    settled_valid = checking;
+  end
+
+  task automatic check_port_timing();
+    logic [3:0] now;
+    now = {desc_ready, desc_err_valid, l1_req_valid, rf_wr_valid};
+    if (settled_valid && now !== settled) begin
+      fail($sformatf("desc_ready, desc_err_valid, l1_req_valid, rf_wr_valid changed from %b to %b between edges before cycle %0d",
+                     settled, now, cycle));
     end
-    if (low_edges == 2) begin
+  endtask
+
+  // The reset follows a two-stage synchronizer: it begins at the edge after
+  // the first low sample of rst_n and ends at the edge after the first high
+  // sample, so a pulse sampled low at one edge gives one cycle of reset.
+  task automatic track_reset();
+    bit begins;
+    bit ends;
+    begins = !sync_first && sync_second;
+    ends = sync_first && !sync_second;
+    sync_second = sync_first;
+    sync_first = rst_n;
+
+    if (begins) begin
       in_reset = 1'b1;
       reset_begin = cycle;
       reset_count++;
@@ -436,6 +494,8 @@ module blu_tb;
       checking = 1'b1;
       request_waiting = 1'b0;
       idle_seen = 1'b0;
+      writing_at_reset = last_write_at == cycle;
+      lines_at_reset = lines_held;
       write_held = write_next;
       error_held = error_next;
       while (request_next <= request_count && request_segment(request_next) < segment) request_next++;
@@ -449,10 +509,12 @@ module blu_tb;
       segment_requests = requests_seen;
       segment_writes = writes_seen;
     end
-    if (high_edges == 2 && in_reset) begin
+
+    if (ends && in_reset) begin
       in_reset = 1'b0;
       reset_end = cycle;
       if (l1_idle) idle_seen = 1'b1;
+      if (reset_end - reset_begin == 1 && writing_at_reset && lines_at_reset > 0) short_resets++;
     end
   endtask
 
@@ -474,7 +536,10 @@ module blu_tb;
       write_next = write_held;
       error_next = error_held;
       segment--;
-      if (rf_wr_valid) check_write();
+      if (rf_wr_valid) begin
+        late_writes++;
+        check_write();
+      end
       if (desc_err_valid) check_error();
       segment++;
       write_next = write_now;
@@ -519,17 +584,28 @@ module blu_tb;
     waiting_addr = l1_req_addr;
     waiting_tag = l1_req_tag;
 
+    if (l1_req_valid) check_request_tag();
     if (request_taken) check_request();
     if (rf_wr_valid) check_write();
     if (desc_err_valid) check_error();
     if (l1_idle) idle_seen = 1'b1;
   endtask
 
+  task automatic check_request_tag();
+    if (l1_req_tag >= TAGS) fail($sformatf("request tag %0d at cycle %0d is beyond the %0d tags", l1_req_tag, cycle, TAGS));
+    if (tag_busy[l1_req_tag]) fail($sformatf("request at cycle %0d reuses tag %0d, which is still in flight", cycle, l1_req_tag));
+    if (cycle < tag_returned_at[l1_req_tag] + 3) begin
+      fail($sformatf("request at cycle %0d carries tag %0d, which returned at cycle %0d and is free only from cycle %0d",
+                     cycle, l1_req_tag, tag_returned_at[l1_req_tag], tag_returned_at[l1_req_tag] + 3));
+    end
+    if (tag_returned_at[l1_req_tag] >= 0 && cycle - tag_returned_at[l1_req_tag] < shortest_reuse) begin
+      shortest_reuse = cycle - tag_returned_at[l1_req_tag];
+    end
+  endtask
+
   task automatic check_request();
     logic [33:0] expected;
     if (!idle_seen) fail($sformatf("request at cycle %0d before l1_idle was sampled high after reset", cycle));
-    if (l1_req_tag >= TAGS) fail($sformatf("request tag %0d at cycle %0d is beyond the %0d tags", l1_req_tag, cycle, TAGS));
-    if (tag_busy[l1_req_tag]) fail($sformatf("request at cycle %0d reuses tag %0d, which is still in flight", cycle, l1_req_tag));
     if (request_next > request_count || request_segment(request_next) != segment) begin
       fail($sformatf("unexpected request %h at cycle %0d, all %0d of segment %0d already seen",
                      l1_req_addr, cycle, requests_seen, segment));
@@ -546,18 +622,38 @@ module blu_tb;
     last_progress = cycle;
   endtask
 
+  // names a write on the port that the segment before the last reset still owed
+  function automatic string stale_note();
+    logic [511:0] mask;
+    if (segment < 1) return "";
+    for (int k = write_held; k <= write_count && write_segment(k) < segment; k++) begin
+      mask = dword_mask(writes[k][527:512]);
+      if (write_segment(k) == segment - 1 && rf_wr_reg == writes[k][551:544] &&
+          rf_wr_dwen == writes[k][527:512] && (rf_wr_data & mask) == (writes[k][511:0] & mask)) begin
+        return $sformatf(", and it equals write %0d (packet %0d) from before the reset", k, write_packet(k));
+      end
+    end
+    return "";
+  endfunction
+
   task automatic check_write();
     logic [587:0] expected;
     logic [511:0] mask;
     string where;
+    int taken;
     if (write_next > write_count || write_segment(write_next) != segment) begin
-      fail($sformatf("unexpected write of register %0d at cycle %0d, all %0d of segment %0d already seen",
-                     rf_wr_reg, cycle, writes_seen, segment));
+      fail($sformatf("unexpected write of register %0d at cycle %0d, all %0d of segment %0d already seen%s",
+                     rf_wr_reg, cycle, writes_seen, segment, stale_note()));
+    end
+    taken = accepted_at[write_packet(write_next)];
+    if (taken < 0) begin
+      fail($sformatf("write of register %0d at cycle %0d before packet %0d, whose write %0d is next, was taken%s",
+                     rf_wr_reg, cycle, write_packet(write_next), write_next, stale_note()));
     end
     expected = writes[write_next];
     mask = dword_mask(expected[543:528]);
-    where = $sformatf("write %0d (packet %0d block %0d) at cycle %0d", write_next,
-                      write_packet(write_next), write_block(write_next), cycle);
+    where = $sformatf("write %0d (packet %0d block %0d) at cycle %0d%s", write_next,
+                      write_packet(write_next), write_block(write_next), cycle, stale_note());
     if (rf_wr_reg != expected[551:544]) begin
       fail($sformatf("%s: expected register %0d, seen %0d", where, expected[551:544], rf_wr_reg));
     end
@@ -578,6 +674,7 @@ module blu_tb;
     if (block_write_at[block_key(write_packet(write_next), write_block(write_next))] < 0) begin
       block_write_at[block_key(write_packet(write_next), write_block(write_next))] = cycle;
     end
+    block_last_write_at[block_key(write_packet(write_next), write_block(write_next))] = cycle;
     if (first_write_at < 0) first_write_at = cycle;
     last_write_at = cycle;
     write_next++;
@@ -605,14 +702,16 @@ module blu_tb;
   endtask
 
   // L1 MODEL
-  task automatic l1_model(bit request_taken);
+  task automatic l1_model(bit request_taken, bit was_in_reset);
     int slot;
     int best;
     int delay;
 
-    // the line that was on the port in the cycle just ended is back
+    // The line that was on the port in the cycle just ended is back. A return
+    // that the BLU ignores after a reset starts no reuse interval.
     if (returning) begin
       tag_busy[returning_tag] = 1'b0;
+      if (!was_in_reset && idle_seen) tag_returned_at[returning_tag] = cycle;
       if (reset_count > 1 && cycle > reset_end && !in_reset && !idle_seen) stale_returns++;
     end
 
@@ -716,22 +815,45 @@ module blu_tb;
   task automatic report();
     int worst;
     int latency;
+    int start;
+    int earlier;
+    int waited;
     $display("run %s: %0d requests, %0d writes, %0d errors, %0d packets taken in %0d cycles",
              test, requests_seen, writes_seen, errors_seen, packets_taken, cycle);
+    if (shortest_reuse < (1 << 30)) begin
+      $display("tags: the earliest reuse was %0d cycles after the return", shortest_reuse);
+    end
     if (test == "workload") begin
       $display("FIGURE write_gbps %0.3f", 72.0 * writes_seen / (last_write_at - first_write_at + 1));
     end
+    // A later block of a descriptor counts from the later of its last line
+    // and the cycle after the earlier blocks' last write.
     if (test == "latency") begin
       worst = -1;
+      waited = 0;
       for (int k = 0; k < MAX_PACKETS * 8; k++) begin
         if (block_return_at[k] >= 0 && block_write_at[k] >= 0) begin
-          latency = block_write_at[k] - block_return_at[k];
-          $display("latency: packet %0d block %0d, last line at cycle %0d, first write at cycle %0d, %0d cycles",
-                   k / 8, k % 8, block_return_at[k], block_write_at[k], latency);
+          start = block_return_at[k];
+          earlier = k % 8 > 0 ? block_last_write_at[k - 1] : -1;
+          if (earlier >= start) begin
+            start = earlier + 1;
+            if (block_return_at[k - 1] >= 0 && block_return_at[k] - block_return_at[k - 1] <= 2 &&
+                block_return_at[k - 1] - block_return_at[k] <= 2) waited++;
+          end
+          latency = block_write_at[k] - start;
+          if (earlier < 0) begin
+            $display("latency: packet %0d block %0d, last line at cycle %0d, first write at cycle %0d, %0d cycles",
+                     k / 8, k % 8, block_return_at[k], block_write_at[k], latency);
+          end else begin
+            $display("latency: packet %0d block %0d, last line at cycle %0d, earlier blocks' last write at cycle %0d, first write at cycle %0d, %0d cycles",
+                     k / 8, k % 8, block_return_at[k], earlier, block_write_at[k], latency);
+          end
           if (latency > worst) worst = latency;
         end
       end
       if (worst < 0) fail("no latency case was measured");
+      $display("latency: %0d later blocks, with last lines within 2 cycles of the earlier block's, counted from its last write", waited);
+      if (waited == 0) fail("the latency run had no later block whose last line came close behind the earlier block's");
       $display("FIGURE first_write_cycles %0d", worst);
     end
     if (test == "stalls") begin
@@ -741,9 +863,12 @@ module blu_tb;
     if (test == "reset") begin
       $display("reset: %0d packets and %0d requests taken at the edge where reset began, %0d stale returns",
                desc_at_reset, request_at_reset, stale_returns);
+      $display("reset: %0d one-cycle resets began with a write on the port and lines held by the L1", short_resets);
+      $display("reset: %0d writes from before reset came out in the first cycle of reset", late_writes);
       if (desc_at_reset == 0 || request_at_reset == 0 || stale_returns == 0) begin
         fail("the reset run did not reach transfers at reset or returns across it");
       end
+      if (short_resets < 2) fail("the reset run did not reach two one-cycle resets during register output");
     end
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");

@@ -69,6 +69,11 @@ module reset_x_tb;
   localparam logic [127:0] LOAD = (128'h12345 << 78) | (128'd256 << 60) | (128'd64 << 21) |
                                   (128'd4 << 15) | (128'd1 << 12) | 128'd3;
 
+  // four blocks of 64 bytes by 32 rows, so that the output runs long
+  localparam logic [127:0] LONG_LOAD = (128'h23456 << 78) | (128'd256 << 60) | (128'd64 << 21) |
+                                       (128'd32 << 15) | (128'd4 << 12) | 128'd3;
+  int writes_before = 0;
+
   always #(PERIOD / 2.0) clk = ~clk;
 
   // CONTROL OUTPUTS
@@ -141,9 +146,39 @@ module reset_x_tb;
     #(PERIOD * 0.6) rst_n = 1'b1;
     repeat (80) @(posedge clk);
 
-    $display("xsim: %0d checks, %0d register writes seen", checked, writes);
+    // long descriptor, with rst_n sampled low at one edge while it writes
+    #(PERIOD * 0.2);
+    desc_valid = 1'b1;
+    desc_data = LONG_LOAD;
+    do @(posedge clk); while (desc_ready !== 1'b1);
+    #(PERIOD * 0.2);
+    desc_valid = 1'b0;
+    desc_data = '0;
+    do @(posedge clk); while (rf_wr_valid !== 1'b1);
+    repeat (5) @(posedge clk);
+    #(PERIOD * 0.7) rst_n = 1'b0;
+    @(posedge clk);
+    #(PERIOD * 0.3) rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+
+    // only the writes of a new descriptor may follow
+    writes_before = writes;
+    #(PERIOD * 0.2);
+    desc_valid = 1'b1;
+    desc_data = LOAD;
+    do @(posedge clk); while (desc_ready !== 1'b1);
+    #(PERIOD * 0.2);
+    desc_valid = 1'b0;
+    desc_data = '0;
+    repeat (200) @(posedge clk);
+
+    $display("xsim: %0d checks, %0d register writes seen, %0d after the one-cycle reset",
+             checked, writes, writes - writes_before);
     if (writes == 0) begin
       $display("XSIM FAIL no register write came out");
+    end else if (writes - writes_before != 4) begin
+      $display("XSIM FAIL %0d register writes after the one-cycle reset, where the last descriptor makes 4",
+               writes - writes_before);
     end else if (failures != 0) begin
       $display("XSIM FAIL %0d unknown control outputs", failures);
     end else begin

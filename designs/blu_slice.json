@@ -1,0 +1,54 @@
+{
+  "top": "blu_slice",
+  "files": [
+    "rtl/blu_clock_gate.sv",
+    "rtl/blu_stage_ram.sv",
+    "rtl/blu_slice_unit.sv",
+    "rtl/blu_slice_format.sv",
+    "rtl/blu_slice_block.sv",
+    "rtl/blu_slice_capture.sv",
+    "rtl/blu_slice_reader.sv",
+    "rtl/blu_slice_output.sv",
+    "rtl/blu_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.889, "target_ns": 0.889}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "blu_tb",
+    "files": [
+      "rtl/blu_reset_sync.sv",
+      "rtl/blu_desc.sv",
+      "rtl/blu_agen.sv",
+      "rtl/blu_track.sv",
+      "rtl/blu_rob_ram.sv",
+      "rtl/blu_rob_pick.sv",
+      "rtl/blu_rob.sv",
+      "rtl/blu_xbar.sv",
+      "rtl/blu_seq.sv",
+      "rtl/blu_shuf.sv",
+      "rtl/blu.sv",
+      "tb/blu_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=latency",
+      "+test=workload",
+      "+test=config",
+      "+test=edges",
+      "+test=errors",
+      "+test=reset",
+      "+test=stalls",
+      "+test=random +seed=7"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": null,
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/blu_slice/config.mk", "sdc": ["constraints/blu_slice.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
