@@ -1,0 +1,106 @@
+Bus plan
+========
+
+Every long bus of the BLU runs between a register in the top and a register in
+the top or a slice, so each bus has a whole cycle between its stations. This
+first version gives the stations, layers and crossings that the top floorplan
+is built for. The flat timing run across both levels confirms or changes each
+row, and the final choice replaces this table.
+
+Stations
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 22 24 24
+
+   * - bus
+     - wires
+     - from
+     - stations
+     - to
+   * - L1 return
+     - 519
+     - ``l1_ret_`` ports, north edge over the ROB
+     - return register (``u_track``), in the band between the ports and the
+       ROB
+     - ROB write pins and the ROB output register, through the rotator
+   * - ROB read
+     - 512
+     - ROB read pins, in the pin channels of the eight banks
+     - ROB output register (``u_rob``), beside each bank
+     - byte map register (``u_xbar``), under the ROB at the centre
+   * - crossbar to slices (``seg_``, ``cmd_``)
+     - 4 x 165
+     - byte map register and command register, north strip centre
+     - one station per slice (``u_xbar`` stations), above the slice it feeds
+     - slice input registers behind the ``seg_`` and ``cmd_`` pins
+   * - slices to shuffle (``lane_``)
+     - 4 x 133
+     - slice output registers behind the ``lane_`` pins
+     - lane station (``u_shuf``), below each slice
+     - shuffle register, south strip centre
+   * - register-file write
+     - 546
+     - shuffle register
+     - ``rf_`` port register, south edge under the shuffle
+     - ``rf_`` ports
+   * - descriptors
+     - 139
+     - ``desc_`` ports, west edge
+     - packet port register (``u_desc``), west strip
+     - descriptor queue
+   * - L1 request
+     - 42
+     - request port register (``u_track``), west strip
+     - none
+     - ``l1_req_`` ports, west part of the north edge
+
+Layers and crossings
+--------------------
+
+The top routes signals on M2 to M7. The slices own M1 to M5 inside their
+outlines, so a top wire can pass over a slice only on M6 or M7, and no bus
+needs a feedthrough port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 26 26
+
+   * - bus
+     - longest run
+     - layers
+     - crossing
+   * - L1 return
+     - 60 um (half the ROB row)
+     - M5 from the pins, M2 and M4 in the return band, M6 over the banks
+     - none
+   * - ROB read
+     - 60 um
+     - M4 in the pin channels, M4 and M6 under the ROB
+     - none
+   * - crossbar to slices
+     - 190 um (centre to the station over slice 0 or 3)
+     - M4 and M6 in the north strip, M5 down to the pins
+     - over the north edge of the slices on M6, with repeaters only in the
+       strip and the channels
+   * - slices to shuffle
+     - 190 um
+     - M5 from the pins, M4 and M6 in the south strip
+     - over the south edge of the slices on M6, with repeaters only in the
+       strip and the channels
+   * - register-file write
+     - 20 um
+     - M4 and M5
+     - none
+   * - descriptors
+     - 30 um
+     - M4 from the pins, M2 and M3
+     - none
+   * - L1 request
+     - 40 um
+     - M5 to the pins
+     - none
+
+Repeaters of a bus that passes over a slice stand in the north or south strip
+or in the 11.7 um channels between slices, never inside a slice outline.

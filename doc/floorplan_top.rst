@@ -1,0 +1,267 @@
+Top floorplan
+=============
+
+The top level ``blu`` is a rectangle with the four slices in a row across its
+middle. A north strip above them holds the L1 return, the reorder buffer and
+the crossbar. A south strip below them holds the lane stations, the shuffle
+and the register-file port. The strips west and east of the row hold the
+descriptor intake, address generator and tracker. The outline, strips and
+grid are set in the flow settings of the top (``flow/blu/config.mk``), and the
+scripts derive every place from them and from the masters' sizes, so a new
+slice outline only changes the numbers below.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - item
+     - size (um)
+     - source
+   * - slice outline
+     - 91.584 x 116.64
+     - slice floorplan, a multiple of 0.432 x 2.16 um
+   * - ROB macro ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - kit LEF
+   * - channel between slices
+     - 11.664
+     - 27 x 0.432 um, under the 12 um limit
+   * - core margin
+     - 1.08
+     - pin depth and row start
+   * - west and east strips
+     - 25.272 each
+     - derived below
+   * - south strip
+     - 20.52
+     - derived below
+   * - north strip
+     - 59.94
+     - derived below
+   * - die
+     - 454.032 x 199.26
+     - area 90,470 um2, 2.28 times as wide as tall
+
+The width is two margins, two side strips, four slices and three channels:
+2 x 1.08 + 2 x 25.272 + 4 x 91.584 + 3 x 11.664 = 454.032 um. The height is
+two margins and the south strip, a slice and the north strip:
+2 x 1.08 + 20.52 + 116.64 + 59.94 = 199.26 um. The flow settings compute the
+die from the slice LEF in this way, so a new slice outline moves the die with
+it. Every slice origin is a multiple of 0.432 x 2.16 um, so that the slice's
+pins and supply straps land on the top's sites, rows and tracks, and
+``flow/blu/setup.tcl`` stops the floorplan when the slices and strips no
+longer fill the core.
+
+The die is 2.28 times as wide as tall, short of the 2.5 that the plan
+expected, because the north strip had to grow from 30 to 60 um for upright
+ROB macros and the routing around them (below). Keeping 2.5:1 would add about
+45 um of empty width.
+
+Cell area
+---------
+
+The top's logic is far larger than the estimate, and the strips are still set
+by the slices and the wiring rather than by area. Run top-3 (the RTL of that
+run, slices as their interim views) gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - stage
+     - cells
+     - area (um2)
+     - estimate
+   * - synthesis
+     - 41,626
+     - 5,358
+     - 18,000 cells, 2,520 um2
+   * - placed, scan swapped, repaired
+     - 46,900
+     - 6,209
+     -
+
+At 54% and with another 15% of growth for the tree and hold repair, the top
+needs about 13,200 um2 of rows. The strips give 46,800 um2 less the ROB
+macros, so the top's rows are about 15% used overall. The west strip holds
+the descriptor intake, address generator and tracker, whose 2,400 um2 at 54%
+need 4,400 um2, or a strip 23 um wide over the core's height. The east strip
+is its mirror and keeps the middle channel under the centre of the die, where
+the clock pin, the crossbar and the shuffle sit, so the buses to slice 0 and
+slice 3 have the same length.
+
+North strip
+-----------
+
+The eight ROB macros stand upright in one row across the centre, only
+mirrored. Bank i holds row bytes 8i to 8i+7, so the banks run west to east in
+bit order. The west four are mirrored (MY), so that every pin edge faces the
+centre, where the crossbar is. Each bank has a 6 um pin channel on its pin
+side for its write and read registers and the hold buffers of its pins, and
+the two middle banks stand 16 um further apart to leave a gap for the core of
+the rotator and crossbar. From the north edge down, the strip holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - band
+     - height (um)
+     - contents
+   * - return band
+     - 8.0
+     - ``l1_ret_`` pins, return register, first rotator stages
+   * - ROB row
+     - 28.0
+     - eight banks, pin channels, the centre gap
+   * - lower band
+     - 23.94
+     - rotator outputs, ROB output register, byte map register, stations,
+       drain sequencer
+
+The strip is sized by the horizontal wires that cross it near the centre.
+Between the pins and the slices, every long bus of the top crosses the
+middle of the die horizontally: the rotator (about 1,000 wires at the centre
+for its six stages), the row from the ROB output register to the byte map
+(512), and the stations of the far slices (about 330). Over a bank only M6
+passes, since the macro blocks M1 to M4, so the bank cut is tighter than the
+centre cut. The top routes on M2 to M7, and M3, M5 and M7 carry almost no
+load here.
+
+We sized the strip by global routing of placed databases (run top-4). The
+rule is that M4 and M6 stay at most two-thirds used at the centre cut and
+that global routing ends without an overflow that the detailed router has to
+repair. The 42 um strip of the first layout overflowed by 35,262 gcell tracks,
+and the router detoured some 560 nets over slices 1 and 2 on M6. At 60 um
+with the centre gap the overflow was small and the centre cut read M4 and M6
+at under half (run top-4 has the table).
+
+South strip
+-----------
+
+The south strip holds the lane station (one register per slice), the shuffle
+register and the ``rf_`` port register, with the 546 ``rf_`` pins centred
+under the shuffle. Its centre cut carries the lanes of the two far slices and
+the shuffle's placement muxes, about 740 wires in the first layouts, with M4
+near half used and M6 at a fifth. It stays at 24.84 um, which is the first row
+of 2.16 um steps above the planned 24 um.
+
+Pins
+----
+
+Every pin is placed by ``flow/blu/pins.tcl`` from port name patterns, in bus
+order, on free tracks clear of the supply straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - edge
+     - layer
+     - ports
+   * - north, middle
+     - M5
+     - ``clk``, over the middle channel
+   * - north, over the ROB
+     - M5
+     - ``l1_ret_valid``, ``l1_ret_tag``, ``l1_ret_data`` west to east in two
+       halves, 1 um clear of ``clk``
+   * - north, west part
+     - M5
+     - ``l1_req_*`` and ``l1_idle``, from the west corner to the middle of
+       slice 0
+   * - west, middle
+     - M4
+     - ``desc_*``, level with the slices
+   * - west, south part
+     - M4
+     - ``rst_n``, ``test_mode``, ``scan_*``
+   * - south, middle
+     - M5
+     - ``rf_wr_*``, at about four tracks a pin, centred under the shuffle
+
+Clock arrival budget
+--------------------
+
+The ``clk`` pin sits at the middle of the north edge, over the middle
+channel. The slices' clock pins sit at the middle of their north edges, on
+the lower edge of the north strip, and the top's sinks lie in the strips.
+
+- Each slice's own tree takes a window ``W`` from its ``clk`` pin to its flops
+  and SRAMs. The slice's views give about 240 ps at SS today.
+- The top drives the four slice clock pins through a placed trunk of its own,
+  an H from the clock pin to the middle of each pair of slices and on to each
+  pin, so that the pins see the clock ``W`` earlier than the top's flops.
+- The top's flops and the ROB macros hang on the register tree, balanced to
+  the slices' flop arrival within 40 ps. The ROB clock pins are taken off the
+  net before the tree is built and joined to the nearest leaf after it.
+- With the top's sinks near 400 ps, the latest sink of either level stays
+  well inside the 595 ps limit.
+
+Until the tree is built, the flow gives the slice clock pins a latency of
+``-W`` (``BLU_SLICE_WINDOW``), so that placement and its repair see the
+boundary paths as the trunk will make them. Sign-off never reads this, since
+it times the built tree. The port budgets of the top count from the mean
+arrival at the top's own registers, which the SDC reads through
+``at_mean_arrival``.
+
+Power grid
+----------
+
+The static drop limit of 3% is split evenly, 1.5% in a slice and 1.5% in the
+top, because the two add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 14 42
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - role
+   * - M9
+     - vertical
+     - 1.6
+     - 21.6
+     - top supply pins, fed over their full length
+   * - M8
+     - horizontal
+     - 1.6
+     - 21.6
+     - distribution across the die
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - down to M6 over the slices and strips
+   * - M6
+     - horizontal
+     - 0.288
+     - 10.8
+     - crosses the slices' M5 supply pins and joins them
+   * - M5
+     - vertical
+     - 0.12
+     - 10.8
+     - in the strips, down to the rails; 2.16 over the ROB banks
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails along the rows
+
+The ROB banks take their supply on M4 bars, so each bank gets M5 straps of
+its own at 2.16 um that join the bars and the M6 straps. The vias between M6
+and M7 and between M8 and M9 use a wider cut pitch to keep the cut spacing of
+the rules. The drop has not been analysed yet.
+
+Status
+------
+
+All figures above come from placements with interim views of the slice
+(written from the slice's own placement, ideal clocks), so they are
+estimates. The clock trunk, the tree and routing of the top have not been run.

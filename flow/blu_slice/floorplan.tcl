@@ -1,0 +1,2 @@
+# SCAN FLOPS
+scan_replace_flops scan_en
