@@ -53,7 +53,11 @@
       "+test=config",
       "+test=stalls",
       "+test=reset",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=fill",
+      "+test=turns",
+      "+test=stream",
+      "+test=opening"
     ]
   },
   "spec": "doc/spec.rst",

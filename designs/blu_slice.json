@@ -34,14 +34,18 @@
     "data": ["tests/cases"],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=latency",
       "+test=workload",
-      "+test=config",
+      "+test=latency",
       "+test=edges",
       "+test=errors",
-      "+test=reset",
+      "+test=config",
       "+test=stalls",
-      "+test=random +seed=7"
+      "+test=reset",
+      "+test=random +seed=7",
+      "+test=fill",
+      "+test=turns",
+      "+test=stream",
+      "+test=opening"
     ]
   },
   "spec": "doc/spec.rst",

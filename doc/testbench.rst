@@ -43,8 +43,8 @@ comment naming its generator, then the entry count, then one entry a line in
        reset hold in edges, gap in cycles before the packet, the 128-bit
        packet
    * - ``RUN_requests.hex``
-     - segment, packet, block, forced round trip (0 for a random one), line
-       address
+     - segment, packet, block, row, forced round trip in cycles (0 for a
+       random one), line address
    * - ``RUN_writes.hex``
      - segment, packet, block, last, register, compared dwords, dword
        enables, 16 data dwords from dword 15 down
@@ -75,7 +75,8 @@ Bench parts
   once, 32 to 40 cycles after it was taken (drawn per line with
   ``$urandom``), at most one a cycle, the earliest due first and the older
   request first among those due together, so lines come back out of order.
-  A request entry may force the round trip. ``l1_idle`` is low from the edge
+  A request entry may force the round trip, to as much as 65,535 cycles,
+  since the interface sets no upper bound. ``l1_idle`` is low from the edge
   that takes a request through the cycle in which its line is returned, and
   high otherwise. The model runs on across a BLU reset.
 - The bench follows ``rst_n`` through its own copy of the two-stage
@@ -117,6 +118,15 @@ Checks
    * - error responses
      - Each response carries the next expected ``id``, 2 to 8 cycles after
        the packet was taken (edge of the response minus edge of acceptance).
+   * - write rate
+     - In the ``workload``, ``stream`` and ``opening`` runs, ``write_gbps``
+       (see Figures) is at least 72.0, that is one register in every cycle
+       from the first write to the last, as the interface specification
+       states under Latency and throughput for such streams. The longest
+       pause between two writes is printed with the write that ended it.
+   * - first-write latency
+     - In the ``latency`` run, ``first_write_cycles`` is at most 15, by the
+       same section.
    * - quiet ports
      - While a valid is low, the ports it qualifies are zero.
    * - reset
@@ -190,7 +200,14 @@ Runs
        (pitch 16 and 0), addresses near the top of the 40-bit space, and
        register numbers that wrap. A descriptor of four one-row plain blocks
        runs alone and is followed by 400 idle cycles, in which any write
-       beyond its four fails. One-cycle L1 stalls.
+       beyond its four fails. Then V16 blocks of every width from 17 to 32
+       elements and V8 blocks of every width from 17 to 64, so that two to
+       four halves are written and the last half leaves a different set of
+       slices and dwords enabled. Before each of them a configuration packet
+       places the right surface edge in its last block, at a different byte
+       each time. They have one to three blocks and heights that are not a
+       multiple of the group, and four more are cut on the left, at the
+       bottom or on both sides. One-cycle L1 stalls.
      - second review 1, four-buffer review 3
    * - ``errors``
      - Every illegal field value and combination, both reserved packet
@@ -235,11 +252,56 @@ Runs
        gaps, one reset in mid-traffic, one-cycle and long stalls. Run with
        ``+seed=7``.
      - none
+   * - ``fill``
+     - Row 3 of the first of four 8-row plain blocks is held by the L1 for
+       600 cycles. The other three blocks take the remaining buffers, so
+       every later row stays in the ROB: two 32-row blocks whose rows all
+       span two lines, the first 24 rows held for 200 cycles so that the
+       tags run out before the slots do, then V8, T64 and T32 blocks that
+       wait for a slot. All of it is written and checked after the release.
+       A four-block descriptor whose 128 lines all take 250 cycles is then
+       cut by a three-cycle reset, and after ``l1_idle`` a descriptor whose
+       lines take 120 cycles needs every tag again. Fails unless at least
+       64 rows were counted in the ROB at once, and 48 tags were in flight
+       at once before the reset, as it began and after ``l1_idle``.
+     - none
+   * - ``turns``
+     - 60 descriptors of one to three blocks, T32, V16, V8, T32 and plain in
+       turn, each placed in a 640-byte surface to be cut on the left, on the
+       right or not at all. The transposes have 1 to 6 rows and give 16
+       registers each, so the writes fall behind the L1 and a block's rows
+       are complete in the ROB before its buffer is free, while the block
+       four before it in the same buffer had another mode or clipping.
+       Fails unless, in every buffer, at least 8 blocks had their last line
+       on the port 8 or more cycles before the last write of the block four
+       before.
+     - none
+   * - ``stream``
+     - A second sustained stream like ``workload``, 28 descriptors from
+       another seed of the same generator, opening with a 32-row block.
+     - none
+   * - ``opening``
+     - A short stream of aligned 64-byte-wide blocks that opens with one
+       16-row plain block, followed by a 32-row T32 block, a 32-row T64
+       block, V16 and V8 blocks, and four 32-row plain blocks.
+     - none
+
+Blocks are numbered in the order of their writes, from 0 again after each
+reset, so block ``n`` of a segment has buffer ``n mod 4``.
+
+The ``fill`` run counts rows in the ROB from the ports. A row whose first
+line has been taken and that still has a line due holds its slot. So does a
+complete row of a block four or more places behind the oldest block that
+still owes writes, because that block cannot have a buffer yet. The sum of
+the two is a lower bound on the slots in use. It is taken only after 16
+cycles without a register write, because a buffer is freed a few cycles
+before the last write of its block is on the port.
 
 Figures
 -------
 
-The workload run prints ``FIGURE write_gbps X`` with ``X = 72 * N / C``.
+The workload run prints ``FIGURE write_gbps X`` with ``X = 72 * N / C``, and
+the ``stream`` and ``opening`` runs print the same value on a plain line.
 ``N`` is the number of register writes of the run, and ``C`` counts clock
 cycles from the cycle of the first write to the cycle of the last,
 both included. One write in every cycle gives exactly 72.0.
@@ -250,8 +312,7 @@ which the block's last line is on the ``l1_ret_`` ports to the cycle in
 which its first register write is on the ``rf_`` ports, as the cycle numbers
 of the two edges that sample them. For a later block of a descriptor the
 count starts at the later of its last line and the cycle after the earlier
-block's last write. A block with no line is not measured. The sign-off goal
-is 15 cycles at most.
+block's last write. A block with no line is not measured.
 
 Every run prints ``FIGURE cycles N``, its length in clock cycles.
 
@@ -286,9 +347,8 @@ Commands
 Results
 -------
 
-``make sim`` on the current RTL passes every run. The runs take about 0.5 s of
-simulation together, and the sign-off bench check, with its Verilator build,
-18 s.
+``make sim`` on the current RTL passes every run but ``opening``, which is
+listed in ``tb/pending``. The runs take about 0.7 s of simulation together.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +367,7 @@ simulation together, and the sign-off bench check, with its Verilator build,
        after its own last line, and 1 cycle after the first block's last
        write.
    * - ``edges``
-     - 1,465
+     - 2,808
      - pass
    * - ``errors``
      - 621
@@ -326,11 +386,116 @@ simulation together, and the sign-off bench check, with its Verilator build,
    * - ``random``
      - 1,449
      - pass
+   * - ``fill``
+     - 1,838
+     - at least 64 rows in the ROB at once, and 48 tags in flight before
+       the reset, as it began and after ``l1_idle``
+   * - ``turns``
+     - 1,190
+     - 24, 24, 23 and 24 blocks in buffers 0 to 3 had their rows in before
+       their buffer was free
+   * - ``stream``
+     - 1,986
+     - ``write_gbps`` 72.0
+   * - ``opening``
+     - 409
+     - fails with ``write_gbps`` 67.381. The T32 block's first write comes
+       at cycle 113, after 17 idle cycles behind the last write of the
+       16-row block.
 
 In every run the RTL reuses a tag 4 cycles after its return at the
 earliest, so the 3-cycle bound is met with one cycle to spare and is never
 reached exactly. ``make xsim`` passes, with 4 writes after the one-cycle
 reset.
+
+The ``opening`` run is a miss of the RTL against the throughput statement
+of the interface specification, not of the bench. The whole-block start of
+the 16-row first block gives the write stream a lead of about 16 rows over
+the L1, and every T32 group needs its 16 rows complete before its first
+register. In this run the T32 block's first group comes too late for the
+block to follow on, so it waits for all 32 rows. With every round trip fixed
+at 32, 36 or 40 cycles the run still gives 70.577, with a 5-cycle pause
+before the block's second group, so the loss does not come from lines that
+the L1 returns late. The same stream opening with a 32-row block gives 72.0
+with each of three L1 seeds.
+
+Mutants
+-------
+
+The sign-off mutant check needs every run to pass with no mutant on, so it
+stops at ``opening`` and is listed in ``tb/pending`` with it. We ran it in a
+copy of the repository without that run. Of the 50 mutants drawn, six
+survived before the
+``fill`` and ``turns`` runs and the wide VNNI part of ``edges`` were added,
+and two after:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 30
+
+   * - mutant
+     - before
+     - after
+   * - ``u_rob.buffer_waiting``, ``eligible[slot] & (seq_q[slot][1:0] ==
+       2'(buffer))`` stuck at 0 (drain order)
+     - survived
+     - survived
+   * - ``u_xbar`` settings enable of buffer 2, ``cmd_valid`` inverted
+     - survived
+     - ``turns``, data differs
+   * - ``u_slice1.u_output.u_unit.halves_in[1]`` stuck at 0
+     - survived
+     - survived
+   * - tracker entry 46, clock gate not forced on in reset
+     - survived
+     - ``fill``, no progress after the reset
+   * - ROB slot 58, line count bit 0 stuck at 1
+     - survived
+     - ``fill``, no progress
+   * - ROB slot 49, allocation stuck at 1
+     - survived
+     - ``fill``, 63 rows counted
+
+The ``halves_in`` mutant moved no register write by a cycle in any run, nor
+in 300 random sequences of one to six descriptors with late lines, so it
+looks redundant. The drain-order mutant moved none in the runs other than
+``stream``, nor in 150 such sequences. It lowers ``write_gbps`` of
+``stream`` to 71.725 when every register starts at zero, but not from the
+random start that the sign-off check uses, nor in 80 further streams of the
+workload generator from that start.
+
+Bad inputs
+----------
+
+Every new check was seen to fail once on a bad input. The case files were
+altered in a copy, and a behavioural stand-in for ``blu`` was used, both
+kept in the build folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - bad input and failure
+   * - write rate
+     - The stand-in, which writes a block only once all its lines are
+       back, gives ``write_gbps`` 71.804 in ``workload`` and 71.764 in
+       ``stream``.
+   * - first-write latency
+     - The stand-in, holding each block for 16 cycles after its last line,
+       gives ``first_write_cycles`` 17.
+   * - ROB count
+     - Without the 600-cycle hold in the ``fill`` case, 48 rows are counted.
+   * - tag counts
+     - With the round trips before the reset cut from 250 to 32 cycles, 32
+       tags are in flight as the reset begins.
+   * - blocks ahead of their buffer
+     - With every ``turns`` packet waiting for quiet, no block in any
+       buffer has its rows in early.
+   * - data
+     - One expected dword changed in a wide VNNI register of ``edges``, in
+       a two-line row of ``fill`` and in a ``turns`` block gives ``data
+       differs`` at that write.
 
 Limits
 ------

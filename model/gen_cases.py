@@ -30,6 +30,20 @@ def reset(gap, hold, after_writes=False):
 
 # MODEL RUN
 
+def forced_delays(forced, default=0):
+    """Round trips by packet, then (block, row, half); half 0 is a row's first line."""
+    seen = {}
+
+    def delay(entry, request):
+        key = (request.packet, request.block, request.row)
+        half = seen.get(key, -1) + 1
+        seen[key] = half
+        table, fallback = forced.get(request.packet, ({}, default))
+        return table.get((request.block, request.row, half), fallback)
+
+    return delay
+
+
 def run_model(entries, delay=None):
     """Expected requests, writes and errors of every segment, in order."""
     blu = Blu()
@@ -81,7 +95,7 @@ def write_run(run, entries, delay=None):
     lines = []
     for segment, r in requests:
         cycles = delay(entries[r.packet - 1], r)
-        lines.append("%02x_%04x_%02x_%02x_%09x" % (segment, r.packet, r.block, cycles, r.line))
+        lines.append("%02x_%04x_%02x_%02x_%04x_%09x" % (segment, r.packet, r.block, r.row, cycles, r.line))
     write_file(run + "_requests.hex", lines)
 
     lines = []
@@ -126,6 +140,32 @@ def aligned_stream(rng, count, first_reg=0):
 def workload():
     rng = random.Random(101)
     return aligned_stream(rng, 28)
+
+
+def stream():
+    rng = random.Random(1)
+    return aligned_stream(rng, 28)
+
+
+# A 16-row first block gives the write stream a short lead over the L1, and a
+# 32-row transpose right behind it needs a whole group of 16 rows before its
+# first register.
+def opening():
+    base = 0x1_4000_0000
+    pitch = 4096
+    shapes = [
+        dict(esize=0, width=64, height=16),
+        dict(esize=2, width=16, height=32, transpose=1),
+        dict(esize=3, width=8, height=32, transpose=1),
+        dict(esize=1, width=32, height=24, vnni=1),
+        dict(esize=0, width=64, height=16, vnni=1),
+        dict(esize=0, width=64, height=32, blocks=4),
+    ]
+    entries = []
+    for n, shape in enumerate(shapes):
+        entries.append(packet(descriptor(base + 0x10_0000 * n, pitch, 0, 0, reg=40 * n, ident=n,
+                                         **shape)))
+    return entries
 
 
 # LATENCY
@@ -177,17 +217,8 @@ def latency():
             entries.append(packet(value))
         else:
             entries.append(packet(value, quiet=True))
-        forced[len(entries)] = delays
-
-    seen = {}
-
-    def delay(entry, request):
-        key = (request.packet, request.block, request.row)
-        half = seen.get(key, -1) + 1
-        seen[key] = half
-        return forced.get(request.packet, {}).get((request.block, request.row, half), 32)
-
-    return entries, delay
+        forced[len(entries)] = (delays, 32)
+    return entries, forced_delays(forced)
 
 
 # EDGES
@@ -475,18 +506,144 @@ def random_run():
     return entries
 
 
+# FILL
+
+def fill():
+    base = 0x0_6000_0000
+    pitch = 0x1000
+    entries = []
+    forced = {}
+
+    # Row 3 of block 0 is held for 600 cycles. Blocks 1 to 3 take the other
+    # buffers, so every later row stays in the ROB until the line is back.
+    entries.append(packet(descriptor(base, pitch, 0, 0, 64, 8, blocks=4, reg=0)))
+    forced[len(entries)] = ({(0, 3, 0): 600}, 0)
+
+    # Two-line rows, the first 24 held 200 cycles so that the tags run out
+    # before the ROB does.
+    entries.append(packet(descriptor(base + 0x10_0020, pitch, 0, 0, 64, 32, blocks=2, reg=32)))
+    forced[len(entries)] = ({(0, row, half): 200 for row in range(24) for half in range(2)}, 0)
+    entries.append(packet(descriptor(base + 0x20_0000, pitch, 0, 0, 64, 32, blocks=2, esize=0,
+                                     vnni=1, reg=96)))
+    entries.append(packet(descriptor(base + 0x30_0008, pitch, 0, 0, 8, 16, blocks=4, esize=3,
+                                     transpose=1, reg=112)))
+    entries.append(packet(descriptor(base + 0x40_0000, pitch, 3, 0, 16, 12, blocks=3, esize=2,
+                                     transpose=1, reg=144)))
+
+    # every tag in flight when reset begins
+    entries.append(packet(descriptor(base + 0x50_0000, pitch, 0, 0, 64, 32, blocks=4, reg=0),
+                          quiet=True))
+    forced[len(entries)] = ({}, 250)
+    entries.append(reset(gap=110, hold=3))
+    entries.append(filler(descriptor(base + 0x60_0000, pitch, 0, 0, 64, 16, reg=7)))
+
+    # after l1_idle, a load that again needs all 48 tags
+    entries.append(packet(descriptor(base + 0x70_0000, pitch, 0, 0, 64, 32, blocks=4, reg=0)))
+    forced[len(entries)] = ({}, 120)
+    entries.append(packet(descriptor(base + 0x80_0030, pitch, 0, 0, 32, 16, blocks=2, esize=1,
+                                     vnni=1, reg=128)))
+    return entries, forced_delays(forced)
+
+
+# WIDE VNNI
+
+def wide_vnni():
+    base = 0x0_9000_0000
+    pitch = 0x300
+    entries = []
+    reg = 0
+
+    # Every width with two or more halves, the right surface edge cut into
+    # the last block at a different byte each time, so that the slices see
+    # different enables and zero fill.
+    shapes = [(1, width) for width in range(17, 33)] + [(0, width) for width in range(17, 65)]
+    for n, (esize, width) in enumerate(shapes):
+        row_bytes = width << esize
+        blocks = 1 + n % 3
+        cut = 1 + (n * 5) % (row_bytes + 8)
+        x = 40 + 7 * n
+        surface = (x << esize) + (blocks - 1) * row_bytes + cut
+        height = 1 + (n * 3) % (8 if esize else 12)
+        entries.append(packet(configuration(surface, 4000)))
+        entries.append(packet(descriptor(base + 0x1_0000 * n, pitch, x, 5, width, height,
+                                         blocks=blocks, esize=esize, vnni=1, reg=reg)))
+        reg = (reg + 19) & 0xFF
+
+    # cut on the left, at the bottom and on both sides
+    entries.append(packet(configuration(1000, 20)))
+    entries.append(packet(descriptor(base + 0x80_0000, pitch, -9, 14, 29, 9, blocks=2, esize=1,
+                                     vnni=1, reg=3)))
+    entries.append(packet(descriptor(base + 0x81_0000, pitch, -21, 11, 53, 11, blocks=2, esize=0,
+                                     vnni=1, reg=40)))
+    entries.append(packet(configuration(45, 20)))
+    entries.append(packet(descriptor(base + 0x82_0000, pitch, -3, 0, 27, 7, esize=1, vnni=1,
+                                     reg=80)))
+    entries.append(packet(descriptor(base + 0x83_0000, pitch, -7, 2, 61, 13, esize=0, vnni=1,
+                                     reg=100)))
+    return entries
+
+
+# BUFFER TURNS
+
+def turns():
+    rng = random.Random(707)
+    base = 0x0_A000_0000
+    pitch = 0x400
+    surface = 640
+    entries = [packet(configuration(surface, 200))]
+
+    # Transposes of few rows give 16 registers each, so the writes fall behind
+    # the L1 and the rows of the next blocks are complete before their command.
+    # Five shapes in turn and one to three blocks per descriptor put a
+    # different shape and clipping into each buffer than four blocks before.
+    shapes = [
+        (dict(esize=2, transpose=1), [16]),
+        (dict(esize=1, vnni=1), [17, 20, 27, 32]),
+        (dict(esize=0, vnni=1), [33, 50, 64]),
+        (dict(esize=2, transpose=1), [16]),
+        (dict(esize=0), [48]),
+    ]
+    reg = 0
+    for n in range(60):
+        fields, widths = shapes[n % len(shapes)]
+        shape = dict(fields, width=rng.choice(widths))
+        element = 1 << shape["esize"]
+        row_bytes = shape["width"] * element
+        blocks = 1 + n % 3
+        side = rng.randrange(3)
+        if side == 0:
+            left = -rng.randrange(1, row_bytes)
+        elif side == 1:
+            left = surface - rng.randrange(1, row_bytes) - (blocks - 1) * row_bytes
+        else:
+            left = rng.randrange(0, surface - blocks * row_bytes)
+        x = left // element
+        height = rng.randrange(1, 7) if shape.get("transpose") else rng.randrange(1, 5)
+        y = rng.randrange(0, 190)
+        entries.append(packet(descriptor(base + rng.randrange(64) * 0x1000 + rng.randrange(4) * 8,
+                                         pitch, x, y, height=height, blocks=blocks, reg=reg,
+                                         ident=n, **shape)))
+        reg = (reg + 23) & 0xFF
+    return entries
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     latency_entries, latency_delay = latency()
+    fill_entries, fill_delay = fill()
     runs = [
         ("workload", workload(), None),
         ("latency", latency_entries, latency_delay),
-        ("edges", edges(), None),
+        ("edges", edges() + wide_vnni(), None),
         ("errors", errors(), None),
         ("config", config(), None),
         ("stalls", stalls(), None),
         ("reset", reset_run(), None),
         ("random", random_run(), None),
+        ("fill", fill_entries, fill_delay),
+        ("turns", turns(), None),
+        ("stream", stream(), None),
+        ("opening", opening(), None),
     ]
     for name, entries, delay in runs:
         counts = write_run(name, entries, delay)

@@ -11,6 +11,11 @@ module blu_tb;
   localparam int RUN_LIMIT = 40000;
   localparam int PROGRESS_LIMIT = 3000;
   localparam int DRAIN_CYCLES = 64;
+  localparam int MAX_BLOCKS = (MAX_PACKETS + 1) * 8;
+  localparam int MAX_SEGMENTS = 16;
+  localparam int ROB_SLOTS = 64;
+  localparam int LINE_RATE_GBPS = 72;
+  localparam int LATENCY_LIMIT = 15;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_SHORT = 1;
@@ -72,7 +77,7 @@ module blu_tb;
 
   // CASE FILES
   logic [167:0] packets [0:MAX_PACKETS];
-  logic [75:0] requests [0:MAX_REQUESTS];
+  logic [91:0] requests [0:MAX_REQUESTS];
   logic [587:0] writes [0:MAX_WRITES];
   logic [31:0] errors [0:MAX_ERRORS];
   int packet_count = 0;
@@ -116,14 +121,17 @@ module blu_tb;
   int last_progress = 0;
   int first_write_at = -1;
   int last_write_at = -1;
+  int longest_pause = 0;
+  int longest_pause_write = 0;
+  int longest_pause_at = -1;
   bit driver_done = 1'b0;
   int drain = -1;
   int desc_entry = 0;
   int taken_request = 0;
   int accepted_at [0:MAX_PACKETS];
-  int block_return_at [0:MAX_PACKETS * 8 - 1];
-  int block_write_at [0:MAX_PACKETS * 8 - 1];
-  int block_last_write_at [0:MAX_PACKETS * 8 - 1];
+  int block_return_at [0:MAX_BLOCKS - 1];
+  int block_write_at [0:MAX_BLOCKS - 1];
+  int block_last_write_at [0:MAX_BLOCKS - 1];
 
   // L1 MODEL STATE
   bit line_valid [0:MAX_LINES - 1];
@@ -155,6 +163,20 @@ module blu_tb;
   int shortest_reuse = 1 << 30;
   bit writing_at_reset = 1'b0;
   int lines_at_reset = 0;
+
+  // ROB AND TRACKER FILL
+  int block_serial [0:MAX_BLOCKS - 1];
+  int serial_block_key [0:MAX_WRITES];
+  int segment_block [0:MAX_WRITES];
+  int block_count = 0;
+  int row_first [0:MAX_REQUESTS];
+  int row_lines [0:MAX_REQUESTS];
+  int row_due [0:MAX_REQUESTS];
+  int complete_rows [0:MAX_WRITES];
+  int rows_open = 0;
+  int rob_rows_peak = 0;
+  int tags_peak [0:MAX_SEGMENTS - 1];
+  int tags_at_reset = -1;
 
   // PORT TIMING
   logic [3:0] settled = '0;
@@ -190,11 +212,19 @@ module blu_tb;
 
   // CASE FIELDS
   function automatic int request_segment(int n);
-    return int'(requests[n][75:68]);
+    return int'(requests[n][91:84]);
   endfunction
 
   function automatic int request_packet(int n);
-    return int'(requests[n][67:52]);
+    return int'(requests[n][83:68]);
+  endfunction
+
+  function automatic int request_block(int n);
+    return int'(requests[n][67:60]);
+  endfunction
+
+  function automatic int request_delay(int n);
+    return int'(requests[n][51:36]);
   endfunction
 
   function automatic int write_segment(int n);
@@ -255,6 +285,7 @@ module blu_tb;
       if (packets[n][162]) last_segment++;
     end
     if (write_segment(write_count) != last_segment) fail({"last segment of ", test, " writes nothing"});
+    if (last_segment >= MAX_SEGMENTS) fail({"too many resets in ", prefix, "_packets.hex"});
 
     // a short or garbled file shows as labels out of order
     for (int n = 1; n <= request_count; n++) begin
@@ -268,6 +299,36 @@ module blu_tb;
     for (int n = 1; n <= error_count; n++) begin
       if (error_packet(n) < 1 || error_packet(n) > packet_count ||
           (n > 1 && error_packet(n) <= error_packet(n - 1))) fail({"bad entry in ", prefix, "_errors.hex"});
+    end
+
+    // Blocks are numbered in write order, from 0 again after each reset, so
+    // that block n of a segment has buffer n mod 4.
+    for (int k = 0; k < MAX_BLOCKS; k++) block_serial[k] = -1;
+    for (int n = 1; n <= write_count; n++) begin
+      int key;
+      key = block_key(write_packet(n), write_block(n));
+      if (block_serial[key] < 0) begin
+        block_serial[key] = block_count;
+        serial_block_key[block_count] = key;
+        if (block_count > 0 && write_segment(n) == write_segment(n - 1)) begin
+          segment_block[block_count] = segment_block[block_count - 1] + 1;
+        end else begin
+          segment_block[block_count] = 0;
+        end
+        block_count++;
+      end
+    end
+    for (int n = 1; n <= request_count; n++) begin
+      if (block_serial[block_key(request_packet(n), request_block(n))] < 0) fail({"a request without writes in ", prefix, "_requests.hex"});
+    end
+
+    // the second line of a row follows its first
+    for (int n = 1; n <= request_count; n++) begin
+      row_lines[n] = 0;
+      row_due[n] = 0;
+      if (n > 1 && requests[n][91:52] == requests[n - 1][91:52]) row_first[n] = row_first[n - 1];
+      else row_first[n] = n;
+      row_lines[row_first[n]]++;
     end
   endtask
 
@@ -385,12 +446,14 @@ module blu_tb;
       default: ready_mode = READY_ALWAYS;
     endcase
     for (int k = 0; k <= MAX_PACKETS; k++) accepted_at[k] = -1;
-    for (int k = 0; k < MAX_PACKETS * 8; k++) begin
+    for (int k = 0; k < MAX_BLOCKS; k++) begin
       block_return_at[k] = -1;
       block_write_at[k] = -1;
       block_last_write_at[k] = -1;
     end
     for (int k = 0; k < MAX_LINES; k++) line_valid[k] = 1'b0;
+    for (int k = 0; k <= MAX_WRITES; k++) complete_rows[k] = 0;
+    for (int k = 0; k < MAX_SEGMENTS; k++) tags_peak[k] = 0;
     for (int k = 0; k < 64; k++) begin
       tag_busy[k] = 1'b0;
       tag_returned_at[k] = -10;
@@ -454,6 +517,7 @@ module blu_tb;
 
     track_reset();
     l1_model(request_taken && checking && !was_in_reset, was_in_reset);
+    track_fill();
     finish_check();
   end
 
@@ -496,6 +560,7 @@ module blu_tb;
       idle_seen = 1'b0;
       writing_at_reset = last_write_at == cycle;
       lines_at_reset = lines_held;
+      rows_open = 0;
       write_held = write_next;
       error_held = error_next;
       while (request_next <= request_count && request_segment(request_next) < segment) request_next++;
@@ -613,8 +678,12 @@ module blu_tb;
     expected = requests[request_next][33:0];
     if (l1_req_addr != expected) begin
       fail($sformatf("request %0d (packet %0d block %0d) at cycle %0d: expected line %h, seen %h",
-                     request_next, request_packet(request_next), int'(requests[request_next][51:44]),
+                     request_next, request_packet(request_next), request_block(request_next),
                      cycle, expected, l1_req_addr));
+    end
+    if (row_first[request_next] == request_next) begin
+      row_due[request_next] = row_lines[request_next];
+      rows_open++;
     end
     taken_request = request_next;
     request_next++;
@@ -675,6 +744,11 @@ module blu_tb;
       block_write_at[block_key(write_packet(write_next), write_block(write_next))] = cycle;
     end
     block_last_write_at[block_key(write_packet(write_next), write_block(write_next))] = cycle;
+    if (last_write_at >= 0 && cycle - last_write_at - 1 > longest_pause) begin
+      longest_pause = cycle - last_write_at - 1;
+      longest_pause_write = write_next;
+      longest_pause_at = cycle;
+    end
     if (first_write_at < 0) first_write_at = cycle;
     last_write_at = cycle;
     write_next++;
@@ -713,6 +787,7 @@ module blu_tb;
       tag_busy[returning_tag] = 1'b0;
       if (!was_in_reset && idle_seen) tag_returned_at[returning_tag] = cycle;
       if (reset_count > 1 && cycle > reset_end && !in_reset && !idle_seen) stale_returns++;
+      if (request_segment(returning_request) == segment) row_returned(returning_request);
     end
 
     if (request_taken) begin
@@ -721,7 +796,7 @@ module blu_tb;
         if (!line_valid[k] && slot < 0) slot = k;
       end
       if (slot < 0) fail("the L1 model holds too many lines");
-      delay = int'(requests[taken_request][43:36]);
+      delay = request_delay(taken_request);
       if (delay == 0) delay = $urandom_range(40, 32);
       line_valid[slot] = 1'b1;
       line_tag[slot] = l1_req_tag;
@@ -752,7 +827,7 @@ module blu_tb;
       l1_ret_valid <= 1'b1;
       l1_ret_tag <= line_tag[best];
       l1_ret_data <= line_data(line_addr[best]);
-      block_return_at[block_key(request_packet(returning_request), int'(requests[returning_request][51:44]))] = cycle + 1;
+      block_return_at[block_key(request_packet(returning_request), request_block(returning_request))] = cycle + 1;
       last_progress = cycle;
     end else begin
       l1_ret_valid <= 1'b0;
@@ -762,6 +837,39 @@ module blu_tb;
     l1_idle <= lines_held == 0 && !returning;
 
     l1_ready_pattern();
+  endtask
+
+  // ROB AND TAG COUNTS
+  task automatic row_returned(int n);
+    int first;
+    first = row_first[n];
+    row_due[first]--;
+    if (row_due[first] == 0) begin
+      rows_open--;
+      complete_rows[block_serial[block_key(request_packet(n), request_block(n))]]++;
+    end
+  endtask
+
+  // A row with a line still due holds its ROB slot, and so does a complete
+  // row of a block four or more behind the oldest one still writing, which
+  // cannot have a buffer yet. The sum is a lower bound on the slots in use.
+  // It is taken only after 16 cycles without a write, because a buffer turns
+  // a few cycles before the last write of its block is on the port.
+  task automatic track_fill();
+    int busy;
+    int oldest;
+    int rows;
+    if (!checking) return;
+    busy = 0;
+    for (int t = 0; t < 64; t++) busy += int'(tag_busy[t]);
+    if (in_reset && cycle == reset_begin) tags_at_reset = busy;
+    if (!in_reset && idle_seen && busy > tags_peak[segment]) tags_peak[segment] = busy;
+
+    if (in_reset || write_next > write_count || cycle - last_write_at < 16) return;
+    oldest = block_serial[block_key(write_packet(write_next), write_block(write_next))];
+    rows = rows_open;
+    for (int k = oldest + 4; k < block_count; k++) rows += complete_rows[k];
+    if (rows > rob_rows_peak) rob_rows_peak = rows;
   endtask
 
   task automatic l1_ready_pattern();
@@ -818,20 +926,33 @@ module blu_tb;
     int start;
     int earlier;
     int waited;
+    real rate;
+    int prompt [0:3];
     $display("run %s: %0d requests, %0d writes, %0d errors, %0d packets taken in %0d cycles",
              test, requests_seen, writes_seen, errors_seen, packets_taken, cycle);
     if (shortest_reuse < (1 << 30)) begin
       $display("tags: the earliest reuse was %0d cycles after the return", shortest_reuse);
     end
-    if (test == "workload") begin
-      $display("FIGURE write_gbps %0.3f", 72.0 * writes_seen / (last_write_at - first_write_at + 1));
+    // sustained streams of aligned 64-byte-wide blocks
+    if (test == "workload" || test == "stream" || test == "opening") begin
+      rate = real'(LINE_RATE_GBPS) * writes_seen / (last_write_at - first_write_at + 1);
+      if (test == "workload") $display("FIGURE write_gbps %0.3f", rate);
+      else $display("rate: write_gbps %0.3f", rate);
+      if (longest_pause > 0) begin
+        $display("rate: the longest pause was %0d cycles, before write %0d (packet %0d block %0d) at cycle %0d",
+                 longest_pause, longest_pause_write, write_packet(longest_pause_write),
+                 write_block(longest_pause_write), longest_pause_at);
+      end
+      if (rate < real'(LINE_RATE_GBPS)) begin
+        fail($sformatf("write_gbps %0.3f is below %0d, one register a cycle", rate, LINE_RATE_GBPS));
+      end
     end
     // A later block of a descriptor counts from the later of its last line
     // and the cycle after the earlier blocks' last write.
     if (test == "latency") begin
       worst = -1;
       waited = 0;
-      for (int k = 0; k < MAX_PACKETS * 8; k++) begin
+      for (int k = 0; k < MAX_BLOCKS; k++) begin
         if (block_return_at[k] >= 0 && block_write_at[k] >= 0) begin
           start = block_return_at[k];
           earlier = k % 8 > 0 ? block_last_write_at[k - 1] : -1;
@@ -855,6 +976,7 @@ module blu_tb;
       $display("latency: %0d later blocks, with last lines within 2 cycles of the earlier block's, counted from its last write", waited);
       if (waited == 0) fail("the latency run had no later block whose last line came close behind the earlier block's");
       $display("FIGURE first_write_cycles %0d", worst);
+      if (worst > LATENCY_LIMIT) fail($sformatf("first_write_cycles %0d is above %0d", worst, LATENCY_LIMIT));
     end
     if (test == "stalls") begin
       $display("stalls: %0d of one cycle and %0d of 30 cycles or more with a request waiting", short_stalls, long_stalls);
@@ -869,6 +991,32 @@ module blu_tb;
         fail("the reset run did not reach transfers at reset or returns across it");
       end
       if (short_resets < 2) fail("the reset run did not reach two one-cycle resets during register output");
+    end
+    if (test == "fill") begin
+      $display("fill: at least %0d rows held in the ROB at once", rob_rows_peak);
+      $display("fill: %0d tags in flight at most before the reset, %0d as it began, %0d after l1_idle",
+               tags_peak[0], tags_at_reset, tags_peak[1]);
+      if (rob_rows_peak < ROB_SLOTS) fail($sformatf("the fill run held only %0d rows in the ROB", rob_rows_peak));
+      if (tags_peak[0] < TAGS || tags_at_reset < TAGS || tags_peak[1] < TAGS) begin
+        fail("the fill run did not have every tag in flight before, at and after the reset");
+      end
+    end
+
+    // A block is prompt when its last line came at least 8 cycles before the
+    // last write of the block four before it, which had its buffer.
+    if (test == "turns") begin
+      for (int b = 0; b < 4; b++) prompt[b] = 0;
+      for (int k = 4; k < block_count; k++) begin
+        if (segment_block[k] >= 4 && block_return_at[serial_block_key[k]] >= 0 &&
+            block_return_at[serial_block_key[k]] + 8 <= block_last_write_at[serial_block_key[k - 4]]) begin
+          prompt[segment_block[k] % 4]++;
+        end
+      end
+      $display("turns: %0d, %0d, %0d and %0d blocks in buffers 0 to 3 had their rows before the buffer was free",
+               prompt[0], prompt[1], prompt[2], prompt[3]);
+      if (prompt[0] < 8 || prompt[1] < 8 || prompt[2] < 8 || prompt[3] < 8) begin
+        fail("the turns run had fewer than 8 blocks in some buffer whose rows were in before the buffer was free");
+      end
     end
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
