@@ -16,3 +16,55 @@ help:
 	@echo "make sim        every testbench run on the RTL"
 	@echo "make model      the protocol models (rumur)"
 	@echo "make signoff    every level from a clean checkout to GDS, then signoff"
+
+# CI
+# Function of both levels, then the slice through placement with its
+# floorplan check and early sign-off, and the top's early sign-off on its
+# synthesized netlist over the placed slice's views.
+.PHONY: check check-function check-flow
+check: check-function check-flow
+
+check-function:
+	signoff run signoff/blu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/blu
+	signoff run signoff/blu_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/blu_slice
+
+check-flow:
+	$(MAKE) slice-place
+	$(MAKE) slice-check
+	$(MAKE) slice-early
+	$(MAKE) slice-view-placed
+	$(MAKE) top-early
+
+# OWN CHECKS
+FLAT_OUT := $(BUILD)/flat
+.PHONY: flat
+flat:
+	@mkdir -p $(FLAT_OUT)
+	status=0; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT_OUT) \
+			FLAT_TOP_V=$(BUILD)/signoff/blu/layout/final.v \
+			FLAT_TOP_SPEF=$(BUILD)/signoff/blu/parasitics/$$corner.spef \
+			FLAT_SLICE_V=$(BUILD)/signoff/blu_slice/layout/final.v \
+			FLAT_SLICE_SPEF=$(BUILD)/signoff/blu_slice/parasitics/$$corner.spef \
+			openroad -no_init -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$$mode.$$corner.log 2>&1 || status=1; \
+			grep -E '^(FIGURE|FLAT)' $(FLAT_OUT)/$$mode.$$corner.log || { echo "flat: no result for $$mode $$corner"; status=1; }; \
+		done; \
+	done; \
+	exit $$status
+
+SIGNOFF_OUT := $(BUILD)/signoff
+.PHONY: own-checks scan-shift vt-share ir-sum
+own-checks: flat scan-shift vt-share ir-sum xsim
+
+scan-shift:
+	python3 scripts/scan_shift.py $(SIGNOFF_OUT)/blu_slice/layout/final.v --top blu_slice --chains 4 \
+		--models sim/fakeram_256x64.sv --folder $(BUILD)/scan/blu_slice
+
+vt-share:
+	python3 scripts/vt_share.py $(SIGNOFF_OUT)/blu_slice/layout/final.v
+	python3 scripts/vt_share.py $(SIGNOFF_OUT)/blu/layout/final.v
+
+ir-sum:
+	python3 scripts/ir_sum.py $(SIGNOFF_OUT)/blu/report.json $(SIGNOFF_OUT)/blu_slice/report.json

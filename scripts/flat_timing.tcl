@@ -1,0 +1,147 @@
+
+proc need {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "FLAT FAIL: $name is not set"
+        exit 1
+    }
+    return $::env($name)
+}
+
+proc need_file {name} {
+    set path [need $name]
+    if {![file readable $path]} {
+        puts "FLAT FAIL: $name names a missing file: $path"
+        exit 1
+    }
+    return $path
+}
+
+set corner [need FLAT_CORNER]
+set mode [need FLAT_MODE]
+set report [need FLAT_REPORT]
+file mkdir $report
+
+# LIMITS
+set insertion_limit 595.0
+set skew_limit 100.0
+set slice_input_budget 560.0
+set slice_output_budget 560.0
+
+# LIBRARIES
+switch $corner {
+    slow { set tag SS }
+    fast { set tag FF }
+    default { puts "FLAT FAIL: unknown corner $corner"; exit 1 }
+}
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libs [glob -nocomplain $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{L,R,SL}VT_${tag}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_{L,R,SL}VT_${tag}_nldm_220123.lib \
+    $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_64x64.lib]
+if {[llength $libs] != 17} {
+    puts "FLAT FAIL: expected 17 Liberty files for $tag, found [llength $libs]"
+    exit 1
+}
+foreach lib $libs {
+    read_liberty $lib
+}
+
+# NETLISTS AND PARASITICS
+read_verilog [need_file FLAT_SLICE_V]
+read_verilog [need_file FLAT_TOP_V]
+link_design blu
+
+set slices [get_cells u_slice*]
+if {[llength $slices] != 4} {
+    puts "FLAT FAIL: expected four slices, found [llength $slices]"
+    exit 1
+}
+read_spef [need_file FLAT_TOP_SPEF]
+foreach slice $slices {
+    read_spef -path [get_full_name $slice] [need_file FLAT_SLICE_SPEF]
+}
+
+# CONSTRAINTS
+# The top's SDC names only ports and leaf pins, so it serves the flat netlist.
+# The slice SRAMs get the derate that the slice's own SDC gives them.
+set ::env(SIGNOFF_MODE) $mode
+source $::env(ROOT)/constraints/blu.sdc
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+set_propagated_clock [all_clocks]
+
+set failures {}
+
+# SLACK
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set tns [sta::total_negative_slack -max]
+puts [format "FIGURE flat_setup_slack_ps_%s_%s %.1f" $mode $corner $setup]
+puts [format "FIGURE flat_hold_slack_ps_%s_%s %.1f" $mode $corner $hold]
+puts [format "FIGURE flat_setup_tns_ps_%s_%s %.1f" $mode $corner $tns]
+if {$setup < 0} { lappend failures "setup slack $setup ps" }
+if {$hold < 0} { lappend failures "hold slack $hold ps" }
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $report/setup_${mode}_${corner}.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $report/hold_${mode}_${corner}.rpt
+
+# CLOCK ARRIVAL
+# Every flip-flop and SRAM clock pin of both levels counts.
+set sinks [all_registers -clock_pins]
+set latest 0.0
+set earliest 1e9
+set total 0.0
+foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$arrival eq "" || $early eq ""} {
+        puts "FLAT FAIL: no clock arrival at [get_full_name $pin]"
+        exit 1
+    }
+    set latest [expr {max($latest, $arrival)}]
+    set earliest [expr {min($earliest, $early)}]
+    set total [expr {$total + $arrival}]
+}
+set count [llength $sinks]
+set mean [expr {$total / $count}]
+set skew [expr {$latest - $earliest}]
+puts [format "FIGURE flat_clock_sinks_%s_%s %d" $mode $corner $count]
+puts [format "FIGURE flat_insertion_max_ps_%s_%s %.1f" $mode $corner $latest]
+puts [format "FIGURE flat_insertion_min_ps_%s_%s %.1f" $mode $corner $earliest]
+puts [format "FIGURE flat_skew_ps_%s_%s %.1f" $mode $corner $skew]
+if {$latest > $insertion_limit} { lappend failures "insertion $latest ps over $insertion_limit" }
+if {$skew > $skew_limit} { lappend failures "skew $skew ps over $skew_limit" }
+
+# SLICE PORT BUDGETS
+# An input budget holds when the data reaches the slice pin no later than the
+# budget after the mean clock arrival. An output budget holds when the top's
+# part of the path, from the slice pin to its capture, needs no more than the
+# budget before the next edge.
+if {$mode eq "func"} {
+    set period [get_property [get_clocks clk] period]
+    set worst_in -1e9
+    set worst_out -1e9
+    foreach slice $slices {
+        set name [get_full_name $slice]
+        foreach pin [get_pins $name/seg_* $name/cmd_*] {
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival eq ""} { continue }
+            set worst_in [expr {max($worst_in, $arrival - $mean)}]
+        }
+        foreach pin [get_pins $name/lane_*] {
+            set arrival [get_property $pin arrival_max_rise]
+            set slack [get_property $pin slack_max]
+            if {$arrival eq "" || $slack eq "" || $slack > 1e6} { continue }
+            set needed [expr {$period + $mean - ($arrival + $slack)}]
+            set worst_out [expr {max($worst_out, $needed)}]
+        }
+    }
+    puts [format "FIGURE flat_slice_input_arrival_ps_%s %.1f" $corner $worst_in]
+    puts [format "FIGURE flat_slice_output_need_ps_%s %.1f" $corner $worst_out]
+    if {$worst_in > $slice_input_budget} { lappend failures "slice input arrival $worst_in ps over $slice_input_budget" }
+    if {$worst_out > $slice_output_budget} { lappend failures "slice output need $worst_out ps over $slice_output_budget" }
+}
+
+if {[llength $failures] > 0} {
+    puts "FLAT FAIL $mode $corner: [join $failures {; }]"
+    exit 1
+}
+puts "FLAT PASS $mode $corner"
