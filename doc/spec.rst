@@ -413,6 +413,21 @@ The sustained workload writes 1,832 registers. The worst first-write
 latency of 13 cycles belongs to the two-line rows, and every single-line case
 takes 11 or less.
 
+A stream that opens with a short block and then a 32-row T32 block does not
+yet reach one register a cycle (bench run ``opening``: 67.4 GB/s). The first
+write goes out as soon as the 16-row block allows, so the stream has no margin
+over the L1. The T32 block's first group then arrives two cycles too late to
+follow straight on, and the block waits for all 32 rows, which leaves 17 idle
+cycles. We measured two ways round it on a copy of the RTL. A start delay
+for a block that begins after a pause with another block commanded behind it
+gives 70.9 GB/s at two cycles, and 72.0 only at six, which puts the first
+write 17 cycles after the last line and breaks the latency limit. A softer
+fallback (start after the first group and a margin) changed nothing on this
+stream. The fix that would close it is to capture the first unit of a
+transpose's later group as its rows arrive, as unit 0 is captured now, so that
+the later group needs no read lead. That costs up to about 2,000 flops a slice
+and is not built. The run stays in the bench as an open item.
+
 Reset
 -----
 
