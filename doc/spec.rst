@@ -102,8 +102,15 @@ sooner than three cycles after the return. Each entry holds the row's
 ROB slot, ``rot`` and ``half``. The ``l1_req_`` port register holds its request
 while ``l1_req_ready`` is low; ``l1_req_ready`` drives that register's hold
 enable directly, and a skid register behind it takes the request that was in
-flight, so the L1 can stall any cycle at full rate. This is one of two
+flight, so the L1 can stall any cycle at full rate. This is one of three
 exceptions to the registered-port rule.
+
+The returning tag selects its entry straight from ``l1_ret_tag``, and the
+entry's slot, ``rot``, ``half`` and block are registered beside the line in
+the return register. This is the third exception. The port's 355 ps budget
+leaves about 480 ps for the 48-way select, and the rotator and the ROB write
+then have the whole next cycle; with the select behind the return register
+the placed path from the tag to the macros' write data was 170 ps short.
 
 After reset the tracker issues no request, and drops every return, until it
 samples ``l1_idle`` high. This replaces a fixed wait and does not depend on the
@@ -150,14 +157,20 @@ Two bypasses keep the first-write latency short:
   the cycle in which it is in the return register, and is merged into the ROB
   output register by the byte mask, which costs one cycle more
 
+The drain registers the slot it picks and addresses the macros from that
+register in the next cycle, since the pick over 64 slots and the address
+fan-out to eight macros were 164 ps too long as one path after placement. A
+drained row so reaches the ROB output register three edges after its pick.
+
 A line takes a bypass only when all of these hold: it completes its row, its
 block is in the drain mask, no complete row is waiting in a slot whose
 commanded bit is set (the bit lags the drain mask by one cycle for a row
 allocated before its command, which only withholds a bypass),
-and the ROB read port was idle in the cycle before (no drain read and no
-partner read). A partner read takes the read port, so the drain makes no read
-in that cycle. The last condition is there because a read and a bypass would
-load the ROB output register at the same edge. Otherwise the line is written
+no pick was made in either of the two cycles before, and no partner read in
+the cycle before. A partner read takes the read port, so the drain makes no
+read in that cycle. The last conditions are there because a drain read, a
+partner merge and a bypass would otherwise load the ROB output register at
+the same edge or address the macros in the same cycle. Otherwise the line is written
 and the row waits for the drain. The ROB never reads and writes one slot in
 the same cycle: a slot is read only once all its lines are written or
 bypassed. A block with no rows needs nothing from the drain.
@@ -343,11 +356,12 @@ needs. The edges from the cycle that line is on the ``l1_ret_`` ports:
 
 A row that spans two lines adds one edge for the partner read, so its first
 write comes 12 cycles after its last line when the ROB read port is idle.
-The testbench measures 13. Once one row waits behind the late line, the
-completing line of each later row arrives in the cycle after a drain read,
-cannot take the partner bypass, and is written and read back, which costs
-one cycle. A separate 512-bit hold register would remove it, and we do not
-spend it. Without the ROB bypass and the gather bypass the same path takes
+The testbench measures 14. Once one row waits behind the late line, the
+completing line of each later row arrives just after a drain read, cannot
+take the partner bypass, and is written and read back. A drained row takes
+two cycles more than a bypassed one, because the drain registers its pick
+before it addresses the macros (see Reorder buffer). A separate 512-bit hold
+register would remove part of it, and we do not spend it. Without the ROB bypass and the gather bypass the same path takes
 about 17 cycles, so both are required.
 
 Every block of a descriptor has its own buffer, so the blocks of a

@@ -155,6 +155,10 @@ module blu_rob (
   // register while its partner is read, and the partner's bytes are merged in
   // at the next edge.
   logic       read_busy_q;
+  logic       read_late_q;
+  logic [5:0] read_index_q;
+  logic [4:0] read_row_q;
+  logic [1:0] read_buf_q;
   logic       merge_q;
   logic [1:0] line_due;
   logic [4:0] line_row;
@@ -166,7 +170,7 @@ module blu_rob (
 
   assign line_due = due_q[line_slot];
   assign line_row = row_q[line_slot];
-  assign room = drain_mask[line_seq] & ~waiting & ~read_busy_q & ~merge_q;
+  assign room = drain_mask[line_seq] & ~waiting & ~read_busy_q & ~read_late_q & ~merge_q;
   assign capture = line_valid & room;
   assign bypass_one = capture & ~line_two;
   assign bypass_two = capture & line_two & (line_due == 2'd1);
@@ -177,8 +181,10 @@ module blu_rob (
   logic [5:0]   read_address;
   logic [511:0] read_data;
 
-  assign read_enable = pick_found | bypass_two;
-  assign read_address = pick_found ? pick_index : line_slot;
+  // A drained slot is read in the cycle after its pick, from a register, so
+  // that the pick and the address fan-out to eight macros are not one path.
+  assign read_enable = read_busy_q | bypass_two;
+  assign read_address = read_busy_q ? read_index_q : line_slot;
 
   for (genvar column = 0; column < 8; column++) begin : g_ram
     blu_rob_ram u_ram (
@@ -195,8 +201,7 @@ module blu_rob (
 
   // READ AND MERGE TRACKING
   // The row number of a drained slot is looked up in the cycle after the
-  // pick. The slot cannot be allocated again before that.
-  logic [5:0]  read_index_q;
+  // pick, before a new allocation of the slot can rewrite it.
   logic [4:0]  merge_row_q;
   logic [1:0]  merge_buf_q;
   logic [63:0] merge_mask_q;
@@ -204,9 +209,11 @@ module blu_rob (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_busy_q <= 1'b0;
+      read_late_q <= 1'b0;
       merge_q <= 1'b0;
     end else begin
       read_busy_q <= pick_found;
+      read_late_q <= read_busy_q;
       merge_q <= bypass_two;
     end
   end
@@ -214,6 +221,13 @@ module blu_rob (
   always_ff @(posedge clk) begin
     if (pick_found) begin
       read_index_q <= pick_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_busy_q) begin
+      read_row_q <= row_q[read_index_q];
+      read_buf_q <= seq_q[read_index_q][1:0];
     end
   end
 
@@ -231,7 +245,7 @@ module blu_rob (
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= bypass_one | read_busy_q | merge_q;
+      out_valid <= bypass_one | read_late_q | merge_q;
     end
   end
 
@@ -239,9 +253,9 @@ module blu_rob (
     if (bypass_one) begin
       out_row <= line_row;
       out_buf <= line_seq[1:0];
-    end else if (read_busy_q) begin
-      out_row <= row_q[read_index_q];
-      out_buf <= seq_q[read_index_q][1:0];
+    end else if (read_late_q) begin
+      out_row <= read_row_q;
+      out_buf <= read_buf_q;
     end else if (merge_q) begin
       out_row <= merge_row_q;
       out_buf <= merge_buf_q;
@@ -256,7 +270,7 @@ module blu_rob (
 
     blu_clock_gate u_byte_gate (
       .clk         (clk),
-      .enable      (capture | read_busy_q | (merge_q & merge_mask_q[j]) | ~rst_n),
+      .enable      (capture | read_late_q | (merge_q & merge_mask_q[j]) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (byte_clk)
     );

@@ -152,11 +152,29 @@ module blu_track #(
     assign entry_seq[tag] = seq_q;
   end
 
-  assign line_slot = entry_slot[return_tag_q];
-  assign line_rot = entry_rot[return_tag_q];
-  assign line_half = entry_half[return_tag_q];
-  assign line_two = entry_two[return_tag_q];
-  assign line_seq = entry_seq[return_tag_q];
+  // RETURN LOOKUP
+  // The entry is looked up from l1_ret_tag ahead of the return register, so
+  // that the rotator and the ROB write get the whole next cycle. This is
+  // logic between a port and its flip-flop, timed against the port's budget.
+  logic [5:0] line_slot_q;
+  logic [5:0] line_rot_q;
+  logic       line_half_q;
+  logic       line_two_q;
+  logic [3:0] line_seq_q;
+
+  always_ff @(posedge return_clk) begin
+    line_slot_q <= entry_slot[l1_ret_tag];
+    line_rot_q <= entry_rot[l1_ret_tag];
+    line_half_q <= entry_half[l1_ret_tag];
+    line_two_q <= entry_two[l1_ret_tag];
+    line_seq_q <= entry_seq[l1_ret_tag];
+  end
+
+  assign line_slot = line_slot_q;
+  assign line_rot = line_rot_q;
+  assign line_half = line_half_q;
+  assign line_two = line_two_q;
+  assign line_seq = line_seq_q;
 
   // REQUEST PORT
   logic        port_valid_q;
