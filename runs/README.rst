@@ -2,9 +2,11 @@ Runs
 ====
 
 Each run of the slice flow, in order. Timing is at SS for setup and FF for
-hold, in ps, with estimated wires before routing and ideal clocks before the
-tree. Area is the cell area with taps, without the SRAMs, and the
-utilization counts cells, taps and SRAMs over the core.
+hold, in ps, at the last stage reached, with estimated wires before routing
+and ideal clocks before the tree. The routed figures of slice-7 are
+sign-off's timing group, and DRC is the router's own count. Area is the cell
+area with taps, without the SRAMs, and the utilization counts cells, taps
+and SRAMs over the core.
 
 .. list-table::
    :header-rows: 1
@@ -70,3 +72,125 @@ utilization counts cells, taps and SRAMs over the core.
      - 0
      - not run
      - 2,846 (52.9%)
+   * - slice-6
+     - db57e12
+     - 91.584 x 116.64
+     - detailed route, stopped
+     - -7.6
+     - -28
+     - +6.0
+     - 0
+     - stopped
+     - not kept
+   * - slice-7
+     - db57e12
+     - 91.584 x 116.64
+     - GDS
+     - -15.0
+     - -42.2
+     - -1.1
+     - 0
+     - 0
+     - 2,842 (53.9%)
+
+Top level
+---------
+
+Each run of the top's flow, in order. Timing as above, with the slices as
+views of their own placed or built layout. Area is the standard cell area
+without taps, and overflow the global router's total over M2 to M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 13 14 16 8 8 8 8 6 10
+
+   * - run
+     - RTL
+     - outline (um)
+     - stage reached
+     - WNS
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - top-1
+     - stub
+     - 464.4 x 205.2
+     - floorplan, stopped by the outline check
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - top-2
+     - working tree
+     - 457.92 x 198.45
+     - placed, no timing repair
+     - -582.9
+     - -3,007
+     - -0.2
+     - not run
+     - not run
+     - 6,409
+   * - top-3
+     - working tree
+     - 479.952 x 198.45
+     - placed and repaired, global route
+     - -347.7
+     - -500.6
+     - 0.0
+     - 35,262
+     - not run
+     - 6,338
+   * - top-4
+     - as top-3
+     - nine layouts
+     - placed without repair, global route
+     - not timed
+     - not timed
+     - not timed
+     - 39 to 2,321
+     - not run
+     - 6,187 to 6,239
+   * - top-5
+     - b9e953a
+     - 454.032 x 199.26
+     - placed, setup and hold repaired
+     - -153.4
+     - -184.9
+     - -82.4
+     - not run
+     - not run
+     - not kept
+   * - top-6
+     - b9e953a
+     - 454.032 x 199.26
+     - placed, setup repaired, global route
+     - -169.9
+     - -169.1
+     - not repaired
+     - 27
+     - not run
+     - 6,453
+   * - top-7
+     - b9e953a
+     - 454.032 x 199.26
+     - tree, repair stopped
+     - -407.6
+     - -289.3
+     - not repaired
+     - not run
+     - not run
+     - not kept
+   * - signoff-slice-1
+     - db57e12
+     - 91.584 x 116.64
+     - whole sign-off on slice-7
+     - -15.0
+     - -42.2
+     - -1.1
+     - 0
+     - 0
+     - 2,803 (53.9%)

@@ -58,7 +58,7 @@ next run, which gives 53.9% at the same cell area.
    * - global route and repair
      - +0.3
      - 0
-     - not measured
+     - +6.1
      - 52.9%
 
 Not run: detailed routing to the end, GDS, views and sign-off of this layout.

@@ -28,5 +28,5 @@ the scan paths through SI timed for hold.
 The rotator path (``u_track/return_tag_q`` through the tag lookup and the
 rotation into the ROB) was the worst and is left to run top-3. The slices
 also sat off centre (a 25 um west strip and none east), so the middle channel
-was 11 um east of the clock pin and of the ROB; the next runs centre the row
+was 11 um east of the clock pin and of the ROB. The next runs centre the row
 of slices with equal strips on both sides.

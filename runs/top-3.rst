@@ -47,7 +47,7 @@ Timing after repair, SS, placement parasitics::
      - address arithmetic into a clock gate enable
 
 Each of these is logic depth in one cycle, with wire delays of 50 to 160 ps,
-and they need RTL changes; the floorplan cannot recover them.
+and they need RTL changes, which the floorplan cannot replace.
 
 Global routing of the repaired placement (``flow/blu/centre_cut.tcl``)
 overflowed heavily::

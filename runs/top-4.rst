@@ -97,7 +97,7 @@ the macro. Each layout was chosen from the one before it.
      - 73% / 59%
 
 The return band is the space between the north edge and the top of the
-banks; the rest of the strip below the banks is the lower band. A layout b62,
+banks, and the rest of the strip below the banks is the lower band. A layout b62,
 with the banks against the north edge and everything below them, routed like
 a62 (overflow 100), so the return register stays next to its pins.
 
