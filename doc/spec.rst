@@ -472,8 +472,63 @@ the RTL.
 Sizes
 -----
 
-The estimates are 22,000 cells per slice and 18,000 at the top. The measured
-counts after the first synthesis, the derived outlines and the floorplan are
-given in the floorplan notes.
+The plan estimated 22,000 cells per slice and 18,000 at the top, 106,000 in
+all. The flow's synthesis at the slow corner, with scan-ready flops and the
+clock gates in, gives these counts, which now stand as the planned sizes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - level or unit
+     - cells
+     - estimate
+     - note
+   * - ``blu_slice``
+     - 11,992
+     - 22,000
+     - 4,520 flops; run slice-5
+   * - ``blu`` without the slices
+     - 43,082
+     - 18,000
+     - synthesis of run top-8
+   * - ROB (``blu_rob``)
+     - 15,613
+     -
+     - 512-bit rotator, byte-masked merge, 64 slots
+   * - shuffle (``blu_shuf``)
+     - 7,265
+     -
+     - four buffers' settings, dword placement, port register
+   * - crossbar (``blu_xbar``)
+     - 6,246
+     -
+     - zero fill, byte maps, stations to four slices
+   * - descriptor queue (``blu_desc``)
+     - 5,722
+     -
+     - 16 by 18 bit product, four entries with surface copies
+   * - tracker (``blu_track``)
+     - 4,455
+     -
+     - 48 entries
+   * - address generator (``blu_agen``)
+     - 3,445
+     -
+     - eight-block queue
+   * - whole design
+     - 91,050
+     - 106,000
+     - four slices and the top
+
+The slice is half its estimate, because its staging lives in the SRAMs and
+its datapath is 128 bits wide. The top is well over its estimate, because the
+row-slot ROB rotates every line and merges bytes, and the crossbar and
+shuffle keep settings for four staging buffers. ``OUTSTANDING`` stays at 48:
+the smallest accepted value, 32, saves about 1,500 cells of the tracker but
+cannot cover the 43-cycle tag turn of a 40-cycle L1 at one line a cycle, so
+it would cost the sustained rate. The top's count lies within the locked
+ceiling of 36,000 times 1.5 that the synthesis check allows, and above the
+36,000 itself.
 
 .. include:: floorplan.rst

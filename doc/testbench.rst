@@ -348,7 +348,7 @@ Results
 -------
 
 ``make sim`` on the current RTL passes every run but ``opening``, which is
-listed in ``tb/pending``. The runs take about 0.7 s of simulation together.
+listed in ``signoff/pending``. The runs take about 0.7 s of simulation together.
 
 .. list-table::
    :header-rows: 1
@@ -423,7 +423,7 @@ Mutants
 -------
 
 The sign-off mutant check needs every run to pass with no mutant on, so it
-stops at ``opening`` and is listed in ``tb/pending`` with it. We ran it in a
+stops at ``opening`` and is listed in ``signoff/pending`` with it. We ran it in a
 copy of the repository without that run. Of the 50 mutants drawn, six
 survived before the
 ``fill`` and ``turns`` runs and the wide VNNI part of ``edges`` were added,
