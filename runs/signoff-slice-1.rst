@@ -21,7 +21,10 @@ The timing and slew misses are those of the flow's own report on slice-7 and
 are for the ECO stage, which has not run yet. The gate-level miss is the
 opening stream's, which the RTL shares. Bench, coverage and mutants stand
 open for the same run. The verdict was SIGNOFF FAIL, because these items
-were not yet in the open list when the run was made; they are listed now.
+were not yet in the open list when the run was made. A second whole run on
+the same copy, with every miss listed in ``signoff/pending``, gave::
+
+    SIGNOFF OPEN blu_slice (not signed off): 21 passed; open: bench, coverage, mutants, gatesim, slack, electrical, record
 
 .. list-table::
    :header-rows: 1
