@@ -5,6 +5,9 @@ set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
+if {$mode ni {func shift flow}} {
+    error "blu.sdc: unknown mode $mode"
+}
 
 # CLOCK
 if {$mode eq "shift"} {
@@ -40,6 +43,11 @@ set_timing_derate -late 1.05
 # The ROB macro has a typical view only, so its delays get 10% either way.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# The slice's views are slow and fast only, and sign-off's typical corner reads the slow
+# one, so the slices are derated as typical-only views, by 10% either way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */blu_slice]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */blu_slice]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

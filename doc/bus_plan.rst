@@ -80,12 +80,12 @@ needs a feedthrough port.
      - M4 in the pin channels, M4 and M6 under the ROB
      - none
    * - crossbar to slices
-     - 190 um (centre to the station over slice 0 or 3)
+     - 160 um (centre to the station over slice 0 or 3)
      - M4 and M6 in the north strip, M5 down to the pins
      - over the north edge of the slices on M6, with repeaters only in the
        strip and the channels
    * - slices to shuffle
-     - 190 um
+     - 160 um
      - M5 from the pins, M4 and M6 in the south strip
      - over the south edge of the slices on M6, with repeaters only in the
        strip and the channels

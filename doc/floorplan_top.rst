@@ -63,9 +63,8 @@ ROB macros and the routing around them (below). Keeping 2.5:1 would add about
 Cell area
 ---------
 
-The top's logic is far larger than the estimate, and the strips are still set
-by the slices and the wiring rather than by area. Run top-3 (the RTL of that
-run, slices as their interim views) gave:
+The top's logic is far larger than the estimate, yet the strips are set by
+the slices and the wiring rather than by area. Run top-9 gave:
 
 .. list-table::
    :header-rows: 1
@@ -76,22 +75,29 @@ run, slices as their interim views) gave:
      - area (um2)
      - estimate
    * - synthesis
-     - 41,626
-     - 5,358
+     - 43,473
+     - 5,640
      - 18,000 cells, 2,520 um2
-   * - placed, scan swapped, repaired
-     - 46,900
-     - 6,209
+   * - scan swapped
+     - 43,503
+     - 6,239
+     -
+   * - placed, setup repaired
+     - 44,666
+     - 6,409
      -
 
-At 54% and with another 15% of growth for the tree and hold repair, the top
-needs about 13,200 um2 of rows. The strips give 46,800 um2 less the ROB
-macros, so the top's rows are about 15% used overall. The west strip holds
-the descriptor intake, address generator and tracker, whose 2,400 um2 at 54%
-need 4,400 um2, or a strip 23 um wide over the core's height. The east strip
-is its mirror and keeps the middle channel under the centre of the die, where
-the clock pin, the crossbar and the shuffle sit, so the buses to slice 0 and
-slice 3 have the same length.
+Taps are left out of the areas (9,106 tap cells). With another 15% for the
+tree and hold repair, the top needs about 13,600 um2 of rows at 54%. The
+strips give 44,500 um2 once the slices and ROB macros are taken out, so the
+cells will cover under a fifth of them. The descriptor intake, address
+generator and tracker hold 2,200 um2 in run top-6, part of the tracker being
+the return register in the north strip. They need about 4,100 um2 of rows at
+54%, a strip 21 um wide over the core's height, and with the ``desc_`` port
+buffers this sets the west strip at 25.272 um (a multiple of 0.432 um with the
+margin). The east strip is its mirror and keeps the middle channel under the
+centre of the die, where the clock pin, the crossbar and the shuffle sit, so
+that the buses to slice 0 and slice 3 have the same length.
 
 North strip
 -----------
@@ -112,32 +118,56 @@ the rotator and crossbar. From the north edge down, the strip holds:
      - height (um)
      - contents
    * - return band
-     - 8.0
+     - 8.18
      - ``l1_ret_`` pins, return register, first rotator stages
    * - ROB row
      - 28.0
      - eight banks, pin channels, the centre gap
    * - lower band
-     - 23.94
+     - 23.76
      - rotator outputs, ROB output register, byte map register, stations,
        drain sequencer
 
 The strip is sized by the horizontal wires that cross it near the centre.
-Between the pins and the slices, every long bus of the top crosses the
-middle of the die horizontally: the rotator (about 1,000 wires at the centre
-for its six stages), the row from the ROB output register to the byte map
-(512), and the stations of the far slices (about 330). Over a bank only M6
-passes, since the macro blocks M1 to M4, so the bank cut is tighter than the
-centre cut. The top routes on M2 to M7, and M3, M5 and M7 carry almost no
-load here.
+Three wide buses cross the middle of the die there: the rotator (about 1,000
+wires at the centre for its six stages), the row from the ROB output register
+to the byte map (512) and the rows to the stations of the far slices (about
+330). That makes about 1,850 wires, and 2,179 were routed across the centre
+line in run top-9. Over a bank only M6 passes, since the macro blocks M1 to
+M4, so the cut through a bank is tighter than the centre cut. M3, M5 and M7
+carry almost no load in this strip.
 
 We sized the strip by global routing of placed databases (run top-4). The
-rule is that M4 and M6 stay at most two-thirds used at the centre cut and
-that global routing ends without an overflow that the detailed router has to
-repair. The 42 um strip of the first layout overflowed by 35,262 gcell tracks,
-and the router detoured some 560 nets over slices 1 and 2 on M6. At 60 um
-with the centre gap the overflow was small and the centre cut read M4 and M6
-at under half (run top-4 has the table).
+rule of the plan is that M4 and M6 stay at most two-thirds used at the centre
+cut, and we added that global routing must end without an overflow that the
+detailed router has to clear. The centre cut met the rule from 52 um up. The
+bank cut did not at any height we tried, and it set the strip: the 42 um strip
+of the first layout overflowed by 35,262, with some 560 nets of the ROB and
+crossbar detoured over slices 1 and 2 on M6, while 59.94 um with the 16 um gap
+and the 8 um return band overflowed by 39.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - cut (run top-9)
+     - M2
+     - M4
+     - M6
+   * - north, centre
+     - 80%
+     - 50%
+     - 34%
+   * - north, through a bank
+     - 88%
+     - 78%
+     - 52%
+   * - south, centre
+     - 62%
+     - 61%
+     - 37%
+
+The global route of run top-9 ended with an overflow of 40, all of it on M6.
 
 South strip
 -----------
@@ -145,9 +175,9 @@ South strip
 The south strip holds the lane station (one register per slice), the shuffle
 register and the ``rf_`` port register, with the 546 ``rf_`` pins centred
 under the shuffle. Its centre cut carries the lanes of the two far slices and
-the shuffle's placement muxes, about 740 wires in the first layouts, with M4
-near half used and M6 at a fifth. It stays at 24.84 um, which is the first row
-of 2.16 um steps above the planned 24 um.
+the shuffle's placement muxes, about 750 wires. At 24.84 um it read 49% on M4
+and 25% on M6, and at 20.52 um 61% and 37% (runs top-4 and top-9), so the strip
+was cut to 20.52 um, the lowest that keeps both under two-thirds.
 
 Pins
 ----
@@ -191,7 +221,7 @@ channel. The slices' clock pins sit at the middle of their north edges, on
 the lower edge of the north strip, and the top's sinks lie in the strips.
 
 - Each slice's own tree takes a window ``W`` from its ``clk`` pin to its flops
-  and SRAMs. The slice's views give about 240 ps at SS today.
+  and SRAMs, about 245 ps at SS and 142 ps at FF in the slice's own runs.
 - The top drives the four slice clock pins through a placed trunk of its own,
   an H from the clock pin to the middle of each pair of slices and on to each
   pin, so that the pins see the clock ``W`` earlier than the top's flops.
@@ -207,6 +237,12 @@ boundary paths as the trunk will make them. Sign-off never reads this, since
 it times the built tree. The port budgets of the top count from the mean
 arrival at the top's own registers, which the SDC reads through
 ``at_mean_arrival``.
+
+The first tree trial (run top-7) gave the four slice pins 200.4 to 201.5 ps
+at SS through the trunk. The stock tree for the top's registers missed the
+budget: 481 to 658 ps at SS, with a mean of 551 ps, so the register tree
+still needs a placed trunk of its own before the slice trunk can be matched
+to it.
 
 Power grid
 ----------
@@ -247,7 +283,7 @@ top, because the two add.
      - vertical
      - 0.12
      - 10.8
-     - in the strips, down to the rails; 2.16 over the ROB banks
+     - in the strips down to the rails, and at 2.16 over the ROB banks
    * - M1, M2
      - horizontal
      - 0.018
@@ -262,6 +298,7 @@ the rules. The drop has not been analysed yet.
 Status
 ------
 
-All figures above come from placements with interim views of the slice
-(written from the slice's own placement, ideal clocks), so they are
-estimates. The clock trunk, the tree and routing of the top have not been run.
+The figures above come from placements of the top with the slices as views
+written from the slice's own layout before routing, so they are estimates.
+The clock trunk, the tree, detailed routing and the drop analysis of the top
+have not been run to completion.

@@ -453,9 +453,10 @@ at the first edge at which the logic behind them is reset. This is the second
 exception to the registered-port rule. Every other flip-flop resets
 synchronously, because no ASAP7 scan flop has a reset pin, and clock-gate
 enables are forced on during reset so that the reset reaches gated registers.
-The top gives each slice its own registered copy of the synchronized reset,
-one cycle later than the top's, and sends no command or row in the first two
-cycles after reset. ``test_mode`` forces the synchronized reset inactive. SRAM
+The top gives the slices a registered copy of the synchronized reset, one
+cycle later than the top's (the RTL has one register for each slice, which
+synthesis merges into one, and the flow buffers its net to the four
+slices), and sends no command or row in the first two cycles after reset. ``test_mode`` forces the synchronized reset inactive. SRAM
 contents are not reset; every slot and buffer is written before it is read.
 
 Clock gating and scan

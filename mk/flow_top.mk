@@ -33,12 +33,12 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # only when that hash changes.
 TOP_RTL_FILES = $(filter-out $(wildcard rtl/blu_slice*.sv) rtl/blu_stage_ram.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_LIB_FILES = $(sort $(wildcard flow/lib/*.tcl))
-top_section = awk '/^\# [A-Z ]+$$/ {keep = ($$0 == "\# $(1)")} keep' $(TOP_CONFIG)
+top_section = awk '/^\# [A-Z ]+$$$$/ {keep = ($$$$0 == "\# $(1)")} keep' $(TOP_CONFIG)
 
-TOP_SYNTH_INPUTS = $(TOP_RTL_FILES) constraints/blu.sdc mk/flow_top.mk $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SLOW)
+TOP_SYNTH_INPUTS = $(TOP_RTL_FILES) constraints/blu.sdc $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SLOW)
 TOP_FLOORPLAN_INPUTS = $(TOP_LIB_FILES) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_FAST) \
 	$(addprefix flow/blu/,setup.tcl floorplan.tcl macros.tcl pdn.tcl pins.tcl)
-TOP_PLACE_INPUTS = flow/blu/place.tcl
+TOP_PLACE_INPUTS = flow/blu/place.tcl flow/blu/place_repair.tcl
 TOP_CTS_INPUTS = flow/blu/cts.tcl flow/blu/cts_repair.tcl
 TOP_ROUTE_INPUTS = flow/blu/route.tcl
 TOP_FINAL_INPUTS =
@@ -62,7 +62,7 @@ $(eval $(call top_stamp,FINAL,$(call top_section,FINISH)))
 FORCE:
 
 # STAGES
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-early
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-early top-cut top-picture
 
 top-synth: $(TOP_DIR)/synth.done
 $(TOP_DIR)/synth.done: $(TOP_STAMPS)/SYNTH.sha
@@ -77,8 +77,8 @@ $(TOP_DIR)/floorplan.done: $(TOP_DIR)/synth.done $(TOP_STAMPS)/FLOORPLAN.sha
 
 top-place: $(TOP_DIR)/place.done
 $(TOP_DIR)/place.done: $(TOP_DIR)/floorplan.done $(TOP_STAMPS)/PLACE.sha
-	$(TOP_ORFS) do-place do-3_6_place_repair_timing
-	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) do-place
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/blu/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair
 	touch $@
 
 top-cts: $(TOP_DIR)/cts.done
@@ -108,3 +108,19 @@ top-early: $(TOP_DIR)/synth.done
 	signoff run signoff/blu.toml --early \
 		$(firstword $(wildcard $(TOP_RESULTS)/3_place.odb) $(TOP_RESULTS)/1_2_yosys.v) \
 		--out $(TOP_DIR)/early
+
+# CONGESTION AND PICTURES
+# Global route of the placed top with the wire count across the centre and bank cuts. The
+# pictures need an X server, which xvfb-run gives when it is installed.
+TOP_GUI = $(if $(shell command -v xvfb-run),xvfb-run -a)
+
+top-cut: $(TOP_DIR)/place.done
+	$(TOP_GUI) $(TOP_ORFS) run OR_ARGS=$(if $(TOP_GUI),-gui) RUN_SCRIPT=$(CURDIR)/flow/blu/centre_cut.tcl \
+		RUN_LOG_NAME_STEM=centre_cut CUT_DB=$(CURDIR)/$(TOP_RESULTS)/3_place.odb \
+		CUT_REPORT=$(CURDIR)/$(TOP_DIR)/reports/centre_cut.rpt \
+		CUT_PNG=$(CURDIR)/$(TOP_DIR)/reports/congestion.png
+
+top-picture: $(TOP_DIR)/place.done
+	$(TOP_GUI) $(TOP_ORFS) run OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/blu/picture.tcl \
+		RUN_LOG_NAME_STEM=picture PICTURE_DB=$(CURDIR)/$(TOP_RESULTS)/3_place.odb \
+		PICTURE_PNG=$(CURDIR)/$(TOP_DIR)/reports/placement.png PICTURE_VIEW=placement

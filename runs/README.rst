@@ -194,3 +194,23 @@ without taps, and overflow the global router's total over M2 to M7.
      - 0
      - 0
      - 2,803 (53.9%)
+   * - top-8
+     - between 728ad34 and 8b82811
+     - 454.032 x 199.26
+     - placed, setup repaired
+     - -2.6
+     - -0.009
+     - not repaired
+     - not run
+     - not run
+     - 6,383
+   * - top-9
+     - 8b82811
+     - 454.032 x 199.26
+     - placed, setup repaired, global route
+     - -4.0
+     - -0.014
+     - not repaired
+     - 40
+     - not run
+     - 6,409

@@ -2,16 +2,21 @@ include = "signoff/blu.limits.toml"
 design = "design.json"
 patience = 4
 
+[files]
+synth = "build/blu/results/asap7/blu/base/1_2_yosys.v"
+odb = "build/blu/results/asap7/blu/base/6_final.odb"
+gds = "build/blu/results/asap7/blu/base/6_final.gds"
+
+# MODES
 [[mode]]
 name = "func"
 sdc = ["constraints/blu.sdc"]
-vars = { SIGNOFF_MODE_NAME = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/blu.sdc"]
-vars = { SIGNOFF_MODE_NAME = "shift" }
 
+# MACROS
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
@@ -19,3 +24,31 @@ model = ["sim/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "blu_slice"
+lef = "build/blu_slice/views/blu_slice.lef"
+gds = "build/blu_slice/views/blu_slice.gds"
+# The slice flow writes slow and fast views only, so the typical corner reads
+# the slow view, and the SDC derates the slice by 10% as for a typical-only view.
+lib = { slow = "build/blu_slice/views/blu_slice_slow.lib", typical = "build/blu_slice/views/blu_slice_slow.lib", fast = "build/blu_slice/views/blu_slice_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the chains through the slices after placement"
+
+# RESET
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous and enters only the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode holds the synchronized reset inactive and the tester holds rst_n"

@@ -69,9 +69,9 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # PLACEMENT
-# The slice's own tree, from its clock pin to its flops, as its views give it. Until the top's
-# tree is built the slice clock pins are taken that much early.
-export BLU_SLICE_WINDOW = 240
+# The slice's own tree at SS, from its clock pin to its flops, as its views give it. Until the
+# top's tree is built the slice clock pins are taken that much early.
+export BLU_SLICE_WINDOW = 250
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 export SETUP_SLACK_MARGIN = 0

@@ -1,1 +1,87 @@
+::blu::geometry
+set block [ord::get_db_block]
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
 
+proc ::blu::buffer {name master x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set site $::blu::site_w
+    $inst setLocation [expr {round([::blu::snap $x $site] * [$block getDbUnitsPerMicron])}] \
+        [expr {round([::blu::snap $y $::blu::row_h] * [$block getDbUnitsPerMicron])}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc ::blu::join {net args} {
+    foreach iterm $args {
+        $iterm connect $net
+    }
+}
+
+# SLICE TRUNK
+# An H from the clock pin: a root under the pin, one buffer over the middle of each pair of
+# slices and one at each slice's clock pin, all in the north strip just above the slices.
+set trunk_y [expr {$::blu::north_y + 2.0}]
+set root [::blu::buffer blu_slice_trunk_root BUFx16f_ASAP7_75t_L $::blu::centre_x [expr {$::blu::core_y1 - 3.0}]]
+::blu::join $clock_net [$root findITerm A]
+set root_net [odb::dbNet_create $block blu_slice_trunk]
+::blu::join $root_net [$root findITerm Y]
+set trunk_nets [list $root_net]
+
+foreach pair {0 1} {
+    set west [lindex $::blu::slices [expr {2 * $pair}]]
+    set east [lindex $::blu::slices [expr {2 * $pair + 1}]]
+    set west_x [expr {[lindex $::blu::slice_x [expr {2 * $pair}]] + $::blu::slice_w / 2.0}]
+    set east_x [expr {[lindex $::blu::slice_x [expr {2 * $pair + 1}]] + $::blu::slice_w / 2.0}]
+    set middle [::blu::buffer blu_slice_trunk_$pair BUFx16f_ASAP7_75t_L [expr {($west_x + $east_x) / 2.0}] $trunk_y]
+    ::blu::join $root_net [$middle findITerm A]
+    set pair_net [odb::dbNet_create $block blu_slice_trunk_$pair]
+    ::blu::join $pair_net [$middle findITerm Y]
+    lappend trunk_nets $pair_net
+    foreach inst [list $west $east] x [list $west_x $east_x] {
+        set leaf [::blu::buffer [$inst getName]_clock BUFx12f_ASAP7_75t_L $x $trunk_y]
+        ::blu::join $pair_net [$leaf findITerm A]
+        set leaf_net [odb::dbNet_create $block [$inst getName]_clock]
+        ::blu::join $leaf_net [$leaf findITerm Y] [$inst findITerm clk]
+        lappend trunk_nets $leaf_net
+    }
+}
+foreach net $trunk_nets {
+    $net setSigType CLOCK
+}
+
+# ROB CLOCK PINS
+clock_hang_macros
+foreach inst $::blu::robs {
+    [$inst findITerm rclk] connect [[$inst findITerm wclk] getNet]
+}
+
+# LEGALIZE
+detailed_placement
+estimate_parasitics -placement
+
+# TIMING WITH THE TREE
+# The port budgets need the built tree to find the mean arrival, so the SDC is read again.
+unset_clock_latency [get_pins u_slice*/clk]
+set ::clock_tree_built 1
+source $::env(BLU_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ARRIVALS
+# Mean arrival of the top's registers and the arrival at each slice clock pin, at SS.
+set mean [mean_clock_arrival clk slow]
+foreach inst $::blu::slices {
+    set vertex [lindex [[get_pins [$inst getName]/clk] vertices] 0]
+    set arrival [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]
+    puts [format "blu: %s clock pin at %.1f ps, top registers at %.1f ps, slice window %s ps" \
+        [$inst getName] [expr {$arrival * 1e12}] $mean $::env(BLU_SLICE_WINDOW)]
+}
+
+clock_report_window clk
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement

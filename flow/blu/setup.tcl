@@ -11,9 +11,9 @@ source $::env(BLU_ROOT)/flow/lib/top_scan.tcl
 
 # CLOCK BUDGET BEFORE THE TREE
 # The top's trunk will drive each slice clock pin early by the slice's own tree, so until the
-# tree is built the pins get that much negative latency.
+# trunk is built (cts_repair.tcl) the pins get that much negative latency.
 if {[info exists ::env(BLU_SLICE_WINDOW)] && [llength [all_clocks]]
-    && ![get_property [lindex [all_clocks] 0] is_propagated]} {
+    && [[ord::get_db_block] findInst blu_slice_trunk_root] eq "NULL"} {
     set slice_clocks [get_pins -quiet u_slice*/clk]
     if {[llength $slice_clocks]} {
         set_clock_latency -[expr {$::env(BLU_SLICE_WINDOW)}] $slice_clocks
