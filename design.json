@@ -64,7 +64,8 @@
   "model": "model/blu_model.py",
   "macros": [
     "fakeregfile_64x64",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "blu_slice"
   ],
   "platform": "asap7",
   "flow": {
