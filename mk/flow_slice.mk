@@ -63,7 +63,7 @@ slice-force:
 slice-synth: $(SLICE_DIR)/synth.done
 $(SLICE_DIR)/synth.done: $(SLICE_STAMPS)/SYNTH.sha
 	$(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
-	@grep -A3 "Number of cells" $(SLICE_REPORTS)/synth_stat.txt | head -4
+	@grep -m1 -E "[0-9] cells$$" $(SLICE_REPORTS)/synth_stat.txt
 	touch $@
 
 slice-floorplan: $(SLICE_DIR)/floorplan.done

@@ -67,7 +67,7 @@ FORCE:
 top-synth: $(TOP_DIR)/synth.done
 $(TOP_DIR)/synth.done: $(TOP_STAMPS)/SYNTH.sha
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
-	@grep -A3 "Number of cells" $(TOP_DIR)/reports/asap7/blu/base/synth_stat.txt | head -4
+	@grep -m1 -E "[0-9] cells$$" $(TOP_DIR)/reports/asap7/blu/base/synth_stat.txt
 	touch $@
 
 top-floorplan: $(TOP_DIR)/floorplan.done
