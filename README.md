@@ -25,10 +25,10 @@ The design is **not signed off**. The partition is routed to GDS and its
 whole `signoff` run passes placement, grid, macros, structure, crossings,
 equivalence, RTL match, clocks, constraints, routing, LVS, DRC, power and IR
 drop, and misses setup by 15 ps, hold by 1 ps and slew on 26 pins, which wait
-for the ECO stage (run signoff-slice-1). The top level is placed but not yet
-routed: its first placement was 170 ps short on two paths that the RTL has
-since cut, and it has not been placed again on that RTL. So neither the flat
-timing of both levels nor the top's own sign-off has run.
+for the ECO stage (run signoff-slice-1). The top level is placed to -4.0 ps at SS
+(run top-9) but its clock tree is not yet within the insertion budget and it
+is not routed, so neither the flat timing of both levels nor the top's own
+whole sign-off has run; its early sign-off passes.
 
 Function is complete. Eleven of the twelve bench runs pass, including the
 sustained workload at 72.0 GB/s and the first-write latency at 14 cycles.
@@ -60,7 +60,7 @@ estimate with a 10% derate.
 | first-write latency | at most 15 cycles | 14 (two-line rows drained), 11 for one-line rows | bench, 8b82811 |
 | slice setup slack at SS, 889 ps | at least 0 | -15.0 ps on 5 endpoints | signoff-slice-1, db57e12 |
 | slice hold slack at FF | at least 0 | -1.1 ps on 1 endpoint | signoff-slice-1, db57e12 |
-| top setup slack at SS, placed | no worse than -44 ps | -155 ps, before the RTL cut of the drain path | top-8 |
+| top setup slack at SS, placed and repaired | no worse than -44 ps | -4.0 ps WNS, -14.2 ps TNS | top-9, 8b82811 |
 | slice utilization, routed | 54% | 53.9% | signoff-slice-1 |
 | channel between slices | at most 12 um | 11.664 um | top floorplan |
 | die aspect ratio | about 2.5 | 2.28 (454.0 x 199.3 um) | top floorplan, runs top-4 |
@@ -71,7 +71,7 @@ estimate with a 10% derate.
 | SLVT share | at most 28% per level | slice 0% | own script, signoff-slice-1 netlist |
 | static IR drop | 3% (1.5% per level) | slice 0.27% (estimate: SRAM power as stated) | signoff-slice-1 |
 | scan | full scan, every chain | slice: four chains, all 4,520 flops shift | own script, signoff-slice-1 netlist |
-| cells | 22,000 a slice, 18,000 top (estimates) | 11,992 a slice, 43,082 top | synthesis of slice-5 and top-8 |
+| cells | 22,000 a slice, 18,000 top (estimates) | 11,992 a slice, 43,473 top | synthesis of slice-5 and top-9 |
 | flat timing, both levels, SS and FF | every target | not run | |
 | sign-off | SIGNOFF PASS at every level | slice: open items remain; top: not run | |
 
