@@ -47,37 +47,46 @@ the first slice RTL (runs slice-1 and slice-3) and applied to the current one.
      - 10,628
      - (2,930 + 2,809) / 0.54
 
-The core height holds the SRAM column of 84.24 um (two macros, each on the row
-grid) with rows above it for the input registers and below it for the output
-registers. The width and height are then chosen so that four slices, three
-12 um channels, the 25 um west strip and the 30 um and 24 um north and south
-strips make a die of about 2.5:1, which gives a core height of about 116 um.
-The die is 93.312 x 116.64 um, a multiple of 0.432 um in width and 2.16 um in
-height, so that a slice lands on the top's sites, rows and M4 to M6 tracks.
-The core is inset by 0.432 um on the west and east and 0.54 um on the north
-and south, so that no strap reaches the pins. It measures 92.448 x 115.56 um
-(10,683 um2), for an expected 53.7%.
+The core height holds the SRAM column of 85.2 um (two macros on the row
+and track grid) with rows above it for the input registers and below it for
+the output registers. The width and height are chosen so that four slices,
+three 12 um channels, the 25 um west strip and the 30 um and 24 um north and
+south strips of the first plan make a die of about 2.5:1, which gives a core
+height of about 116 um. The top's strips were later derived again for upright
+ROB macros, and the top floorplan notes give the final die. Width and height are multiples of 0.432 um and 2.16 um, so that a
+slice lands on the top's sites, rows and M4 to M6 tracks. The core is inset
+by 0.432 um on the west and east and 0.54 um on the north and south, so that
+no strap reaches the pins.
+
+The first outline, 93.312 x 116.64 um, came to 52.9% after global routing
+(run slice-5), with 2,846 um2 of cells against the 2,930 um2 derived. The
+width was then corrected to 91.584 um, which gives a core of 90.72 x 115.56 um
+(10,484 um2) and 53.9% at the same cell area.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 36
+   :widths: 34 16 18 32
 
    * - stage
      - utilization
      - cell area (um2)
      - run
    * - placed (expected 51.0%)
-     - 50.1%
-     - 2,546
-     - slice-5
+     - 51.1%
+     - 2,548
+     - slice-7
    * - clock tree and hold repair
-     - 52.8%
-     - 2,835
-     - slice-5
+     - 53.1%
+     - 2,762
+     - slice-7
+   * - global route and repair
+     - 53.9%
+     - 2,842
+     - slice-7
    * - routed (target 54%)
-     - see runs
-     -
-     - slice-5
+     - 53.9%
+     - 2,842
+     - slice-7
 
 The floorplan check holds the placed slice to 51.0% and the routed one to
 54.0%, each within 1.5 points.
@@ -93,7 +102,11 @@ only be mirrored, so each column keeps its macros upright:
 - pair B (``g_stage[1]``) stands on the east edge as drawn (R0), with its pins
   facing west
 - each column holds the high word above the low word, centred on the core's
-  height, with every macro's corner on the site and row grid
+  height
+
+Each macro's corner lies on the row grid, and at a height that puts its pins
+on M4 tracks, which is every 2.16 um here. A horizontal pin of 24 nm between
+two tracks cannot be reached, and the router stops on it (run slice-6).
 
 The rows are cut 1 um around each macro. A placement blockage covers the strip
 from 1.2 um to 5 um beside each pin edge, so that global placement leaves it
@@ -116,7 +129,7 @@ Every signal pin is on M5, on a track clear of the supply straps.
      - place
    * - ``clk``
      - north
-     - middle of the edge (46.67 um)
+     - middle of the edge (45.80 um)
    * - ``rst_n``, ``scan_en``, ``test_mode``
      - north
      - 46% to 54% of the width
@@ -145,6 +158,8 @@ Power grid
 M1 and M2 rails follow the rows. VDD and VSS straps on M5, 0.12 um wide at a
 pitch of 5.4 um, run north to south over the whole slice, the SRAMs included.
 They are the slice's supply pins, and the top joins them from its M6 straps.
+The grid script chooses their offset so that every pair stays 0.4 um clear of
+the SRAM pin edges.
 The SRAMs' supply pins are M4 bars across their width, and a macro grid joins
 them to every M5 strap that crosses them. The slice's share of the static drop
 is 1.5% of the supply. The flow checks after the grid is built that every
@@ -178,7 +193,8 @@ neighbours, and the leaf keeps its load.
 
 The top drives each slice's ``clk`` pin early by the slice's insertion delay,
 so that the slice's flops meet the top's within the skew budget. The window
-measured after the tree (run slice-5, estimated wires):
+measured after the tree (run slice-7, estimated wires, the flow's clock window
+report):
 
 .. list-table::
    :header-rows: 1
@@ -189,17 +205,17 @@ measured after the tree (run slice-5, estimated wires):
      - flops, mean (ps)
      - SRAM clock pins (ps)
    * - SS
-     - 228.7 to 261.9
-     - 244.3
-     - 252.7 to 269.1
+     - 229.1 to 254.7
+     - 244.9
+     - 254.5 to 263.0
    * - FF
-     - 132.3 to 156.0
-     - 141.9
-     -
+     - 132.4 to 151.0
+     - 142.2
+     - not measured
 
-All but one leaf of four flops lie within 22 ps at SS. The window is not yet
-within the 25 ps planned, and the slice's insertion is about 45 ps above the
-200 ps planned, which the top's trunk absorbs.
+The flops spread over 25.6 ps at SS, 0.6 ps more than the window planned,
+and the SRAM clock pins arrive up to 18 ps after the flops' mean. The slice's insertion is about
+45 ps above the 200 ps planned, which the top's trunk absorbs.
 
 Port budgets
 ~~~~~~~~~~~~
