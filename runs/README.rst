@@ -92,6 +92,16 @@ and SRAMs over the core.
      - 0
      - 0
      - 2,842 (53.9%)
+   * - slice-eco-1
+     - db57e12
+     - 91.584 x 116.64
+     - ECO on slice-7, detailed route stopped
+     - +11.8
+     - 0
+     - +10.0
+     - not reported
+     - 1,200, stopped
+     - slice-7 +0.3%
 
 Top level
 ---------

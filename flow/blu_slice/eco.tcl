@@ -1,0 +1,244 @@
+# DESIGN AND LIBRARIES
+source $::env(SCRIPTS_DIR)/util.tcl
+read_db $::env(ECO_INPUT)
+
+# Databases routed before SLVT was offered to repair carry no SLVT masters, and
+# their Liberty cells would then be marked dont-use.
+if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
+  read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# CONSTRAINTS AND PARASITICS
+# Repair reads sign-off's extraction as it stands. Nets that it creates get
+# no wire estimate (EST-0027), which the margins below allow for; placement
+# estimates cannot be mixed with a SPEF here (EST-0104).
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
+read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
+
+# HELPERS
+proc report_eco_timing {label} {
+  puts "ECO $label"
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 10
+}
+
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $masters
+}
+
+proc net_terminals {} {
+  set terminals {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set terminals [$net getName] [lsort [lmap term [$net getITerms] { $term getName }]]
+  }
+  return $terminals
+}
+
+proc report_slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set share [expr {100.0 * $slvt / $cells}]
+  puts [format "ECO SLVT cells %d of %d (%.2f%%)" $slvt $cells $share]
+  if {$share >= 28.0} {
+    utl::error FLW 301 "SLVT share [format %.1f $share]% is at or over the 28% limit"
+  }
+}
+
+report_eco_timing "start, sign-off parasitics"
+
+# ROUTING OPEN FOR CHANGES
+remove_fillers
+set start_masters [cell_masters]
+set start_terminals [net_terminals]
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# REPAIR
+# Margins: 10 ps of setup and hold, slew 10% under the limit.
+set setup_margin 10
+set hold_margin 10
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+
+# Hold repair can leave a few endpoints behind (RSZ-0064). Each one left with
+# setup to spare gets a buffer right at its pin.
+set hold_buffer BUFx2_ASAP7_75t_R
+set hold_count 0
+for {set round 0} {$round < 3} {incr round} {
+  set short [lmap path [find_timing_paths -path_delay min -slack_max $hold_margin \
+                          -group_path_count 200 -endpoint_path_count 1] {
+    get_property $path endpoint
+  }]
+  if {[llength $short] == 0} {
+    break
+  }
+  foreach pin $short {
+    if {[get_property $pin slack_max] < 3 * $setup_margin} {
+      puts "ECO hold left on [get_full_name $pin]: too little setup"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    incr hold_count
+    insert_buffer -load_pins [list $pin] -buffer_cell $hold_buffer \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_hold_$hold_count -net_name eco_hold_net_$hold_count
+  }
+}
+puts "ECO hold buffers by pin: $hold_count"
+report_slvt_share
+
+# LEGALISATION
+# Only new and resized cells move: every other placed cell is locked.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start_masters $name]} {
+    continue
+  }
+  if {[lindex [dict get $start_masters $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED NETS
+# A net is rerouted when its terminals changed or one of its cells is new,
+# resized or moved.
+set changed {}
+dict for {name terminals} [net_terminals] {
+  if {![dict exists $start_terminals $name] || [dict get $start_terminals $name] ne $terminals} {
+    dict set changed $name 1
+  }
+}
+set moved_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $start_masters $name] && [dict get $start_masters $name] eq $now} {
+    continue
+  }
+  lappend moved_cells $name
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] 1
+    }
+  }
+}
+
+# The router stopped with DRT-1231 on a routed net beside a new cell, which
+# it ripped up and then found no access point for. The nets of every cell
+# within half a micron of a new, resized or moved cell, clock leaves
+# included, are therefore routed afresh.
+set block [ord::get_db_block]
+set halo 500
+set bin 2000
+set near {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    dict lappend near [expr {[$box yMin] / 270}],$x $inst
+  }
+}
+foreach name $moved_cells {
+  set box [[$block findInst $name] getBBox]
+  set xmin [expr {[$box xMin] - $halo}]
+  set xmax [expr {[$box xMax] + $halo}]
+  set ymin [expr {[$box yMin] - $halo}]
+  set ymax [expr {[$box yMax] + $halo}]
+  set row [expr {[$box yMin] / 270}]
+  for {set r [expr {$row - 2}]} {$r <= $row + 2} {incr r} {
+    for {set x [expr {$xmin / $bin}]} {$x <= $xmax / $bin} {incr x} {
+      if {![dict exists $near $r,$x]} {
+        continue
+      }
+      foreach other [dict get $near $r,$x] {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $xmin || [$obox xMin] > $xmax || [$obox yMax] < $ymin || [$obox yMin] > $ymax} {
+          continue
+        }
+        foreach term [$other getITerms] {
+          set net [$term getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] 1
+          }
+        }
+      }
+    }
+  }
+}
+
+foreach name [dict keys $changed] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO cells changed: [llength $moved_cells], nets rerouted: [dict size $changed]"
+report_eco_timing "repaired, before routing"
+
+# ROUTING
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# Rerouted nets can break the antenna rule again.
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# OUTPUTS
+write_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
+
+# EXTRACTED TIMING
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(RESULTS_DIR)/6_final.spef
+report_eco_timing "routed, extracted"
+report_slvt_share

@@ -1,0 +1,46 @@
+ECO_DIR := build/eco_slice
+ECO_RESULTS := $(ECO_DIR)/results
+ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_INPUT ?= $(SLICE_RESULTS)/6_final.odb
+ECO_PARASITICS ?= build/signoff/blu_slice/parasitics
+ECO_SCRIPT := flow/blu_slice/eco.tcl
+
+# The thread count is fixed, whatever NUM_CORES says, so that the ECO can run
+# beside a slice flow without crowding it.
+ECO_CORES := 6
+
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(SLICE_CONFIG) \
+	FLOW_HOME=$(FLOW_HOME) \
+	WORK_HOME=$(CURDIR)/$(ECO_DIR) \
+	LOG_DIR=$(CURDIR)/$(ECO_DIR)/logs \
+	OBJECTS_DIR=$(CURDIR)/$(ECO_DIR)/objects \
+	REPORTS_DIR=$(CURDIR)/$(ECO_DIR)/reports \
+	RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) \
+	NUM_CORES=$(ECO_CORES) \
+	DONT_USE_CELLS='$(SLICE_DONT_USE)'
+
+# STAGE INPUTS
+# The stamp hashes the script, the flow settings, the input database and the
+# parasitics, and is rewritten only when that hash changes.
+$(ECO_STAMPS)/ECO.sha: slice-force
+	@mkdir -p $(@D)
+	@{ cat $(ECO_SCRIPT) $(SLICE_CONFIG) constraints/blu_slice.sdc $(SLICE_LIB_FILES); \
+	   echo "$(SLICE_DONT_USE) $(abspath $(ECO_INPUT))"; \
+	   cat $(ECO_INPUT) $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef | sha256sum; } \
+		| sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ECO, GDS AND NETLIST
+# The GDS is streamed by the flow's own merge from the DEF beside it, with a
+# layer file that the flow writes into the objects folder.
+.PHONY: slice-eco
+slice-eco: $(ECO_DIR)/eco.done
+$(ECO_DIR)/eco.done: $(ECO_STAMPS)/ECO.sha
+	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_merged.gds
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=eco \
+		ECO_INPUT=$(abspath $(ECO_INPUT)) ECO_PARASITICS=$(abspath $(ECO_PARASITICS))
+	test -s $(ECO_RESULTS)/6_final.odb -a -s $(ECO_RESULTS)/6_final.def -a -s $(ECO_RESULTS)/6_final.v
+	$(ECO_ORFS) do-gds
+	@grep "^ECO " $(ECO_DIR)/logs/eco.log
+	touch $@
