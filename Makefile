@@ -43,11 +43,12 @@ flat:
 	status=0; \
 	for mode in func shift; do \
 		for corner in slow fast; do \
+			spef=$$([ $$corner = slow ] && echo SS || echo FF); \
 			FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT_OUT) \
 			FLAT_TOP_V=$(BUILD)/signoff/blu/layout/final.v \
-			FLAT_TOP_SPEF=$(BUILD)/signoff/blu/parasitics/$$corner.spef \
+			FLAT_TOP_SPEF=$(BUILD)/signoff/blu/parasitics/$$spef.spef \
 			FLAT_SLICE_V=$(BUILD)/signoff/blu_slice/layout/final.v \
-			FLAT_SLICE_SPEF=$(BUILD)/signoff/blu_slice/parasitics/$$corner.spef \
+			FLAT_SLICE_SPEF=$(BUILD)/signoff/blu_slice/parasitics/$$spef.spef \
 			openroad -no_init -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$$mode.$$corner.log 2>&1 || status=1; \
 			grep -E '^(FIGURE|FLAT)' $(FLAT_OUT)/$$mode.$$corner.log || { echo "flat: no result for $$mode $$corner"; status=1; }; \
 		done; \
@@ -68,3 +69,32 @@ vt-share:
 
 ir-sum:
 	python3 scripts/ir_sum.py $(SIGNOFF_OUT)/blu/report.json $(SIGNOFF_OUT)/blu_slice/report.json
+
+# SIGN-OFF AND HAND-OFF
+# Every level from an empty build folder to GDS, then the sign-off command on
+# each level and the project's own checks. It takes hours and runs outside CI.
+.PHONY: signoff handoff
+signoff:
+	$(MAKE) slice-views
+	$(MAKE) top-final
+	signoff run signoff/blu_slice.toml --out $(SIGNOFF_OUT)/blu_slice
+	signoff run signoff/blu.toml --out $(SIGNOFF_OUT)/blu
+	$(MAKE) own-checks
+
+# Views for chip integration, from the sign-off runs of both levels
+HANDOFF := $(BUILD)/handoff
+handoff:
+	@for level in blu_slice blu; do \
+		test -f $(SIGNOFF_OUT)/$$level/report.json || { echo "handoff: no sign-off run of $$level"; exit 1; }; \
+	done
+	mkdir -p $(HANDOFF)
+	cp build/blu_slice/views/blu_slice.lef build/blu_slice/views/blu_slice_slow.lib \
+		build/blu_slice/views/blu_slice_fast.lib build/blu_slice/views/blu_slice.gds $(HANDOFF)/
+	cp $(SIGNOFF_OUT)/blu_slice/layout/final.v $(HANDOFF)/blu_slice.v
+	cp $(SIGNOFF_OUT)/blu/layout/final.v $(HANDOFF)/blu.v
+	cp build/blu/results/asap7/blu/base/6_final.gds $(HANDOFF)/blu.gds
+	for corner in SS FF; do \
+		cp $(SIGNOFF_OUT)/blu_slice/parasitics/$$corner.spef $(HANDOFF)/blu_slice_$$corner.spef; \
+		cp $(SIGNOFF_OUT)/blu/parasitics/$$corner.spef $(HANDOFF)/blu_$$corner.spef; \
+	done
+	cp constraints/blu.sdc constraints/blu_slice.sdc $(HANDOFF)/

@@ -94,5 +94,9 @@ judges every level; only its SIGNOFF PASS counts as signed off.
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make slice-route`, `make top-place` and the other stage targets | the flow of each level, stage by stage |
 | `make flat` | flat timing of both levels from their sign-off netlists and SPEF |
+| `make own-checks` | flat timing, scan shift, SLVT share, IR sum and the four-state reset simulation |
+| `make signoff` | every level to GDS, `signoff` on each level, then the own checks (hours, outside CI) |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) from the sign-off runs |
+| `make slice-eco` | the ECO stage on the routed slice |
 
 The test command, which `.ci/run` calls, is `make check`.
