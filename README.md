@@ -50,9 +50,9 @@ ones that matter most:
 ## Targets and measured results
 
 Figures are from the runs named, on the commit given; `runs/` has each
-record. Nothing below rests on a typical-only SRAM model except where noted:
-the SRAM macros have typical views only, so every path through them is an
-estimate with a 10% derate.
+record. Every timing figure on a path through an SRAM is an estimate,
+because the SRAM macros have typical views only (derated by 10%), and so is
+the IR drop, which takes the SRAM power as the specification states it.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
