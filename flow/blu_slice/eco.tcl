@@ -21,7 +21,7 @@ set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
 read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
 
-# HELPERS
+# PROCEDURES
 proc report_eco_timing {label} {
   puts "ECO $label"
   report_worst_slack -max

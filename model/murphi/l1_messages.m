@@ -72,7 +72,7 @@ begin
   if r = 0 then return 1; else return 2; end;
 end;
 
--- HELPERS
+-- FUNCTIONS
 
 function FreeSlot(): boolean;
 begin

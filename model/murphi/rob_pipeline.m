@@ -183,7 +183,7 @@ begin
   return (a + SEQUENCE - b) % SEQUENCE;
 end;
 
--- HELPERS
+-- FUNCTIONS
 
 function Eligible(k: Slot): boolean;
 begin
