@@ -53,8 +53,9 @@ the output registers. The width and height are chosen so that four slices,
 three 12 um channels, the 25 um west strip and the 30 um and 24 um north and
 south strips of the first plan make a die of about 2.5:1, which gives a core
 height of about 116 um. The top's strips were later derived again for upright
-ROB macros, and the top floorplan notes give the final die. Width and height are multiples of 0.432 um and 2.16 um, so that a
-slice lands on the top's sites, rows and M4 to M6 tracks. The core is inset
+ROB macros, and the top floorplan notes give the final die. Width and height
+are multiples of 0.432 um and 2.16 um, so that a slice lands on the top's
+sites, rows and M4 to M6 tracks. The core is inset
 by 0.432 um on the west and east and 0.54 um on the north and south, so that
 no strap reaches the pins.
 
@@ -72,21 +73,21 @@ width was then corrected to 91.584 um, which gives a core of 90.72 x 115.56 um
      - cell area (um2)
      - run
    * - placed (expected 51.0%)
-     - 51.1%
-     - 2,548
-     - slice-7
+     - 51.0%
+     - 2,538
+     - slice-8
    * - clock tree and hold repair
      - 53.1%
-     - 2,762
-     - slice-7
+     - 2,753
+     - slice-8
    * - global route and repair
-     - 53.9%
-     - 2,842
-     - slice-7
+     - 54.2%
+     - 2,873
+     - slice-8
    * - routed (target 54%)
-     - 53.9%
-     - 2,842
-     - slice-7
+     - 54.2%
+     - 2,873
+     - slice-8
 
 The floorplan check holds the placed slice to 51.0% and the routed one to
 54.0%, each within 1.5 points.
@@ -159,11 +160,11 @@ M1 and M2 rails follow the rows. VDD and VSS straps on M5, 0.12 um wide at a
 pitch of 5.4 um, run north to south over the whole slice, the SRAMs included.
 They are the slice's supply pins, and the top joins them from its M6 straps.
 The grid script chooses their offset so that every pair stays 0.4 um clear of
-the SRAM pin edges.
-The SRAMs' supply pins are M4 bars across their width, and a macro grid joins
-them to every M5 strap that crosses them. The slice's share of the static drop
-is 1.5% of the supply. The flow checks after the grid is built that every
-fixed instance reaches both nets.
+the SRAM pin edges. The SRAMs' supply pins are M4 bars across their width,
+and a macro grid joins them to every M5 strap that crosses them. The flow
+checks after the grid is built that every fixed instance reaches both nets.
+The slice's share of the static drop is 1.5% of the supply, which sign-off
+has not yet measured on the slice.
 
 Scan
 ~~~~
@@ -187,35 +188,49 @@ BUFx12, BUFx8 and BUFx4 buffers, and is estimated with M5's resistance. The 34
 clock gates (ICGx2, behind ``blu_clock_gate``) each drive a gated branch of
 up to 128 flops, balanced against the ungated flops. The SRAM clock pins are
 taken off before the tree is built, since the builder would give them a tree
-of their own, and each then gets a copy of the leaf buffer nearest to it, fed
-from that leaf's own parent. The macro then sits at the depth of its
+of their own, and each then gets a copy of the leaf buffer nearest to it,
+fed from that leaf's own parent. The macro then sits at the depth of its
 neighbours, and the leaf keeps its load.
 
 The top drives each slice's ``clk`` pin early by the slice's insertion delay,
 so that the slice's flops meet the top's within the skew budget. The window
-measured after the tree (run slice-7, estimated wires, the flow's clock window
-report):
+measured after the tree (estimated wires, the flow's clock window report):
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 14 14 24 16 32
 
-   * - corner
+   * - run
+     - corner
      - flops, min to max (ps)
      - flops, mean (ps)
      - SRAM clock pins (ps)
-   * - SS
-     - 229.1 to 254.7
-     - 244.9
-     - 254.5 to 263.0
-   * - FF
-     - 132.4 to 151.0
-     - 142.2
+   * - slice-8
+     - SS
+     - 228.3 to 261.3
+     - 243.5
+     - 268.2 to 298.5
+   * - slice-8
+     - FF
+     - 132.0 to 153.5
+     - 141.6
      - not measured
+   * - slice-9
+     - SS
+     - 228.3 to 264.7
+     - 243.7
+     - 264.7 to 272.5
 
-The flops spread over 25.6 ps at SS, 0.6 ps more than the window planned,
-and the SRAM clock pins arrive up to 18 ps after the flops' mean. The slice's insertion is about
-45 ps above the 200 ps planned, which the top's trunk absorbs.
+The copy stands at its leaf's place, which in slice-8 left one SRAM's clock
+55 ps after the flops' mean. Run slice-9 placed the copies at the SRAM clock
+pins instead, which brought every SRAM within 29 ps of the mean, but that
+layout ended with a slew miss on one net and 0.7 ps of hold, so the flow
+keeps the slice-8 placement until a routed ECO step can mend such misses.
+The flops spread over 33 ps at SS, 8 ps more than the window planned. The
+late end is four leaves of ungated flops, which the tree builder delays to
+match the gated branches, and the early end the block parameter registers
+behind their own gates. The slice's insertion is about 45 ps above the
+200 ps planned, which the top's trunk absorbs.
 
 Port budgets
 ~~~~~~~~~~~~

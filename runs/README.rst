@@ -3,8 +3,8 @@ Runs
 
 Each run of the slice flow, in order. Timing is at SS for setup and FF for
 hold, in ps, at the last stage reached, with estimated wires before routing
-and ideal clocks before the tree. The routed figures of slice-7 are
-sign-off's timing group, and DRC is the router's own count. Area is the cell
+and ideal clocks before the tree. The routed figures of slice-7 to slice-9
+are sign-off's timing group, and DRC is the router's own count. Area is the cell
 area with taps, without the SRAMs, and the utilization counts cells, taps
 and SRAMs over the core.
 
@@ -92,6 +92,26 @@ and SRAMs over the core.
      - 0
      - 0
      - 2,842 (53.9%)
+   * - slice-8
+     - db57e12
+     - 91.584 x 116.64
+     - GDS, views
+     - +14.9
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 2,873 (54.2%)
+   * - slice-9
+     - db57e12
+     - 91.584 x 116.64
+     - GDS, not kept
+     - +20.9
+     - 0
+     - -0.7
+     - 0
+     - 0
+     - 2,867 (54.1%)
    * - slice-eco-1
      - db57e12
      - 91.584 x 116.64
