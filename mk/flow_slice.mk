@@ -58,7 +58,7 @@ $(eval $(call slice_stamp,VIEWS,true))
 slice-force:
 
 # STAGES
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views slice-view-placed slice-early slice-check
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views slice-view-placed slice-early slice-check slice-check-routed
 
 slice-synth: $(SLICE_DIR)/synth.done
 $(SLICE_DIR)/synth.done: $(SLICE_STAMPS)/SYNTH.sha
@@ -83,12 +83,12 @@ $(SLICE_DIR)/cts.done: $(SLICE_DIR)/place.done $(SLICE_STAMPS)/CTS.sha
 
 slice-route: $(SLICE_DIR)/route.done
 $(SLICE_DIR)/route.done: $(SLICE_DIR)/cts.done $(SLICE_STAMPS)/ROUTE.sha
-	$(SLICE_ORFS) do-route
+	$(SLICE_ORFS) do-5_1_grt do-5_2_route
 	touch $@
 
 slice-final: $(SLICE_DIR)/final.done
 $(SLICE_DIR)/final.done: $(SLICE_DIR)/route.done $(SLICE_STAMPS)/FINAL.sha
-	$(SLICE_ORFS) do-finish do-gds
+	$(SLICE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	touch $@
 
 # VIEWS FOR THE TOP
@@ -120,3 +120,7 @@ slice-early: $(SLICE_DIR)/place.done
 slice-check: $(SLICE_DIR)/place.done
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 		CHECK_ODB=$(CURDIR)/$(SLICE_RESULTS)/3_place.odb CHECK_STAGE=placed
+
+slice-check-routed: $(SLICE_DIR)/final.done
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_routed \
+		CHECK_ODB=$(CURDIR)/$(SLICE_RESULTS)/6_final.odb CHECK_STAGE=routed

@@ -102,6 +102,16 @@ and SRAMs over the core.
      - 0
      - 0
      - 2,873 (54.2%)
+   * - signoff-slice-2
+     - db57e12
+     - 91.584 x 116.64
+     - whole sign-off on slice-8
+     - +14.9
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 2,834 (54.2%)
    * - slice-9
      - db57e12
      - 91.584 x 116.64
