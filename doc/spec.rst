@@ -300,12 +300,17 @@ of its last row. The output starts a block under one of two rules:
 - a block that follows straight on from the previous one, whose last
   register was given in the cycle before, starts as soon as its first group
   is present, and a later group that is still missing holds the output back
-- a block that starts after a pause waits until it is complete
+- a block that starts after a pause waits until it is complete, and 12
+  cycles more when the block commanded behind it is a T32 or T64 block with
+  more rows than its own
 
 The second rule makes the write stream build its margin over the L1 before the
 first write, so that the stream does not stop for a late line once it runs.
 The first rule keeps a running stream going while the tail of the next block
-is still arriving.
+is still arriving. The extra wait of the second rule (the start hold) is
+explained under Throughput. Its condition is registered a cycle ahead, from
+the next buffer's ``pending`` bit, mode and height, and a four-bit count of
+the cycles since the block became complete releases it.
 
 Pipeline and latency
 --------------------
@@ -424,23 +429,131 @@ Measured with the testbench on the RTL:
      - 0
 
 The sustained workload writes 1,832 registers. The worst first-write
-latency of 13 cycles belongs to the two-line rows, and every single-line case
+latency of 14 cycles belongs to the two-line rows, and every single-line case
 takes 11 or less.
 
-A stream that opens with a short block and then a 32-row T32 block does not
-yet reach one register a cycle (bench run ``opening``: 67.4 GB/s). The first
-write goes out as soon as the 16-row block allows, so the stream has no margin
-over the L1. The T32 block's first group then arrives two cycles too late to
-follow straight on, and the block waits for all 32 rows, which leaves 17 idle
-cycles. We measured two ways round it on a copy of the RTL. A start delay
-for a block that begins after a pause with another block commanded behind it
-gives 70.9 GB/s at two cycles, and 72.0 only at six, which puts the first
-write 17 cycles after the last line and breaks the latency limit. A softer
-fallback (start after the first group and a margin) changed nothing on this
-stream. The fix that would close it is to capture the first unit of a
-transpose's later group as its rows arrive, as unit 0 is captured now, so that
-the later group needs no read lead. That costs up to about 2,000 flops a slice
-and is not built. The run stays in the bench as an open item.
+A stream that opens with a short block and then a taller transpose needs more
+margin than the whole-block wait gives. The bench run ``opening`` starts with a
+16-row plain block and then a 32-row T32 block. Without the start hold (cycle
+numbers are the bench's):
+
+- the 16-row block was complete at cycle 75 and the slices gave its
+  registers in cycles 75 to 90 (written in cycles 80 to 95), so the T32 block
+  had to start at cycle 91 to follow on
+- the T32 block's first group was complete at cycle 93, two cycles late, so
+  the block waited for all 32 rows and started at cycle 108 (first write at
+  cycle 113, 17 idle cycles, 67.4 GB/s)
+- a start at cycle 93 would not have carried the stream either, because the
+  first register of the later group needs all 32 rows in and then five cycles
+  for the reader to fill a gather set from the staging buffer
+
+The L1 delivers at most one line a cycle and the output gives one register a
+cycle, so the lead of the write stream over the L1 never grows once the
+stream runs. A T32 block of 32 rows needs its last row 16 registers into its
+output, where a plain block needs it at the end. Behind a block of 16 rows it
+can only follow on if the stream starts with a lead of that row's lateness
+plus the five-cycle read lead. The start hold gives that lead. It waits 12
+cycles after the block is complete, and only when a taller T32 or T64 block is
+commanded behind it. The blocks of one descriptor share their mode and
+height, so the hold never applies within a descriptor. Between descriptors it
+applies only when the next one is already commanded, which is not the quiet
+condition under which the latency is specified. The latency run prints the
+same figures with and without the hold.
+
+We measured the hold with the bench run ``opening`` over the L1 seeds 1 to
+1,000 (``+seed=N``, from which the bench's L1 draws its round trips), on copies
+of the RTL that differ only in the hold length:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - start after a pause
+     - write_gbps, seed 1
+     - seeds at 72.0
+     - first_write_cycles
+   * - whole block, no hold
+     - 67.381
+     - 2 of 1,000
+     - 14
+   * - hold of 6 cycles
+     - 72.000
+     - 665 of 1,000
+     - 14
+   * - hold of 10 cycles
+     - 72.000
+     - 989 of 1,000
+     - 14
+   * - hold of 11 cycles
+     - 72.000
+     - 998 of 1,000
+     - 14
+   * - hold of 12 cycles (built)
+     - 72.000
+     - 1,000 of 1,000
+     - 14
+
+With the hold built, the 16-row block starts at cycle 87 and writes from
+cycle 92, 23 cycles after its last line (11 without the hold). The T32 block
+follows on at cycle 103 and writes from cycle 108. Its later group is complete
+at cycle 108, and the first register of that group is given at cycle 119
+without a pause.
+
+The hold adds five flip-flops to the slice. The flow's synthesis stage,
+run on the RTL before and after the hold with the current settings, went from
+11,996 to 12,219 cells (4,870.7 to 4,883.7 um2), and a plain Yosys mapping
+onto the ASAP7 RVT cells from 9,844 to 9,924. Neither synthesis is a
+recorded run, and the slice has not been placed and routed with the hold for
+sign-off.
+
+The hold does not cover every stream that the interface specification
+promises at one register a cycle. We probed other openings with the bench and
+its L1 over the seeds 1 to 200, from case files that the case generator wrote
+into the build folder. The table gives the seeds that reach 72.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - opening
+     - no hold
+     - hold built
+     - wider hold
+   * - 16-row plain block, then a 16-row T32 block
+     - 109
+     - 109
+     - 200
+   * - one descriptor of four 16-row T32 blocks
+     - 48
+     - 48
+     -
+   * - 16-row plain block, then a 32-row T64 block
+     - 194
+     - 200
+     -
+   * - 24-row V16 block, then a 32-row T32 block
+     - 192
+     - 200
+     -
+   * - one descriptor of two 32-row T32 blocks
+     - 200
+     - 200
+     -
+
+The wider hold, which also applies when a transpose of any height follows a
+block that is not a transpose, was tried on a copy of the RTL and is not
+built. The four-block descriptor cannot be helped by a hold, because its first
+block is itself a latency case, so these two openings stay open.
+
+Two other fixes were weighed and not built. Reading each row of a transpose
+unit as soon as its quad of rows is in, rather than waiting for the whole
+group, cuts the read lead to two cycles when the last quad is the late one. On
+a copy of the RTL it needed a hold of 10 cycles for the same 1,000 seeds (a
+hold of 8 missed 2), but it changes the read schedule of every transpose
+block. Capturing the first unit of a transpose's later group as its rows
+arrive, as unit 0 is captured, would remove the read lead for about 2,000
+flip-flops a slice, and by the count above would still need a hold for the
+lateness of the last row. We did not build or measure it.
 
 Reset
 -----

@@ -347,8 +347,8 @@ Commands
 Results
 -------
 
-``make sim`` on the current RTL passes every run but ``opening``, which is
-listed in ``signoff/pending``. The runs take about 0.7 s of simulation together.
+``make sim`` on the current RTL passes all twelve runs. The runs take about
+0.8 s of simulation together.
 
 .. list-table::
    :header-rows: 1
@@ -361,22 +361,22 @@ listed in ``signoff/pending``. The runs take about 0.7 s of simulation together.
      - 1,994
      - ``write_gbps`` 72.0
    * - ``latency``
-     - 1,946
-     - ``first_write_cycles`` 13, from the two-line rows. Later blocks take
+     - 1,951
+     - ``first_write_cycles`` 14, from the two-line rows. Later blocks take
        0 to 12 cycles. The second of the two 32-row blocks writes 42 cycles
        after its own last line, and 1 cycle after the first block's last
        write.
    * - ``edges``
-     - 2,808
+     - 2,837
      - pass
    * - ``errors``
-     - 621
+     - 631
      - pass
    * - ``config``
      - 421
      - pass
    * - ``stalls``
-     - 2,399
+     - 2,400
      - 367 one-cycle and 5 long stalls met a waiting request
    * - ``reset``
      - 1,085
@@ -384,48 +384,92 @@ listed in ``signoff/pending``. The runs take about 0.7 s of simulation together.
        out in the first cycle of reset, and both one-cycle resets began
        with a write on the port
    * - ``random``
-     - 1,449
+     - 1,450
      - pass
    * - ``fill``
-     - 1,838
+     - 1,841
      - at least 64 rows in the ROB at once, and 48 tags in flight before
        the reset, as it began and after ``l1_idle``
    * - ``turns``
-     - 1,190
-     - 24, 24, 23 and 24 blocks in buffers 0 to 3 had their rows in before
+     - 1,225
+     - 25, 26, 24 and 25 blocks in buffers 0 to 3 had their rows in before
        their buffer was free
    * - ``stream``
      - 1,986
      - ``write_gbps`` 72.0
    * - ``opening``
-     - 409
-     - fails with ``write_gbps`` 67.381. The T32 block's first write comes
-       at cycle 113, after 17 idle cycles behind the last write of the
-       16-row block.
+     - 404
+     - ``write_gbps`` 72.000. The 16-row block waits 12 cycles after it is
+       complete, because a taller T32 block is commanded behind it, and
+       writes from cycle 92. The T32 block follows on at cycle 108.
 
 In every run the RTL reuses a tag 4 cycles after its return at the
 earliest, so the 3-cycle bound is met with one cycle to spare and is never
 reached exactly. ``make xsim`` passes, with 4 writes after the one-cycle
 reset.
 
-The ``opening`` run is a miss of the RTL against the throughput statement
-of the interface specification, not of the bench. The whole-block start of
-the 16-row first block gives the write stream a lead of about 16 rows over
-the L1, and every T32 group needs its 16 rows complete before its first
-register. In this run the T32 block's first group comes too late for the
-block to follow on, so it waits for all 32 rows. With every round trip fixed
-at 32, 36 or 40 cycles the run still gives 70.577, with a 5-cycle pause
-before the block's second group, so the loss does not come from lines that
-the L1 returns late. The same stream opening with a 32-row block gives 72.0
-with each of three L1 seeds.
+Before the start hold the ``opening`` run failed with ``write_gbps``
+67.381, and the T32 block's first write came at cycle 113, after 17 idle
+cycles. The whole-block start of the 16-row first block gave the write stream
+no lead over the L1, the T32 block's first group came two cycles too late to
+follow on, and the block then waited for all its rows. The specification
+gives the cause and the hold under Throughput.
+
+Beyond ``make sim`` we ran the bench with other L1 seeds (``+seed=N``, from
+which the L1 draws its round trips). Every run passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - seeds
+   * - ``opening``
+     - 1 to 1,000, each at 72.0
+   * - ``stream``, ``workload``, ``random``
+     - 1 to 100
+   * - ``turns``, ``edges``
+     - 1 to 50
+   * - ``latency``
+     - 1 to 20
+
+The gate-level check of the sign-off command (``gatesim`` of ``blu_slice``)
+also passed all twelve runs from its three random starts and from all ones,
+on the slice netlist that the flow's synthesis made from the current RTL. The
+final netlist does not exist yet, because the slice has not been routed with
+the start hold.
 
 Mutants
 -------
 
-The sign-off mutant check needs every run to pass with no mutant on, so it
-stops at ``opening`` and is listed in ``signoff/pending`` with it. We ran it in a
-copy of the repository without that run. Of the 50 mutants drawn, six
-survived before the
+The sign-off mutant check needs every run to pass with no mutant on. With
+all twelve runs passing, we ran the mutant and coverage checks of both levels
+on the current RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 20 36
+
+   * - level
+     - mutants caught
+     - lines, branches
+     - survivors
+   * - ``blu``
+     - 28 of 30, control 20 of 20
+     - 749 of 749, 279 of 279
+     - the drain-order and ``halves_in`` mutants below
+   * - ``blu_slice``
+     - 29 of 30, control 19 of 20
+     - 185 of 185, 82 of 82
+     - ``g_stage[0].u_ram.enable`` stuck at 1, and ``row_valid`` stuck at
+       1 in the capture write of buffer 0, slot 2
+
+Every bar is met. The runs used ``--only``, and each still fails on its row
+in ``signoff/pending``, which nothing fails under any more. The two slice
+survivors are not answered by a test yet.
+
+While ``opening`` failed, we ran the mutant check in a copy of the repository
+without that run. Of the 50 mutants drawn there, six survived before the
 ``fill`` and ``turns`` runs and the wide VNNI part of ``edges`` were added,
 and two after:
 

@@ -73,6 +73,40 @@ module blu_slice_output (
         .next_minor  (next_minor)
     );
 
+    // START HOLD
+    // A taller T32 or T64 block behind needs its later group long before its
+    // last register, and five cycles more to read it. A block that starts
+    // after a pause waits START_DELAY more cycles when one is commanded.
+    localparam logic [3:0] START_DELAY = 4'd12;
+
+    logic [1:0] behind;
+    logic [4:0] behind_mode;
+    logic       hold;
+    logic [3:0] wait_count;
+    logic       waited;
+    logic       fire;
+
+    assign behind = buffer + 2'd1;
+    assign behind_mode = mode[behind];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            hold <= 1'b0;
+        end else begin
+            hold <= pending[behind] && (behind_mode[1] || behind_mode[2]) && (height[behind] > block_height);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || fire) begin
+            wait_count <= 4'd0;
+        end else if ((phase == FIRST_UNIT) && pending[buffer] && complete[buffer] && !waited) begin
+            wait_count <= wait_count + 4'd1;
+        end
+    end
+
+    assign waited = (wait_count == START_DELAY);
+
     // NEXT REGISTER
     // A block that follows straight on from the previous one starts once its
     // first group is in, and later groups can hold its output back. A block
@@ -80,7 +114,6 @@ module blu_slice_output (
     // starts does not stop for a late line.
     logic       format_valid;
     logic       uses_gather;
-    logic       fire;
     logic [1:0] unit_index_last;
     logic       unit_end;
     logic       block_end;
@@ -89,7 +122,7 @@ module blu_slice_output (
 
     always_comb begin
         if (phase == FIRST_UNIT) begin
-            fire = pending[buffer] && (complete[buffer] || (format_valid && unit_ready));
+            fire = pending[buffer] && ((format_valid && unit_ready) || (complete[buffer] && (!hold || waited)));
         end else if (uses_gather) begin
             fire = gather_full[set];
         end else begin
