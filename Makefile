@@ -56,12 +56,21 @@ flat:
 	exit $$status
 
 SIGNOFF_OUT := $(BUILD)/signoff
-.PHONY: own-checks scan-shift vt-share ir-sum
+.PHONY: own-checks scan-shift scan-shift-self-test vt-share ir-sum
 own-checks: flat scan-shift vt-share ir-sum xsim
 
 scan-shift:
 	python3 scripts/scan_shift.py $(SIGNOFF_OUT)/blu_slice/layout/final.v --top blu_slice --chains 4 \
 		--models sim/fakeram_256x64.sv --folder $(BUILD)/scan/blu_slice
+	python3 scripts/scan_shift.py $(SIGNOFF_OUT)/blu/layout/final.v --top blu --chains 8 \
+		--macro-netlist $(SIGNOFF_OUT)/blu_slice/layout/final.v \
+		--models sim/fakeregfile_64x64.sv sim/fakeram_256x64.sv --folder $(BUILD)/scan/blu
+
+# Two bad copies of the top netlist, a cut chain and a chain flop without a clock, must both fail
+scan-shift-self-test:
+	python3 scripts/scan_shift.py $(SIGNOFF_OUT)/blu/layout/final.v --top blu --chains 8 --self-test \
+		--macro-netlist $(SIGNOFF_OUT)/blu_slice/layout/final.v \
+		--models sim/fakeregfile_64x64.sv sim/fakeram_256x64.sv --folder $(BUILD)/scan/self_test
 
 vt-share:
 	python3 scripts/vt_share.py $(SIGNOFF_OUT)/blu_slice/layout/final.v

@@ -247,7 +247,10 @@ these are not precise it follows ``blu_rob`` and ``blu_seq``:
   check is stricter in the model.
 - A block that follows straight on, with a register given in the cycle
   before, starts once row 0 is in. Otherwise it starts when all its rows
-  are in. Register ``k`` waits for row ``k``.
+  are in. Register ``k`` waits for row ``k``. The slice's start hold (a
+  block after a pause waits 12 cycles more while a taller transpose is
+  commanded behind it) is left out, because it only delays a start, and
+  the model's blocks are all plain.
 
 Counterexamples
 ---------------

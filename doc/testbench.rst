@@ -508,6 +508,29 @@ looks redundant. The drain-order mutant moved none in the runs other than
 random start that the sign-off check uses, nor in 80 further streams of the
 workload generator from that start.
 
+Scan shift
+----------
+
+``make scan-shift`` traces every chain in the gate-level netlist of each
+level and then shifts a random stream through all of them in Icarus, with the
+kit's cell models, the slice netlist for each ``blu_slice`` instance and the
+behavioural SRAM models. ``scan_en``, ``test_mode`` and ``rst_n`` are held
+high. A chain passes when its output repeats the stream after exactly its
+traced length, with no unknown bit.
+
+On the top's placed netlist of run top-10 (before the clock tree) over the
+slice netlist of run slice-8, the check found eight chains of 3,285 flops and
+one of 3,286, each with 1,025 or 1,026 top flops and two slice chains of 1,130,
+26,281 scan flops in all, and every chain passed. The run took about 21
+minutes. ``make scan-shift-self-test`` makes two bad copies of the top
+netlist, one with a chain link cut and one with the clock of a chain flop tied
+low, and passes only when both fail::
+
+    SCAN FAIL blu chain 0 after \u_desc/desc_err_valid$_SDFF_PN0_ leads to nothing
+    SCAN FAIL chain 0: 258 unknown bits at scan_out[0] after 3285 shifts
+
+The routed netlists have not been run yet.
+
 Bad inputs
 ----------
 
