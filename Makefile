@@ -33,7 +33,7 @@ check-flow:
 	$(MAKE) slice-check
 	$(MAKE) slice-early
 	$(MAKE) slice-view-placed
-	$(MAKE) top-early
+	$(MAKE) top-early TOP_SLICE_VIEWS=build/blu_slice/views
 
 # OWN CHECKS
 FLAT_OUT := $(BUILD)/flat
@@ -84,7 +84,9 @@ ir-sum:
 # each level and the project's own checks. It takes hours and runs outside CI.
 .PHONY: signoff handoff
 signoff:
-	$(MAKE) slice-views
+	$(MAKE) slice-final
+	$(MAKE) slice-parasitics
+	$(MAKE) slice-eco-views
 	$(MAKE) top-final
 	signoff run signoff/blu_slice.toml --out $(SIGNOFF_OUT)/blu_slice
 	signoff run signoff/blu.toml --out $(SIGNOFF_OUT)/blu
@@ -97,8 +99,8 @@ handoff:
 		test -f $(SIGNOFF_OUT)/$$level/report.json || { echo "handoff: no sign-off run of $$level"; exit 1; }; \
 	done
 	mkdir -p $(HANDOFF)
-	cp build/blu_slice/views/blu_slice.lef build/blu_slice/views/blu_slice_slow.lib \
-		build/blu_slice/views/blu_slice_fast.lib build/blu_slice/views/blu_slice.gds $(HANDOFF)/
+	cp build/eco_slice/views/blu_slice.lef build/eco_slice/views/blu_slice_slow.lib \
+		build/eco_slice/views/blu_slice_fast.lib build/eco_slice/views/blu_slice.gds $(HANDOFF)/
 	cp $(SIGNOFF_OUT)/blu_slice/layout/final.v $(HANDOFF)/blu_slice.v
 	cp $(SIGNOFF_OUT)/blu/layout/final.v $(HANDOFF)/blu.v
 	cp build/blu/results/asap7/blu/base/6_final.gds $(HANDOFF)/blu.gds

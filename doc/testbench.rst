@@ -468,6 +468,24 @@ Every bar is met. The runs used ``--only``, and each still fails on its row
 in ``signoff/pending``, which nothing fails under any more. The two slice
 survivors are not answered by a test yet.
 
+We read the RTL behind the four survivors. None of them has a test that
+catches it, and they stay listed as open (``mutant_survivors``):
+
+- ``halves_in[1]``: the slice's output sequencer asks for a group to be ready
+  only for a block's first unit, which always lies in group 0. The later
+  group of a T32 block goes out through the gather registers, so the term is
+  never used and the mutant looks equivalent. We did not prove it.
+- staging SRAM enable stuck at 1: the pair then reads in every cycle, and
+  writes still need their write enable. A test would need a read result to
+  be used after a cycle without a read, which the reader may never do. Not
+  proved either way.
+- capture ``row_valid`` stuck at 1 in buffer 0, slot 2: the slot then reloads
+  whatever the row bus holds while the row number and buffer of the last row
+  match. It survives when the bus still holds that same row, and no bench
+  run changes the bus in between.
+- drain order: it changes only when rows leave the ROB, and showed only as
+  71.725 GB/s in ``stream`` from an all-zero start (above).
+
 While ``opening`` failed, we ran the mutant check in a copy of the repository
 without that run. Of the 50 mutants drawn there, six survived before the
 ``fill`` and ``turns`` runs and the wide VNNI part of ``edges`` were added,

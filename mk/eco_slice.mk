@@ -2,8 +2,15 @@ ECO_DIR := build/eco_slice
 ECO_RESULTS := $(ECO_DIR)/results
 ECO_STAMPS := $(ECO_DIR)/stamps
 ECO_INPUT ?= $(SLICE_RESULTS)/6_final.odb
-ECO_PARASITICS ?= build/signoff/blu_slice/parasitics
+ECO_PARASITICS ?= build/signoff/blu_slice_routed/parasitics
 ECO_SCRIPT := flow/blu_slice/eco.tcl
+
+# Repair margins: setup and hold in ps, slew and capacitance in percent of the limit.
+# Hold keeps a few ps for the slice's place in flat timing.
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 4
+ECO_SLEW_MARGIN ?= 0
+ECO_MARGINS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
 
 # The thread count is fixed, whatever NUM_CORES says, so that the ECO can run
 # beside a slice flow without crowding it.
@@ -26,7 +33,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(ECO_STAMPS)/ECO.sha: slice-force
 	@mkdir -p $(@D)
 	@{ cat $(ECO_SCRIPT) $(SLICE_CONFIG) constraints/blu_slice.sdc $(SLICE_LIB_FILES); \
-	   echo "$(SLICE_DONT_USE) $(abspath $(ECO_INPUT))"; \
+	   echo "$(SLICE_DONT_USE) $(abspath $(ECO_INPUT)) $(ECO_MARGINS)"; \
 	   cat $(ECO_INPUT) $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef | sha256sum; } \
 		| sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -39,8 +46,28 @@ slice-eco: $(ECO_DIR)/eco.done
 $(ECO_DIR)/eco.done: $(ECO_STAMPS)/ECO.sha
 	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_merged.gds
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=eco \
-		ECO_INPUT=$(abspath $(ECO_INPUT)) ECO_PARASITICS=$(abspath $(ECO_PARASITICS))
+		ECO_INPUT=$(abspath $(ECO_INPUT)) ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) $(ECO_MARGINS)
 	test -s $(ECO_RESULTS)/6_final.odb -a -s $(ECO_RESULTS)/6_final.def -a -s $(ECO_RESULTS)/6_final.v
 	$(ECO_ORFS) do-gds
 	@grep "^ECO " $(ECO_DIR)/logs/eco.log
+	touch $@
+
+# PARASITICS OF THE ROUTED SLICE
+# Sign-off's own extraction of the flow's routed slice, which the ECO repairs from.
+.PHONY: slice-parasitics slice-eco-views
+slice-parasitics: $(SLICE_DIR)/final.done
+	signoff run signoff/blu_slice.toml -D layout=$(SLICE_RESULTS) --only parasitics \
+		--out build/signoff/blu_slice_routed
+
+# VIEWS OF THE ECO'D SLICE
+# One session a corner, as for the flow's own views.
+ECO_VIEWS := $(ECO_DIR)/views
+slice-eco-views: $(ECO_DIR)/views.done
+$(ECO_DIR)/views.done: $(ECO_DIR)/eco.done $(SLICE_STAMPS)/VIEWS.sha
+	@mkdir -p $(ECO_VIEWS)
+	for corner in slow fast; do \
+		$(ECO_ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/blu_slice/views.tcl \
+			RUN_LOG_NAME_STEM=views_$$corner VIEW_STAGE=6_final VIEW_DIR=$(CURDIR)/$(ECO_VIEWS) || exit 1; \
+	done
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)/blu_slice.gds
 	touch $@

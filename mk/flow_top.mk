@@ -6,11 +6,12 @@ TOP_STAMPS := $(TOP_DIR)/stamps
 TOP_CONFIG := flow/blu/config.mk
 
 # SLICE VIEWS
-# The top starts from the slice's floorplan views and moves to the final ones as they appear.
-TOP_SLICE_VIEWS ?= build/blu_slice/views
+# The views of the ECO'd slice. CI gives the views of the placed slice instead.
+TOP_SLICE_VIEWS ?= build/eco_slice/views
 TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/blu_slice.lef
 TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS)/blu_slice_slow.lib
 TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/blu_slice_fast.lib
+TOP_SLICE_GDS ?= $(TOP_SLICE_VIEWS)/blu_slice.gds
 
 # DFFHQx4 has no scan twin, so it is barred. The platform sets this list with '=', so it can only
 # be replaced from the command line of the flow's make.
@@ -25,6 +26,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) \
 	SLICE_LIB_SLOW=$(abspath $(TOP_SLICE_LIB_SLOW)) \
 	SLICE_LIB_FAST=$(abspath $(TOP_SLICE_LIB_FAST)) \
+	SLICE_GDS=$(abspath $(TOP_SLICE_GDS)) \
 	$(TOP_OVERRIDES)
 
 # STAGE INPUTS
@@ -41,7 +43,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_LIB_FILES) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_FAST) \
 TOP_PLACE_INPUTS = flow/blu/place.tcl flow/blu/place_repair.tcl
 TOP_CTS_INPUTS = flow/blu/cts.tcl flow/blu/cts_repair.tcl
 TOP_ROUTE_INPUTS = flow/blu/route.tcl
-TOP_FINAL_INPUTS =
+TOP_FINAL_INPUTS = flow/blu/final.tcl
 
 define top_stamp
 $(TOP_STAMPS)/$(1).sha: FORCE
@@ -105,7 +107,7 @@ $(TOP_DIR)/final.done: $(TOP_DIR)/route.done $(TOP_STAMPS)/FINAL.sha
 # EARLY SIGN-OFF
 # On the placed database once there is one, otherwise on the synthesized netlist.
 top-early: $(TOP_DIR)/synth.done
-	signoff run signoff/blu.toml --early \
+	signoff run signoff/blu.toml -D slice_views=$(TOP_SLICE_VIEWS) --early \
 		$(firstword $(wildcard $(TOP_RESULTS)/3_place.odb) $(TOP_RESULTS)/1_2_yosys.v) \
 		--out $(TOP_DIR)/early
 

@@ -2,6 +2,10 @@ include = "signoff/blu.limits.toml"
 design = "design.json"
 patience = 4
 
+# The slice's views for the top: those of the ECO'd slice, or those of the placed slice in CI.
+[vars]
+slice_views = "build/eco_slice/views"
+
 [files]
 synth = "build/blu/results/asap7/blu/base/1_2_yosys.v"
 odb = "build/blu/results/asap7/blu/base/6_final.odb"
@@ -27,11 +31,11 @@ model = ["sim/fakeram_256x64.sv"]
 
 [[macro]]
 name = "blu_slice"
-lef = "build/blu_slice/views/blu_slice.lef"
-gds = "build/blu_slice/views/blu_slice.gds"
+lef = "$slice_views/blu_slice.lef"
+gds = "$slice_views/blu_slice.gds"
 # The slice flow writes slow and fast views only, so the typical corner reads
 # the slow view, and the SDC derates the slice by 10% as for a typical-only view.
-lib = { slow = "build/blu_slice/views/blu_slice_slow.lib", typical = "build/blu_slice/views/blu_slice_slow.lib", fast = "build/blu_slice/views/blu_slice_fast.lib" }
+lib = { slow = "$slice_views/blu_slice_slow.lib", typical = "$slice_views/blu_slice_slow.lib", fast = "$slice_views/blu_slice_fast.lib" }
 
 # SCAN
 [[inserted]]

@@ -1,10 +1,15 @@
 include = "signoff/blu_slice.limits.toml"
 design = "designs/blu_slice.json"
 
+# The layout is the ECO stage's, made from the flow's routed slice. The flow's own routed slice
+# is read with -D layout=build/blu_slice/results, for the parasitics that the ECO repairs from.
+[vars]
+layout = "build/eco_slice/results"
+
 [files]
 synth = "build/blu_slice/results/1_2_yosys.v"
-odb = "build/blu_slice/results/6_final.odb"
-gds = "build/blu_slice/results/6_final.gds"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 # MODES
 [[mode]]

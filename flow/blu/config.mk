@@ -69,22 +69,31 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # PLACEMENT
-# The slice's own tree at SS, from its clock pin to its flops, as its views give it. Until the
-# top's tree is built the slice clock pins are taken that much early.
-export BLU_SLICE_WINDOW = 250
+# The slice's own tree at SS, from its clock pin to the mean of its flops (237 to 285 ps in run
+# slice-10). Until the top's tree is built the slice clock pins are taken that much early, and
+# after it the trunk is set to meet it.
+export BLU_SLICE_WINDOW = 251
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 12
 
 # CLOCK TREE
+# The slices' flops are set 20 ps after the top's register mean. The slice lanes go straight
+# into the shuffle's registers at the late end of the top's tree, which cost 9,363 hold buffers
+# with the two levels matched (run top-10).
+export BLU_SLICE_LAG = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Only the net from the clock pin gets a tree. The split gates and register groups below it
+# drive their registers directly.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -clk_nets clk
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
 
 # FINISH
 export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl

@@ -3,6 +3,7 @@ set block [ord::get_db_block]
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 
+
 proc ::blu::buffer {name master x y} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -51,8 +52,18 @@ foreach net $trunk_nets {
     $net setSigType CLOCK
 }
 
+# SHORT BRANCHES
+clock_pad_short_branches clkbuf_leaf_* clkbuf_* BUFx12_ASAP7_75t_L
+
+# RESET SYNCHRONIZER
+# The synchronized reset reaches every register and, through the gate enables, every clock
+# gate, over a tree of several hundred ps. Its flops take the clock four levels early, which the
+# same tree keeps clear of hold.
+clock_hang_early u_reset_sync/* 4
+
 # ROB CLOCK PINS
-clock_hang_macros
+# Each bank hangs at the level of the register groups, through a copy that stands at its pin.
+clock_hang_macros clkbuf_free_* BUFx8_ASAP7_75t_L 1
 foreach inst $::blu::robs {
     [$inst findITerm rclk] connect [[$inst findITerm wclk] getNet]
 }
@@ -69,6 +80,45 @@ source $::env(BLU_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# LEVELS
+# The slices' flops should see the clock just after the top's registers, so their pins come a
+# window early. Whichever side is early gets buffers next to the clock pin, one at a time.
+proc ::blu::slice_pin_mean {} {
+    set sum 0.0
+    foreach inst $::blu::slices {
+        set vertex [lindex [[get_pins [$inst getName]/clk] vertices] 0]
+        set sum [expr {$sum + [dict get [::clock_arrival::at_vertex $vertex rise] clk slow] * 1e12}]
+    }
+    return [expr {$sum / [llength $::blu::slices]}]
+}
+
+set top_sinks {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "blu_slice_trunk_root"} {
+        lappend top_sinks $iterm
+    }
+}
+set slice_sinks [list [$root findITerm A]]
+set stage_y [expr {$::blu::core_y1 - 1.5}]
+for {set stage 0} {$stage < 8} {incr stage} {
+    estimate_parasitics -placement
+    set offset [expr {[mean_clock_arrival clk slow] + $::env(BLU_SLICE_LAG) - $::env(BLU_SLICE_WINDOW) \
+        - [::blu::slice_pin_mean]}]
+    utl::info FLW 410 [format "slice clock pins %.1f ps from their place" $offset]
+    if {abs($offset) < 12.0} {
+        break
+    }
+    if {$offset > 0} {
+        clock_insert_stage $slice_sinks BUFx12_ASAP7_75t_L blu_slice_trunk_delay_$stage \
+            [expr {$::blu::centre_x - 2.0}] $stage_y
+    } else {
+        clock_insert_stage $top_sinks BUFx12_ASAP7_75t_L blu_register_tree_delay_$stage \
+            [expr {$::blu::centre_x + 2.0}] $stage_y
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # ARRIVALS
 # Mean arrival of the top's registers and the arrival at each slice clock pin, at SS.
 set mean [mean_clock_arrival clk slow]
@@ -77,6 +127,11 @@ foreach inst $::blu::slices {
     set arrival [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]
     puts [format "blu: %s clock pin at %.1f ps, top registers at %.1f ps, slice window %s ps" \
         [$inst getName] [expr {$arrival * 1e12}] $mean $::env(BLU_SLICE_WINDOW)]
+}
+foreach inst $::blu::robs {
+    set vertex [lindex [[get_pins [$inst getName]/wclk] vertices] 0]
+    set arrival [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]
+    puts [format "blu: %s clock pin at %.1f ps" [$inst getName] [expr {$arrival * 1e12}]]
 }
 
 clock_report_window clk

@@ -80,10 +80,10 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # REPAIR
-# Margins: 10 ps of setup and hold, slew 10% under the limit.
-set setup_margin 10
-set hold_margin 10
-repair_design -slew_margin 10 -cap_margin 10
+# Margins in ps of setup and hold, and in percent under the slew limit, from the make settings.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 
