@@ -55,7 +55,7 @@ $(ECO_DIR)/eco.done: $(ECO_STAMPS)/ECO.sha
 # PARASITICS OF THE ROUTED SLICE
 # Sign-off's own extraction of the flow's routed slice, which the ECO repairs from.
 .PHONY: slice-parasitics slice-eco-views
-slice-parasitics: $(SLICE_DIR)/final.done
+slice-parasitics: build/blu_slice/final.done
 	signoff run signoff/blu_slice.toml -D layout=$(SLICE_RESULTS) --only parasitics \
 		--out build/signoff/blu_slice_routed
 
@@ -63,7 +63,7 @@ slice-parasitics: $(SLICE_DIR)/final.done
 # One session a corner, as for the flow's own views.
 ECO_VIEWS := $(ECO_DIR)/views
 slice-eco-views: $(ECO_DIR)/views.done
-$(ECO_DIR)/views.done: $(ECO_DIR)/eco.done $(SLICE_STAMPS)/VIEWS.sha
+$(ECO_DIR)/views.done: $(ECO_DIR)/eco.done build/blu_slice/stamps/VIEWS.sha
 	@mkdir -p $(ECO_VIEWS)
 	for corner in slow fast; do \
 		$(ECO_ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/blu_slice/views.tcl \

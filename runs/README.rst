@@ -132,6 +132,26 @@ and SRAMs over the core.
      - not reported
      - 1,200, stopped
      - slice-7 +0.3%
+   * - slice-10
+     - 20912fe
+     - 91.584 x 116.64
+     - GDS
+     - -2.2
+     - -2.2
+     - +2.5
+     - 0
+     - 0
+     - 2,839
+   * - slice-eco-2
+     - 20912fe
+     - 91.584 x 116.64
+     - ECO on slice-10, GDS, views, SIGNOFF PASS
+     - +7.6
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 2,839 (54.3%)
 
 Top level
 ---------

@@ -2,15 +2,15 @@ name,figure,value
 blu_slice,bench_cycles,1994
 blu_slice,bench_first_write_cycles,14
 blu_slice,bench_write_gbps,72
-blu_slice,cell_area_um2,2833.86
+blu_slice,cell_area_um2,2839.4
 blu_slice,core_area_um2,10483.6
 blu_slice,die_area_um2,10682.4
 blu_slice,excepted_endpoints,0
 blu_slice,exceptions,4
-blu_slice,hold_slack_ns,0.002767
+blu_slice,hold_slack_ns,0.004138
 blu_slice,period_ns,0.889
-blu_slice,power_mw,30.4109
-blu_slice,setup_slack_ns,0.014904
-blu_slice,synth_cells,11992
-blu_slice,timed_endpoints,19006
-blu_slice,wire_length_um,136316
+blu_slice,power_mw,30.5393
+blu_slice,setup_slack_ns,0.007643
+blu_slice,synth_cells,12215
+blu_slice,timed_endpoints,19026
+blu_slice,wire_length_um,139334

@@ -34,7 +34,8 @@ switch $corner {
     default { puts "FLAT FAIL: unknown corner $corner"; exit 1 }
 }
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libs [glob -nocomplain $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{L,R,SL}VT_${tag}_nldm_211120.lib.gz \
+set libs [glob -nocomplain $lib_dir/asap7sc7p5t_{AO,OA,SIMPLE}_{L,R,SL}VT_${tag}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_{L,R,SL}VT_${tag}_nldm_220122.lib.gz \
     $lib_dir/asap7sc7p5t_SEQ_{L,R,SL}VT_${tag}_nldm_220123.lib \
     $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_64x64.lib]
 if {[llength $libs] != 17} {
@@ -62,11 +63,17 @@ foreach slice $slices {
 
 # CONSTRAINTS
 # The top's SDC names only ports and leaf pins, so it serves the flat netlist.
-# The slice SRAMs get the derate that the slice's own SDC gives them.
+# Its derate of the slice views has no object here, so the derates are set
+# afresh: 5% OCV, and 10% on every SRAM, whose views are typical only.
 set ::env(SIGNOFF_MODE) $mode
 source $::env(ROOT)/constraints/blu.sdc
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+unset_timing_derate
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+foreach ram {fakeregfile_64x64 fakeram_256x64} {
+    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$ram]
+    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$ram]
+}
 set_propagated_clock [all_clocks]
 
 set failures {}

@@ -1,0 +1,60 @@
+slice-10: the slice with the start hold, and its ECO
+====================================================
+
+The RTL of commit 20912fe adds the start hold to the slice's output sequencer
+(five flip-flops). The settings are those of run slice-8, at eight threads.
+The flow's synthesis gave 12,215 cells (11,992 before), the outline stayed
+91.584 x 116.64 um, and the slice routed in about 50 minutes.
+
+The tree came out wider than in run slice-8::
+
+    [INFO FLW-0405] clock clk at slow: 4525 registers, 236.9 to 284.8 ps, mean 250.9 ps
+    [INFO FLW-0405] clock clk at fast: 4525 registers, 137.1 to 170.7 ps, mean 145.7 ps
+
+Sign-off, run whole on a copy of the routed slice, passed every check but one
+endpoint of setup and the record of the older run::
+
+    fail setup/func/SS: -0.002173 ns (at least 0), u_output.phase[0]$_DFF_P_/QN to u_output.format_data[20]$_DFF_P_/D; 1 of 9376 endpoints miss
+    fail wire_length_um: 1.3932e+05, recorded as 1.3632e+05 (within 2.73e+03)
+
+Bench, coverage, mutants and every gate-level run passed, so the rows of the
+opening stream left the open list.
+
+The ECO stage (``make slice-eco``) then ran on that copy with sign-off's
+extraction, at 5 ps of setup margin, 4 ps of hold margin and no slew margin.
+It changed three cells and rerouted 89 nets::
+
+    ECO start, sign-off parasitics        setup -2.17 ps   hold +2.53 ps
+    ECO repaired, before routing          setup +9.17 ps   hold +4.86 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice-8
+     - slice-10
+   * - cells after synthesis
+     - 11,992
+     - 12,215
+   * - flops, SS tree (ps)
+     - 228.3 to 261.3
+     - 236.9 to 284.8
+   * - routed setup WNS at SS, before the ECO (ps)
+     - +14.9
+     - -2.2
+   * - routed hold WNS at FF, before the ECO (ps)
+     - +2.8
+     - +2.5
+
+After routing and extraction the ECO's own report read setup +7.64 ps and hold
++2.64 ps, with 247 SLVT cells of 15,198 (1.63%). The route took six passes
+to reach no violation. The ECO'd slice was then signed off whole
+(``signoff run signoff/blu_slice.toml --record``), its views were written one
+corner a session for the top, and its figures replaced those of run slice-8
+in ``runs/signoff.csv``::
+
+    figures: ... synth_cells=12215 die_area_um2=10682 ... power_mw=30.539 period_ns=0.889 setup_slack_ns=0.007643 hold_slack_ns=0.004138 timed_endpoints=19026
+    SIGNOFF PASS blu_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. image:: slice-10-routed.png
+The routed, ECO'd slice passed the floorplan check: utilization 54.3% of 10,484 um2 (target 54% within 1.5 points), four chains of 1,131 to 1,132 flops, 15,355 nets routed on M2 to M5.
