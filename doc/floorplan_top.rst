@@ -220,16 +220,33 @@ The ``clk`` pin sits at the middle of the north edge, over the middle
 channel. The slices' clock pins sit at the middle of their north edges, on
 the lower edge of the north strip, and the top's sinks lie in the strips.
 
-- Each slice's own tree takes a window ``W`` from its ``clk`` pin to its flops
-  and SRAMs, about 245 ps at SS and 142 ps at FF in the slice's own runs.
+- Each slice's own tree takes a window ``W`` from its ``clk`` pin to its flops,
+  237 to 285 ps at SS with a mean of 251 ps in run slice-10, and its SRAMs
+  hang on the same leaves.
 - The top drives the four slice clock pins through a placed trunk of its own,
   an H from the clock pin to the middle of each pair of slices and on to each
-  pin, so that the pins see the clock ``W`` earlier than the top's flops.
-- The top's flops and the ROB macros hang on the register tree, balanced to
-  the slices' flop arrival within 40 ps. The ROB clock pins are taken off the
-  net before the tree is built and joined to the nearest leaf after it.
-- With the top's sinks near 400 ps, the latest sink of either level stays
-  well inside the 595 ps limit.
+  pin.
+- Nearly every top register (7,497 of 8,203) sits behind one of 213 clock
+  gates, and the largest gates span the die (the shuffle's station gate
+  drives 539 registers over 217 x 116 um). Before the tree is built, each gate
+  is split into LVT ``ICGx4`` copies, each driving at most 16 registers within
+  30 um and placed at their centre, and the free registers are grouped the
+  same way behind ``BUFx4`` buffers. The tree builder then runs on the net from
+  the clock pin alone and balances one tree over about 860 gates and
+  buffers, and the nets below them need no tree.
+- Each split gate's enable reaches its copies through a binary tree of
+  ``BUFx8`` buffers, halved down to six copies within 40 um, because repair
+  would otherwise buffer it as one long chain.
+- The ROB macros' clock pins are taken off before the tree and hung at the
+  level of the register groups, through a ``BUFx8`` copy at each pin.
+- The reset synchronizer takes its clock four levels up the tree, because its
+  output reaches every register and every gate enable over a long tree, which
+  also keeps it clear of hold.
+- ``BUFx12`` stages next to the clock pin, one at a time, set the slices'
+  flops 20 ps after the top's register mean (``BLU_SLICE_LAG``). The slice
+  lanes go straight into the shuffle's registers, which lie at the late end
+  of the top's tree, and with the two levels matched they took 9,363 hold
+  buffers (run top-10).
 
 Until the tree is built, the flow gives the slice clock pins a latency of
 ``-W`` (``BLU_SLICE_WINDOW``), so that placement and its repair see the
@@ -238,11 +255,11 @@ it times the built tree. The port budgets of the top count from the mean
 arrival at the top's own registers, which the SDC reads through
 ``at_mean_arrival``.
 
-The first tree trial (run top-7) gave the four slice pins 200.4 to 201.5 ps
-at SS through the trunk. The stock tree for the top's registers missed the
-budget: 481 to 658 ps at SS, with a mean of 551 ps, so the register tree
-still needs a placed trunk of its own before the slice trunk can be matched
-to it.
+The stock tree (run top-7) gave the top's registers 481 to 658 ps at SS.
+With the split gates on run top-10's placement they came to 366.5 to 476.3 ps
+(mean 420.3 ps), the ROB clock pins to 427 to 435 ps and the slice pins to
+168 ps, all at SS with placement parasitics. The flat script measures the
+routed levels together against the 595 ps and 100 ps limits.
 
 Power grid
 ----------

@@ -91,20 +91,39 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded >
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $report/hold_${mode}_${corner}.rpt
 
 # CLOCK ARRIVAL
-# Every flip-flop and SRAM clock pin of both levels counts.
-set sinks [all_registers -clock_pins]
+# Every flip-flop and SRAM clock pin of both levels counts. Insertion and
+# skew are read from the late arrivals, so that the derate of the early
+# clock does not count as skew.
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+    dict set sinks [get_full_name $pin] $pin
+}
+set rams 0
+foreach {ram clock_pins} {fakeram_256x64 {clk} fakeregfile_64x64 {wclk rclk}} {
+    foreach cell [get_cells -hierarchical -filter "ref_name == $ram"] {
+        incr rams
+        foreach name $clock_pins {
+            set pin [get_pins [get_full_name $cell]/$name]
+            dict set sinks [get_full_name $pin] $pin
+        }
+    }
+}
+if {$rams != 24} {
+    puts "FLAT FAIL: expected 24 SRAMs (16 in the slices, 8 in the ROB), found $rams"
+    exit 1
+}
+set sinks [dict values $sinks]
 set latest 0.0
 set earliest 1e9
 set total 0.0
 foreach pin $sinks {
     set arrival [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
-    if {$arrival eq "" || $early eq ""} {
+    if {$arrival eq ""} {
         puts "FLAT FAIL: no clock arrival at [get_full_name $pin]"
         exit 1
     }
     set latest [expr {max($latest, $arrival)}]
-    set earliest [expr {min($earliest, $early)}]
+    set earliest [expr {min($earliest, $arrival)}]
     set total [expr {$total + $arrival}]
 }
 set count [llength $sinks]
