@@ -88,6 +88,8 @@ signoff:
 	$(MAKE) slice-parasitics
 	$(MAKE) slice-eco-views
 	$(MAKE) top-final
+	$(MAKE) top-parasitics
+	$(MAKE) top-eco
 	signoff run signoff/blu_slice.toml --out $(SIGNOFF_OUT)/blu_slice
 	signoff run signoff/blu.toml --out $(SIGNOFF_OUT)/blu
 	$(MAKE) own-checks
@@ -103,7 +105,7 @@ handoff:
 		build/eco_slice/views/blu_slice_fast.lib build/eco_slice/views/blu_slice.gds $(HANDOFF)/
 	cp $(SIGNOFF_OUT)/blu_slice/layout/final.v $(HANDOFF)/blu_slice.v
 	cp $(SIGNOFF_OUT)/blu/layout/final.v $(HANDOFF)/blu.v
-	cp build/blu/results/asap7/blu/base/6_final.gds $(HANDOFF)/blu.gds
+	cp build/eco_top/results/6_final.gds $(HANDOFF)/blu.gds
 	for corner in SS FF; do \
 		cp $(SIGNOFF_OUT)/blu_slice/parasitics/$$corner.spef $(HANDOFF)/blu_slice_$$corner.spef; \
 		cp $(SIGNOFF_OUT)/blu/parasitics/$$corner.spef $(HANDOFF)/blu_$$corner.spef; \

@@ -3,7 +3,7 @@ ECO_RESULTS := $(ECO_DIR)/results
 ECO_STAMPS := $(ECO_DIR)/stamps
 ECO_INPUT ?= $(SLICE_RESULTS)/6_final.odb
 ECO_PARASITICS ?= build/signoff/blu_slice_routed/parasitics
-ECO_SCRIPT := flow/blu_slice/eco.tcl
+ECO_SCRIPT := flow/lib/eco.tcl
 
 # Repair margins: setup and hold in ps, slew and capacitance in percent of the limit.
 # Hold keeps a few ps for the slice's place in flat timing.
@@ -46,7 +46,8 @@ slice-eco: $(ECO_DIR)/eco.done
 $(ECO_DIR)/eco.done: $(ECO_STAMPS)/ECO.sha
 	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_merged.gds
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=eco \
-		ECO_INPUT=$(abspath $(ECO_INPUT)) ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) $(ECO_MARGINS)
+		ECO_INPUT=$(abspath $(ECO_INPUT)) ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) $(ECO_MARGINS) \
+		ECO_SDC=$(CURDIR)/constraints/blu_slice.sdc
 	test -s $(ECO_RESULTS)/6_final.odb -a -s $(ECO_RESULTS)/6_final.def -a -s $(ECO_RESULTS)/6_final.v
 	$(ECO_ORFS) do-gds
 	@grep "^ECO " $(ECO_DIR)/logs/eco.log

@@ -27,7 +27,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # dates. Each stamp holds a hash of the stage's files and of its section of
 # the flow settings, and is rewritten only when that hash changes.
 SLICE_RTL_FILES = $(sort $(wildcard rtl/blu_slice*.sv)) rtl/blu_stage_ram.sv rtl/blu_clock_gate.sv
-SLICE_LIB_FILES = $(sort $(wildcard flow/lib/*.tcl))
+SLICE_LIB_FILES = $(filter-out flow/lib/eco.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 slice_section = awk '/^\# [A-Z ]+$$$$/ {keep = ($$$$0 == "\# $(1)")} keep' $(SLICE_CONFIG)
 
 SLICE_SYNTH_INPUTS = $(SLICE_RTL_FILES) constraints/blu_slice.sdc

@@ -34,7 +34,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # holds a hash of the stage's files and of its section of the flow settings, and is rewritten
 # only when that hash changes.
 TOP_RTL_FILES = $(filter-out $(wildcard rtl/blu_slice*.sv) rtl/blu_stage_ram.sv,$(sort $(wildcard rtl/*.sv)))
-TOP_LIB_FILES = $(sort $(wildcard flow/lib/*.tcl))
+TOP_LIB_FILES = $(filter-out flow/lib/eco.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 top_section = awk '/^\# [A-Z ]+$$$$/ {keep = ($$$$0 == "\# $(1)")} keep' $(TOP_CONFIG)
 
 TOP_SYNTH_INPUTS = $(TOP_RTL_FILES) constraints/blu.sdc $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SLOW)

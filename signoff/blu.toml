@@ -2,14 +2,17 @@ include = "signoff/blu.limits.toml"
 design = "design.json"
 patience = 4
 
-# The slice's views for the top: those of the ECO'd slice, or those of the placed slice in CI.
+# The layout is the top's ECO stage's, and the flow's own routed top is read with
+# -D layout=build/blu/results/asap7/blu/base for the parasitics that the ECO repairs from. The
+# slice's views are those of the ECO'd slice, or those of the placed slice in CI.
 [vars]
+layout = "build/eco_top/results"
 slice_views = "build/eco_slice/views"
 
 [files]
 synth = "build/blu/results/asap7/blu/base/1_2_yosys.v"
-odb = "build/blu/results/asap7/blu/base/6_final.odb"
-gds = "build/blu/results/asap7/blu/base/6_final.gds"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 # MODES
 [[mode]]

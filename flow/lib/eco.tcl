@@ -16,7 +16,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # no wire estimate (EST-0027), which the margins below allow for; placement
 # estimates cannot be mixed with a SPEF here (EST-0104).
 set ::clock_tree_built 1
-read_sdc $::env(SLICE_SDC)
+read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
 read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef

@@ -1,0 +1,45 @@
+TOP_ECO_DIR := build/eco_top
+TOP_ECO_RESULTS := $(TOP_ECO_DIR)/results
+TOP_ECO_INPUT ?= build/blu/results/asap7/blu/base/6_final.odb
+TOP_ECO_PARASITICS ?= build/signoff/blu_routed/parasitics
+
+# Repair margins: setup and hold in ps, slew and capacitance in percent of the limit.
+TOP_ECO_SETUP_MARGIN ?= 5
+TOP_ECO_HOLD_MARGIN ?= 4
+TOP_ECO_SLEW_MARGIN ?= 0
+TOP_ECO_MARGINS = ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN)
+
+TOP_ECO_ORFS = $(TOP_ORFS) \
+	WORK_HOME=$(CURDIR)/$(TOP_ECO_DIR) \
+	LOG_DIR=$(CURDIR)/$(TOP_ECO_DIR)/logs \
+	OBJECTS_DIR=$(CURDIR)/$(TOP_ECO_DIR)/objects \
+	REPORTS_DIR=$(CURDIR)/$(TOP_ECO_DIR)/reports \
+	RESULTS_DIR=$(CURDIR)/$(TOP_ECO_RESULTS)
+
+# STAGE INPUTS
+$(TOP_ECO_DIR)/stamps/ECO.sha: FORCE
+	@mkdir -p $(@D)
+	@{ cat flow/lib/eco.tcl $(TOP_CONFIG) constraints/blu.sdc $(TOP_LIB_FILES); \
+	   echo "$(TOP_DONT_USE) $(abspath $(TOP_ECO_INPUT)) $(TOP_ECO_MARGINS)"; \
+	   cat $(TOP_ECO_INPUT) $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef | sha256sum; } \
+		| sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# PARASITICS OF THE ROUTED TOP
+.PHONY: top-parasitics top-eco
+top-parasitics: build/blu/final.done
+	signoff run signoff/blu.toml -D layout=$(TOP_RESULTS) -D slice_views=$(TOP_SLICE_VIEWS) \
+		--only parasitics --out build/signoff/blu_routed
+
+# ECO, GDS AND NETLIST
+top-eco: $(TOP_ECO_DIR)/eco.done
+$(TOP_ECO_DIR)/eco.done: $(TOP_ECO_DIR)/stamps/ECO.sha
+	rm -f $(TOP_ECO_RESULTS)/6_final.* $(TOP_ECO_RESULTS)/6_1_merged.gds
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
+		ECO_INPUT=$(abspath $(TOP_ECO_INPUT)) ECO_PARASITICS=$(abspath $(TOP_ECO_PARASITICS)) \
+		$(TOP_ECO_MARGINS) ECO_SDC=$(CURDIR)/constraints/blu.sdc
+	test -s $(TOP_ECO_RESULTS)/6_final.odb -a -s $(TOP_ECO_RESULTS)/6_final.def -a -s $(TOP_ECO_RESULTS)/6_final.v
+	$(TOP_ECO_ORFS) do-gds
+	@grep "^ECO " $(TOP_ECO_DIR)/logs/eco.log
+	touch $@
