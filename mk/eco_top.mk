@@ -20,7 +20,7 @@ TOP_ECO_ORFS = $(TOP_ORFS) \
 # STAGE INPUTS
 $(TOP_ECO_DIR)/stamps/ECO.sha: FORCE
 	@mkdir -p $(@D)
-	@{ cat flow/lib/eco.tcl $(TOP_CONFIG) constraints/blu.sdc $(TOP_LIB_FILES); \
+	@{ cat flow/lib/eco.tcl flow/blu/eco.tcl $(TOP_CONFIG) constraints/blu.sdc $(TOP_LIB_FILES); \
 	   echo "$(TOP_DONT_USE) $(abspath $(TOP_ECO_INPUT)) $(TOP_ECO_MARGINS)"; \
 	   cat $(TOP_ECO_INPUT) $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef | sha256sum; } \
 		| sha256sum > $@.new
@@ -38,7 +38,7 @@ $(TOP_ECO_DIR)/eco.done: $(TOP_ECO_DIR)/stamps/ECO.sha
 	rm -f $(TOP_ECO_RESULTS)/6_final.* $(TOP_ECO_RESULTS)/6_1_merged.gds
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
 		ECO_INPUT=$(abspath $(TOP_ECO_INPUT)) ECO_PARASITICS=$(abspath $(TOP_ECO_PARASITICS)) \
-		$(TOP_ECO_MARGINS) ECO_SDC=$(CURDIR)/constraints/blu.sdc
+		$(TOP_ECO_MARGINS) ECO_SDC=$(CURDIR)/constraints/blu.sdc ECO_LEVEL_TCL=$(CURDIR)/flow/blu/eco.tcl
 	test -s $(TOP_ECO_RESULTS)/6_final.odb -a -s $(TOP_ECO_RESULTS)/6_final.def -a -s $(TOP_ECO_RESULTS)/6_final.v
 	$(TOP_ECO_ORFS) do-gds
 	@grep "^ECO " $(TOP_ECO_DIR)/logs/eco.log

@@ -79,6 +79,11 @@ set start_terminals [net_terminals]
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# LEVEL'S OWN CHANGES
+if {[info exists ::env(ECO_LEVEL_TCL)]} {
+  source $::env(ECO_LEVEL_TCL)
+}
+
 # REPAIR
 # Margins in ps of setup and hold, and in percent under the slew limit, from the make settings.
 set setup_margin $::env(ECO_SETUP_MARGIN)
