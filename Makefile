@@ -49,7 +49,7 @@ flat:
 			FLAT_TOP_SPEF=$(BUILD)/signoff/blu/parasitics/$$spef.spef \
 			FLAT_SLICE_V=$(BUILD)/signoff/blu_slice/layout/final.v \
 			FLAT_SLICE_SPEF=$(BUILD)/signoff/blu_slice/parasitics/$$spef.spef \
-			openroad -no_init -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$$mode.$$corner.log 2>&1 || status=1; \
+			sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$$mode.$$corner.log 2>&1 || status=1; \
 			grep -E '^(FIGURE|FLAT)' $(FLAT_OUT)/$$mode.$$corner.log || { echo "flat: no result for $$mode $$corner"; status=1; }; \
 		done; \
 	done; \

@@ -20,7 +20,7 @@ TOP_ECO_ORFS = $(TOP_ORFS) \
 # STAGE INPUTS
 $(TOP_ECO_DIR)/stamps/ECO.sha: FORCE
 	@mkdir -p $(@D)
-	@{ cat flow/lib/eco.tcl flow/blu/eco.tcl $(TOP_CONFIG) constraints/blu.sdc $(TOP_LIB_FILES); \
+	@{ cat flow/lib/eco.tcl flow/blu/eco.tcl flow/blu/names.tcl $(TOP_CONFIG) constraints/blu.sdc $(TOP_LIB_FILES); \
 	   echo "$(TOP_DONT_USE) $(abspath $(TOP_ECO_INPUT)) $(TOP_ECO_MARGINS)"; \
 	   cat $(TOP_ECO_INPUT) $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef | sha256sum; } \
 		| sha256sum > $@.new

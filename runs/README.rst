@@ -274,3 +274,23 @@ without taps, and overflow the global router's total over M2 to M7.
      - 40
      - not run
      - 6,409
+   * - top-10
+     - 20912fe
+     - 454.032 x 199.26
+     - split-gate tree, global route; detailed route stopped
+     - +0.3 (global route)
+     - 0
+     - +12 margin met
+     - 0
+     - stopped
+     - not kept
+   * - top-11
+     - 20912fe
+     - 454.032 x 199.26
+     - GDS on the ECO'd slice
+     - -18.7
+     - -162
+     - met
+     - 0
+     - 0
+     - not kept

@@ -51,7 +51,7 @@ read_verilog [need_file FLAT_SLICE_V]
 read_verilog [need_file FLAT_TOP_V]
 link_design blu
 
-set slices [get_cells u_slice*]
+set slices [get_cells -filter "ref_name == blu_slice" u_slice*]
 if {[llength $slices] != 4} {
     puts "FLAT FAIL: expected four slices, found [llength $slices]"
     exit 1
@@ -66,6 +66,7 @@ foreach slice $slices {
 # Its derate of the slice views has no object here, so the derates are set
 # afresh: 5% OCV, and 10% on every SRAM, whose views are typical only.
 set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
 source $::env(ROOT)/constraints/blu.sdc
 unset_timing_derate
 set_timing_derate -early 0.95
@@ -122,6 +123,12 @@ foreach pin $sinks {
         puts "FLAT FAIL: no clock arrival at [get_full_name $pin]"
         exit 1
     }
+    if {$arrival > $latest} {
+        set latest_pin [get_full_name $pin]
+    }
+    if {$arrival < $earliest} {
+        set earliest_pin [get_full_name $pin]
+    }
     set latest [expr {max($latest, $arrival)}]
     set earliest [expr {min($earliest, $arrival)}]
     set total [expr {$total + $arrival}]
@@ -133,6 +140,7 @@ puts [format "FIGURE flat_clock_sinks_%s_%s %d" $mode $corner $count]
 puts [format "FIGURE flat_insertion_max_ps_%s_%s %.1f" $mode $corner $latest]
 puts [format "FIGURE flat_insertion_min_ps_%s_%s %.1f" $mode $corner $earliest]
 puts [format "FIGURE flat_skew_ps_%s_%s %.1f" $mode $corner $skew]
+puts "flat: earliest sink $earliest_pin, latest $latest_pin"
 if {$latest > $insertion_limit} { lappend failures "insertion $latest ps over $insertion_limit" }
 if {$skew > $skew_limit} { lappend failures "skew $skew ps over $skew_limit" }
 
@@ -147,7 +155,7 @@ if {$mode eq "func"} {
     set worst_out -1e9
     foreach slice $slices {
         set name [get_full_name $slice]
-        foreach pin [get_pins $name/seg_* $name/cmd_*] {
+        foreach pin [get_pins [list $name/seg_* $name/cmd_*]] {
             set arrival [get_property $pin arrival_max_rise]
             if {$arrival eq ""} { continue }
             set worst_in [expr {max($worst_in, $arrival - $mean)}]

@@ -42,10 +42,10 @@ lib = { slow = "$slice_views/blu_slice_slow.lib", typical = "$slice_views/blu_sl
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for a scan flop and stitches the chains through the slices after placement"
+reason = "the flow swaps every flop for a scan flop and stitches the chains through the slices after placement, which rewires the slices' scan inputs; with scan_en low the slices do not read them"
 
 # RESET
 [[crossing]]

@@ -23,7 +23,6 @@ ROB_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export ADDITIONAL_LEFS = $(ROB_LEF) $(SLICE_LEF)
 export ADDITIONAL_LIBS = $(ROB_LIB) $(SLICE_LIB_SLOW)
 export ADDITIONAL_GDS = $(wildcard $(SLICE_GDS))
-export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # CORNERS
 export ASAP7_USE_VT = LVT RVT
@@ -95,5 +94,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
 
 # FINISH
+# The ROB macros and the SRAMs inside the slice's GDS have empty layouts of their own.
+export GDS_ALLOW_EMPTY = (fakeregfile|fakeram).*
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl

@@ -37,13 +37,13 @@ foreach pair {0 1} {
     set east_x [expr {[lindex $::blu::slice_x [expr {2 * $pair + 1}]] + $::blu::slice_w / 2.0}]
     set middle [::blu::buffer blu_slice_trunk_$pair BUFx16f_ASAP7_75t_L [expr {($west_x + $east_x) / 2.0}] $trunk_y]
     ::blu::join $root_net [$middle findITerm A]
-    set pair_net [odb::dbNet_create $block blu_slice_trunk_$pair]
+    set pair_net [odb::dbNet_create $block blu_slice_trunk_${pair}_net]
     ::blu::join $pair_net [$middle findITerm Y]
     lappend trunk_nets $pair_net
     foreach inst [list $west $east] x [list $west_x $east_x] {
         set leaf [::blu::buffer [$inst getName]_clock BUFx12f_ASAP7_75t_L $x $trunk_y]
         ::blu::join $pair_net [$leaf findITerm A]
-        set leaf_net [odb::dbNet_create $block [$inst getName]_clock]
+        set leaf_net [odb::dbNet_create $block [$inst getName]_clock_net]
         ::blu::join $leaf_net [$leaf findITerm Y] [$inst findITerm clk]
         lappend trunk_nets $leaf_net
     }

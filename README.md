@@ -8,10 +8,15 @@ in ASAP7 at 1.125 GHz (889 ps) as one top level, `blu`, with four copies of
 one hardened partition, `blu_slice`, eight ROB SRAMs at the top and four
 staging SRAMs in each slice.
 
-![The routed slice, run slice-7: staging SRAMs in columns on the west and east edges, rows in from the north, lanes out to the south](runs/slice-7-routed.png)
+![The routed top, run top-11: the four slices in a row as their abstracts, the ROB banks and crossbar in the north strip, the shuffle in the south strip](runs/top-11-routed.png)
 
-The routed partition `blu_slice` of run slice-7 (91.6 x 116.6 um), drawn by
-`scripts/picture_routed.tcl`.
+The routed top level of run top-11 (454.0 x 199.3 um), drawn by the same
+script.
+
+![The routed slice after its ECO, run slice-eco-2: staging SRAMs in columns on the west and east edges, rows in from the north, lanes out to the south](runs/slice-10-routed.png)
+
+The routed partition `blu_slice` after its ECO, run slice-eco-2
+(91.6 x 116.6 um), drawn by `scripts/picture_routed.tcl`.
 
 The specification is in `doc/spec.rst` (structure, floorplan and clocking)
 and `doc/interface.rst` (everything at the ports). The review of the plan is
@@ -21,31 +26,48 @@ Every run that decided something has a record in `runs/`.
 
 ## Status
 
-The design is **not signed off**. The partition is routed to GDS and its
-whole `signoff` run passes placement, grid, macros, structure, crossings,
-equivalence, RTL match, clocks, constraints, routing, LVS, DRC, power and IR
-drop, and misses setup by 15 ps, hold by 1 ps and slew on 26 pins, which wait
-for the ECO stage (run signoff-slice-1). The top level is placed to -4.0 ps at SS
-(run top-9) but its clock tree is not yet within the insertion budget and it
-is not routed, so neither the flat timing of both levels nor the top's own
-whole sign-off has run; its early sign-off passes.
+The design is **not signed off** as a whole. The partition `blu_slice` is
+signed off: its whole `signoff` run on the ECO'd layout of run slice-eco-2
+ends in SIGNOFF PASS (27 checks, setup +7.6 ps and hold +4.1 ps at the slice
+alone). The top level is routed to GDS
+on the signed-off slice (run top-11, 454.0 x 199.3 um) and its first whole
+`signoff` run is open: it passes bench, coverage, mutants, gate-level
+simulation, structure, crossings, grid, macros, power, LVS, routing and the
+constraint checks, and misses setup by 18.7 ps on 27 endpoints, slew on 27
+pins, IR drop (4.15% against 1.5%) and the port skew of the reset
+synchronizer (run signoff-top-1). The flat timing of both levels finds what
+the top's own run cannot: -128 ps of setup at SS on the slices' reset and
+-30.5 ps of hold at FF into the slices' input registers, and a clock skew of
+204 ps over both levels, set by the reset synchronizer's early clock. The
+top's ECO stage is written and repaired the top's own misses before routing,
+but its routing did not finish.
 
-Function is complete. Eleven of the twelve bench runs pass, including the
-sustained workload at 72.0 GB/s and the first-write latency at 14 cycles.
-The twelfth, `opening` (a short block followed by a 32-row transpose),
-writes 67.4 GB/s and stays in as an open item; while it fails, the coverage
-and mutant checks cannot run. RTL freeze has not been declared.
+Function is complete and all twelve bench runs pass, among them the
+sustained workload and the `opening` stream at 72.0 GB/s and the latency run
+at a worst first write of 14 cycles. Coverage is 100% of lines and branches
+at both levels, and the mutant check passes at both levels (28 of 30 and 29
+of 30 caught); the four survivors have no catching test yet.
+
+RTL freeze is declared at commit 20912fe. Any later RTL change needs a reason
+from a report, a review or a failing test.
 
 Every open item stands in `signoff/pending` with its figure and reason. The
 ones that matter most:
 
-- the opening stream's throughput (67.4 against 72.0 GB/s)
-- the slice's setup, hold and slew misses, for the ECO stage
-- the top level: routing, its own sign-off and the flat timing of both levels
+- the top's IR drop: its grid over the ROB banks and the slices
+- the slices' reset: one merged register drives all four slices (flat setup
+  -128 ps), and the slices' input registers miss hold by 30.5 ps in flat
+  timing at FF
+- the clock skew over both levels (204 ps at SS against 100 ps), and the
+  reset synchronizer's port skew
+- the top's setup and slew misses, for the top's ECO stage
 - each slice stages four blocks, not two descriptors as the requirements
   describe; this deviation needs the customer's agreement
 - the clock arrival at the L1 and register file, which the port budgets take
   as the BLU's own mean arrival, needs the integrator's confirmation
+- two stream openings (a 16-row block then a 16-row T32 block, and one
+  descriptor of four 16-row T32 blocks) miss 72.0 GB/s on some L1 seeds in
+  probes, though every bench run passes
 
 ## Targets and measured results
 
@@ -56,24 +78,28 @@ the IR drop, which takes the SRAM power as the specification states it.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| sustained write rate | at least 72.0 GB/s | 72.0 (workload), 72.0 (stream), 67.4 (opening, open) | bench, 8b82811 |
-| first-write latency | at most 15 cycles | 14 (two-line rows drained), 11 for one-line rows | bench, 8b82811 |
-| slice setup slack at SS, 889 ps | at least 0 | -15.0 ps on 5 endpoints | signoff-slice-1, db57e12 |
-| slice hold slack at FF | at least 0 | -1.1 ps on 1 endpoint | signoff-slice-1, db57e12 |
-| top setup slack at SS, placed and repaired | no worse than -44 ps | -4.0 ps WNS, -14.2 ps TNS | top-9, 8b82811 |
-| slice utilization, routed | 54% | 53.9% | signoff-slice-1 |
+| sustained write rate | at least 72.0 GB/s | 72.0 (workload, stream and opening) | bench, 20912fe |
+| first-write latency | at most 15 cycles | 14 (two-line rows drained), 11 for one-line rows | bench, 20912fe |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off, 20912fe |
+| mutants | sign-off's bars | 28 of 30 (top), 29 of 30 (slice) | sign-off, 20912fe |
+| slice setup slack at SS, 889 ps | at least 0 | +7.6 ps | slice-eco-2, 0d67e17 |
+| slice hold slack at FF | at least 0 | +4.1 ps | slice-eco-2, 0d67e17 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | slice-eco-2, 0d67e17 |
+| top setup slack at SS | at least 0 | -18.7 ps on 27 endpoints (top's own run, slice as views) | signoff-top-1, 9251b5e flow |
+| top hold slack at FF | at least 0 | met at every corner (top's own run) | signoff-top-1 |
+| flat timing, both levels | every target | setup -128.0 ps (SS), hold -30.5 ps (FF), insertion 499.3 ps (SS), skew 204.3 ps (SS) | make flat on top-11 and slice-eco-2 |
+| insertion delay, both levels | at most 595 ps | 499.3 ps at SS (flat) | make flat |
+| clock skew, both levels | at most 100 ps | 204.3 ps at SS, 139.9 ps at FF (flat); 377.7 to 471.7 ps over the top's registers without the reset synchronizer, placed | make flat, top-11 |
+| top routing layers | M1 to M7, power M8 and M9 | M2 to M7 signal, supply on M8 and M9, no route violation | top-11 |
+| slice utilization, routed | 54% | 54.3% | slice-eco-2 |
 | channel between slices | at most 12 um | 11.664 um | top floorplan |
-| die aspect ratio | about 2.5 | 2.28 (454.0 x 199.3 um) | top floorplan, runs top-4 |
-| slice routing layers | M1 to M5 | M2 to M5 signal, supply pins on M5 | signoff-slice-1 |
-| top routing layers | M1 to M7, power M8 and M9 | not routed | |
-| insertion delay, both levels | at most 595 ps | slice alone 233 ps from its clk pin | signoff-slice-1 |
-| clock skew, both levels | at most 100 ps | slice alone 31 ps | signoff-slice-1 |
-| SLVT share | at most 28% per level | slice 0% | own script, signoff-slice-1 netlist |
-| static IR drop | 3% (1.5% per level) | slice 0.27% (estimate: SRAM power as stated) | signoff-slice-1 |
-| scan | full scan, every chain | slice: four chains, all 4,520 flops shift | own script, signoff-slice-1 netlist |
-| cells | 22,000 a slice, 18,000 top (estimates) | 11,992 a slice, 43,473 top | synthesis of slice-5 and top-9 |
-| flat timing, both levels, SS and FF | every target | not run | |
-| sign-off | SIGNOFF PASS at every level | slice: open items remain; top: not run | |
+| die | about 2.5 aspect ratio | 454.032 x 199.26 um (90,470 um2), 2.28 | top floorplan, run top-4 onwards |
+| slice outline | | 91.584 x 116.64 um (10,682 um2) | slice-eco-2 |
+| slice routing layers | M1 to M5 | M2 to M5 signal, supply pins on M5 | slice-eco-2 |
+| SLVT share | at most 28% per level | slice 1.63% (247 of 15,198) | ECO report, slice-eco-2 |
+| static IR drop | 3% (1.5% per level) | slice 0.28%, top 4.15% | slice-eco-2, signoff-top-1 |
+| scan | full scan, every chain | slice: four chains, all 4,525 flops shift; top: eight chains through the slices, 26,281 flops, on the placed netlist of top-10 | own script |
+| cells | 22,000 a slice, 18,000 top (estimates) | 12,215 a slice, 43,473 top | synthesis of slice-10 and top-9 |
 
 ## Tools
 
@@ -95,8 +121,10 @@ judges every level; only its SIGNOFF PASS counts as signed off.
 | `make slice-route`, `make top-place` and the other stage targets | the flow of each level, stage by stage |
 | `make flat` | flat timing of both levels from their sign-off netlists and SPEF |
 | `make own-checks` | flat timing, scan shift, SLVT share, IR sum and the four-state reset simulation |
-| `make signoff` | every level to GDS, `signoff` on each level, then the own checks (hours, outside CI) |
+| `make signoff` | every level to GDS with the ECO stage of each, `signoff` on each level, then the own checks (hours, outside CI) |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) from the sign-off runs |
-| `make slice-eco` | the ECO stage on the routed slice |
+| `make slice-parasitics`, `make slice-eco`, `make slice-eco-views` | sign-off's extraction of the routed slice, the ECO stage on it, and the ECO'd slice's views for the top |
+| `make top-parasitics`, `make top-eco` | the same for the top |
+| `make scan-shift`, `make scan-shift-self-test` | the scan shift of both levels, and its failure on two bad netlists |
 
 The test command, which `.ci/run` calls, is `make check`.
