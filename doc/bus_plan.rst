@@ -104,3 +104,20 @@ needs a feedthrough port.
 
 Repeaters of a bus that passes over a slice stand in the north or south strip
 or in the 11.7 um channels between slices, never inside a slice outline.
+
+Flat timing
+-----------
+
+The first flat run joined the routed top of run top-11 and the slice of run
+slice-eco-2, each with sign-off's extraction (``make flat``). It does not yet
+back the table above:
+
+- at SS the 20 worst setup paths (-128 ps) all run from the one
+  ``slice_rst_n`` register, which synthesis made of the four, into the
+  slices' reset logic, so no bus shows among them
+- at FF the crossbar-to-slice bus misses hold by up to 30.5 ps, from the
+  ``u_xbar`` stations into the slices' ``seg_`` input registers, where the
+  slices' clock comes 20 ps after the top's mean
+
+Per-bus figures wait for a run with a register for each slice's reset and a
+boundary hold margin.

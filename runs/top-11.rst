@@ -79,3 +79,7 @@ cannot see it. The skew is set by the synchronizer's early clock. In shift
 mode OpenSTA passes no clock through a gate whose test enable is held at 1,
 so the gated registers have no arrival there and the flat shift run cannot be
 judged.
+
+The flat script's check of the slice port budgets timed no slice pin on the
+flat netlist (the hierarchical pins carry no arrival there), so it now fails
+on that, and the budgets are not judged by it yet.

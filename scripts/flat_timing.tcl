@@ -168,6 +168,9 @@ if {$mode eq "func"} {
             set worst_out [expr {max($worst_out, $needed)}]
         }
     }
+    if {$worst_in < -1e8 || $worst_out < -1e8} {
+        lappend failures "no slice port pin was timed, so the slice budgets are not judged"
+    }
     puts [format "FIGURE flat_slice_input_arrival_ps_%s %.1f" $corner $worst_in]
     puts [format "FIGURE flat_slice_output_need_ps_%s %.1f" $corner $worst_out]
     if {$worst_in > $slice_input_budget} { lappend failures "slice input arrival $worst_in ps over $slice_input_budget" }
