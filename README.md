@@ -30,12 +30,12 @@ The design is **not signed off** as a whole. The partition `blu_slice` is
 signed off: its whole `signoff` run on the ECO'd layout of run slice-eco-2
 ends in SIGNOFF PASS (27 checks, setup +7.6 ps and hold +4.1 ps at the slice
 alone). The top level is routed to GDS
-on the signed-off slice (run top-11, 454.0 x 199.3 um) and its first whole
-`signoff` run is open: it passes bench, coverage, mutants, gate-level
-simulation, structure, crossings, grid, macros, power, LVS, routing and the
-constraint checks, and misses setup by 18.7 ps on 27 endpoints, slew on 27
-pins, IR drop (4.15% against 1.5%) and the port skew of the reset
-synchronizer (run signoff-top-1). The flat timing of both levels finds what
+on the signed-off slice (run top-11, 454.0 x 199.3 um) and its whole
+`signoff` run ends in SIGNOFF OPEN (run signoff-top-1): 25 checks pass,
+among them bench, coverage, mutants, gate-level simulation, equivalence, LVS,
+DRC, routing and levels, and it misses setup by 18.7 ps on 27 endpoints, slew
+on 27 pins, IR drop (4.15% against 1.5%) and the port skew of the reset
+synchronizer. The flat timing of both levels finds what
 the top's own run cannot: -128 ps of setup at SS on the slices' reset and
 -30.5 ps of hold at FF into the slices' input registers, and a clock skew of
 204 ps over both levels, set by the reset synchronizer's early clock. The
@@ -86,7 +86,8 @@ the IR drop, which takes the SRAM power as the specification states it.
 | slice hold slack at FF | at least 0 | +4.1 ps | slice-eco-2, 0d67e17 |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | slice-eco-2, 0d67e17 |
 | top setup slack at SS | at least 0 | -18.7 ps on 27 endpoints (top's own run, slice as views) | signoff-top-1, 9251b5e flow |
-| top hold slack at FF | at least 0 | met at every corner (top's own run) | signoff-top-1 |
+| top hold slack at FF | at least 0 | +0.9 ps (top's own run) | signoff-top-1 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass; open: ir, slack, clocks, electrical | signoff-top-1 |
 | flat timing, both levels | every target | setup -128.0 ps (SS), hold -30.5 ps (FF), insertion 499.3 ps (SS), skew 204.3 ps (SS) | make flat on top-11 and slice-eco-2 |
 | insertion delay, both levels | at most 595 ps | 499.3 ps at SS (flat) | make flat |
 | clock skew, both levels | at most 100 ps | 204.3 ps at SS, 139.9 ps at FF (flat); 377.7 to 471.7 ps over the top's registers without the reset synchronizer, placed | make flat, top-11 |
@@ -98,7 +99,7 @@ the IR drop, which takes the SRAM power as the specification states it.
 | slice routing layers | M1 to M5 | M2 to M5 signal, supply pins on M5 | slice-eco-2 |
 | SLVT share | at most 28% per level | slice 1.63% (247 of 15,198) | ECO report, slice-eco-2 |
 | static IR drop | 3% (1.5% per level) | slice 0.28%, top 4.15% | slice-eco-2, signoff-top-1 |
-| scan | full scan, every chain | slice: four chains, all 4,525 flops shift; top: eight chains through the slices, 26,281 flops, on the placed netlist of top-10 | own script |
+| scan | full scan, every chain | slice: four chains, all 4,525 flops; top: eight chains through the slices, all 26,301 flops, on the routed netlists | own script, slice-eco-2 and top-11 |
 | cells | 22,000 a slice, 18,000 top (estimates) | 12,215 a slice, 43,473 top | synthesis of slice-10 and top-9 |
 
 ## Tools
