@@ -3,6 +3,7 @@
   "files": [
     "rtl/blu_clock_gate.sv",
     "rtl/blu_reset_sync.sv",
+    "rtl/blu_reset_copy.sv",
     "rtl/blu_rob_ram.sv",
     "rtl/blu_stage_ram.sv",
     "rtl/blu_desc.sv",

@@ -112,12 +112,20 @@ The first flat run joined the routed top of run top-11 and the slice of run
 slice-eco-2, each with sign-off's extraction (``make flat``). It does not yet
 back the table above:
 
-- at SS the 20 worst setup paths (-128 ps) all run from the one
+- at SS the 20 worst setup paths (-128 ps) all ran from the one
   ``slice_rst_n`` register, which synthesis made of the four, into the
-  slices' reset logic, so no bus shows among them
-- at FF the crossbar-to-slice bus misses hold by up to 30.5 ps, from the
-  ``u_xbar`` stations into the slices' ``seg_`` input registers, where the
-  slices' clock comes 20 ps after the top's mean
+  slices' clock-gate enables, so no bus showed among them
+- at FF the crossbar-to-slice bus missed hold by up to 30.5 ps, from the
+  ``u_xbar`` stations into the slices' ``seg_`` input registers
 
-Per-bus figures wait for a run with a register for each slice's reset and a
-boundary hold margin.
+Both came from the slice's views. They were written from the flow's own
+extraction of the slice, which puts less load on the wires of its clock tree
+than sign-off's extraction: at FF the clock reached ``seg_row_q[3]`` 122 ps
+after the slice's pin in the view's session and 152 ps after it on sign-off's
+SPEF, and the view's hold figure for ``seg_row[3]`` rose from 65.5 to 89.5 ps
+when written from sign-off's SPEF, and the setup figure of ``rst_n`` at SS
+from 205 to 318 ps, which is the clock-gate check behind it. The views of the
+ECO'd slice are now written from sign-off's extraction, one corner a session,
+and each slice's reset comes from a register of its own
+(``g_slice_reset[s].u_reset_copy``, a module that synthesis keeps apart).
+Per-bus figures wait for the flat run on the top built on those views.

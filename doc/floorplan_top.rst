@@ -239,9 +239,12 @@ the lower edge of the north strip, and the top's sinks lie in the strips.
   would otherwise buffer it as one long chain.
 - The ROB macros' clock pins are taken off before the tree and hung at the
   level of the register groups, through a ``BUFx8`` copy at each pin.
-- The reset synchronizer takes its clock four levels up the tree, because its
-  output reaches every register and every gate enable over a long tree, which
-  also keeps it clear of hold.
+- The reset synchronizer takes its clock one level up the tree, because its
+  output reaches every register and every gate enable over a long tree. Its
+  output also gates ``desc_ready`` and ``l1_req_valid``, so its flops are port
+  registers and must stay within 44 ps of the mean arrival; four levels (run
+  top-11) put them 96 ps early. The top's ECO stage brings them one level
+  back if they still come more than 35 ps early at SS.
 - ``BUFx12`` stages next to the clock pin, one at a time, set the slices'
   flops 20 ps after the top's register mean (``BLU_SLICE_LAG``). The slice
   lanes go straight into the shuffle's registers, which lie at the late end
@@ -279,12 +282,12 @@ top, because the two add.
    * - M9
      - vertical
      - 1.6
-     - 21.6
+     - 10.8
      - top supply pins, fed over their full length
    * - M8
      - horizontal
      - 1.6
-     - 21.6
+     - 10.8
      - distribution across the die
    * - M7
      - vertical
@@ -294,7 +297,7 @@ top, because the two add.
    * - M6
      - horizontal
      - 0.288
-     - 10.8
+     - 5.4
      - crosses the slices' M5 supply pins and joins them
    * - M5
      - vertical
@@ -309,13 +312,29 @@ top, because the two add.
 
 The ROB banks take their supply on M4 bars, so each bank gets M5 straps of
 its own at 2.16 um that join the bars and the M6 straps. The vias between M6
-and M7 and between M8 and M9 use a wider cut pitch to keep the cut spacing of
-the rules. The drop has not been analysed yet.
+and M7, between M8 and M9, and between the top's M6 and the slices' M5 pins
+are arrays of cuts at a wider pitch, which keeps the cut spacing of the
+rules.
+
+Sign-off's IR check on run top-11, built with M6 at 10.8 um and M8 and M9 at
+21.6 um, gave 4.02% (VDD, at a ROB bank) and 4.15% (VSS, at slice 1). Its
+current report showed two causes. It feeds each slice's current into the
+middle of each of the slice's M5 supply straps, and each strap took its whole
+current, about 2.4 mA, through one small via into the top's nearest M6 strap
+1.24 um away. Each ROB bank's 11 mA rose through four M6-M7 crossings and ran
+some 10 um along M7 to the nearest M8 strap. M8 and M9 carry no signal
+(signals stop at M7), so both are now twice as dense, M6 is twice as dense,
+and the slice vias are arrays. The same check on run top-11's routed database
+with only its grid rebuilt this way gave 2.55% (VDD) and 2.58% (VSS), both at
+the slices, where about half of what is left lies along the 1.24 um of the
+slice's own M5 strap between the point where the check feeds the current in
+and the top's via.
 
 Status
 ------
 
-The figures above come from placements of the top with the slices as views
-written from the slice's own layout before routing, so they are estimates.
-The clock trunk, the tree, detailed routing and the drop analysis of the top
-have not been run to completion.
+The clock figures above come from placements of the top (runs top-10 and
+top-11) with placement parasitics, so they are estimates. Run top-11 was
+routed to GDS and through sign-off (run records top-11 and signoff-top-1),
+and run top-12 is the first with this grid, the per-slice reset registers and
+the slice views written from sign-off's extraction.

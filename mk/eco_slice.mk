@@ -60,15 +60,26 @@ slice-parasitics: build/blu_slice/final.done
 	signoff run signoff/blu_slice.toml -D layout=$(SLICE_RESULTS) --only parasitics \
 		--out build/signoff/blu_slice_routed
 
+# PARASITICS OF THE ECO'D SLICE
+# Sign-off's own extraction of the ECO'd slice, one SPEF a corner, for its views.
+ECO_SIGNOFF_PARASITICS := build/signoff/blu_slice_eco/parasitics
+$(ECO_DIR)/parasitics.done: $(ECO_DIR)/eco.done
+	signoff run signoff/blu_slice.toml --only parasitics --out build/signoff/blu_slice_eco
+	test -s $(ECO_SIGNOFF_PARASITICS)/SS.spef -a -s $(ECO_SIGNOFF_PARASITICS)/FF.spef
+	touch $@
+
 # VIEWS OF THE ECO'D SLICE
-# One session a corner, as for the flow's own views.
+# One session a corner, as for the flow's own views, each on sign-off's
+# extraction at that corner, so that the top sees the slice's clock and input
+# paths with the wire loads that sign-off gives them.
 ECO_VIEWS := $(ECO_DIR)/views
 slice-eco-views: $(ECO_DIR)/views.done
-$(ECO_DIR)/views.done: $(ECO_DIR)/eco.done build/blu_slice/stamps/VIEWS.sha
+$(ECO_DIR)/views.done: $(ECO_DIR)/eco.done $(ECO_DIR)/parasitics.done build/blu_slice/stamps/VIEWS.sha
 	@mkdir -p $(ECO_VIEWS)
-	for corner in slow fast; do \
-		$(ECO_ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/blu_slice/views.tcl \
-			RUN_LOG_NAME_STEM=views_$$corner VIEW_STAGE=6_final VIEW_DIR=$(CURDIR)/$(ECO_VIEWS) || exit 1; \
+	for corner in slow:SS fast:FF; do \
+		$(ECO_ORFS) run CORNERS=$${corner%%:*} RUN_SCRIPT=$(CURDIR)/flow/blu_slice/views.tcl \
+			RUN_LOG_NAME_STEM=views_$${corner%%:*} VIEW_STAGE=6_final VIEW_DIR=$(CURDIR)/$(ECO_VIEWS) \
+			VIEW_SPEF=$(CURDIR)/$(ECO_SIGNOFF_PARASITICS)/$${corner##*:}.spef || exit 1; \
 	done
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)/blu_slice.gds
 	touch $@

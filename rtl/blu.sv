@@ -43,9 +43,14 @@ module blu #(
     .rst_sync_n (rst_sync_n)
   );
 
-  // Each slice takes its own copy of the reset, one cycle after the top's.
-  always_ff @(posedge clk) begin
-    slice_rst_n <= {4{rst_sync_n}};
+  // Each slice takes its own copy of the reset, one cycle after the top's,
+  // from a register of its own.
+  for (genvar s = 0; s < 4; s++) begin : g_slice_reset
+    blu_reset_copy u_reset_copy (
+      .clk        (clk),
+      .rst_sync_n (rst_sync_n),
+      .rst_copy_n (slice_rst_n[s])
+    );
   end
 
   // DESCRIPTORS

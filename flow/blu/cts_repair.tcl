@@ -57,9 +57,11 @@ clock_pad_short_branches clkbuf_leaf_* clkbuf_* BUFx12_ASAP7_75t_L
 
 # RESET SYNCHRONIZER
 # The synchronized reset reaches every register and, through the gate enables, every clock
-# gate, over a tree of several hundred ps. Its flops take the clock four levels early, which the
-# same tree keeps clear of hold.
-clock_hang_early u_reset_sync/* 4
+# gate, over a tree of several hundred ps. Its flops take the clock one level early. Four levels
+# (run top-11) put them 96 ps before the mean at SS, past the 44 ps port skew limit, since the
+# synchronizer's output also gates desc_ready and l1_req_valid; on that run's routed database
+# the worst reset path still had 105 ps to spare, enough for three levels back.
+clock_hang_early u_reset_sync/* 1
 
 # ROB CLOCK PINS
 # Each bank hangs at the level of the register groups, through a copy that stands at its pin.

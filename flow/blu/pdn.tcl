@@ -7,14 +7,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TOP GRID
 # M9 and M8 carry the supply across the die and are the block's supply pins. M7 and M6 bring it
 # down over the slices, whose own grid ends in M5 pins, and M5 reaches the rails in the strips.
+# Sign-off's IR check on run top-11 gave 4.2% at the slices and the ROB banks with M6 at 10.8 um
+# and M8 and M9 at 21.6 um: each slice strap fed its current through one small M5-M6 via, and each
+# ROB bank's current ran some 10 um along M7 to the next M8 strap. M8 and M9 carry no signal, so
+# they are now twice as dense, M6 is twice as dense, and the slice vias are arrays of cuts. Regridding
+# run top-11's routed database this way gave 2.6% in sign-off's IR check (against 4.2% as built).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.2
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 3.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 4.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -24,8 +29,9 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SLICES
-# The slice grid ends in M5 straps, which the top's M6 straps cross.
-power_macro_grid blu_slice M5 M6 0
+# The slice grid ends in M5 straps, which the top's M6 straps cross, each crossing with an
+# array of cuts.
+power_macro_grid blu_slice M5 M6 0 {0.078 0.078}
 
 # ROB
 # The register file takes its supply on M4 rails. It is narrower than the M5 pitch of the top,

@@ -21,7 +21,16 @@ if {$tree} {
 }
 
 # PARASITICS
-if {$routed} {
+# A routed slice is read with sign-off's extraction at the corner where one is
+# given, since the flow's own extraction puts less load on the clock tree's
+# wires (at FF about 30 ps less insertion delay to some input registers, which
+# hid hold misses at the slice's inputs from the top).
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  if {!$routed} {
+    error "views.tcl: VIEW_SPEF is given for the unrouted stage $::env(VIEW_STAGE)"
+  }
+  read_spef $::env(VIEW_SPEF)
+} elseif {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 } elseif {$placed} {
