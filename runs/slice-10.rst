@@ -58,3 +58,22 @@ in ``runs/signoff.csv``::
 
 .. image:: slice-10-routed.png
 The routed, ECO'd slice passed the floorplan check: utilization 54.3% of 10,484 um2 (target 54% within 1.5 points), four chains of 1,131 to 1,132 flops, 15,355 nets routed on M2 to M5.
+
+Reproduction of the ECO stage
+-----------------------------
+
+The ECO'd slice was made by the slice's own ECO script, before it became the
+shared ``flow/lib/eco.tcl`` (commit 9a6e795). The shared script was run again
+on the same routed slice and the same sign-off extraction, in a clean
+worktree of commit d5738f6 (``make slice-eco``, six threads, 52 minutes).
+Its DEF (without the date line) and its netlist are byte for byte those of
+slice-eco-2, so the signed-off slice is what ``make`` builds.
+
+The views of the ECO'd slice for the top are now written from sign-off's own
+extraction at each corner (``build/signoff/blu_slice_eco``) instead of the
+flow's. On sign-off's SPEF the slice's clock reaches its registers later:
+the mean register arrival from the clock pin at SS is 219.1 ps against
+176.1 ps on the flow's extraction (205.3 to 240.6 ps against 165.5 to
+192.8 ps), both without a driving cell. The view's hold figure of
+``seg_row[3]`` at FF rose from 65.5 to 89.5 ps and the setup figure of
+``rst_n`` at SS from 205.4 to 318.2 ps.

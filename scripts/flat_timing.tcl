@@ -153,21 +153,42 @@ if {$mode eq "func"} {
     set period [get_property [get_clocks clk] period]
     set worst_in -1e9
     set worst_out -1e9
+    # A hierarchical pin carries no arrival, so each slice pin is read at the
+    # leaf pins on its net inside the slice: an input at its first loads, an
+    # output at its driver.
+    set timed 0
     foreach slice $slices {
         set name [get_full_name $slice]
         foreach pin [get_pins [list $name/seg_* $name/cmd_*]] {
-            set arrival [get_property $pin arrival_max_rise]
-            if {$arrival eq ""} { continue }
-            set worst_in [expr {max($worst_in, $arrival - $mean)}]
+            set net [get_nets -quiet [get_full_name $pin]]
+            if {$net eq ""} { continue }
+            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                if {![string match $name/* [get_full_name $load]]} { continue }
+                foreach side {arrival_max_rise arrival_max_fall} {
+                    set arrival [get_property $load $side]
+                    if {$arrival eq "" || abs($arrival) > 1e6} { continue }
+                    set worst_in [expr {max($worst_in, $arrival - $mean)}]
+                    incr timed
+                }
+            }
         }
         foreach pin [get_pins $name/lane_*] {
-            set arrival [get_property $pin arrival_max_rise]
-            set slack [get_property $pin slack_max]
-            if {$arrival eq "" || $slack eq "" || $slack > 1e6} { continue }
-            set needed [expr {$period + $mean - ($arrival + $slack)}]
-            set worst_out [expr {max($worst_out, $needed)}]
+            set net [get_nets -quiet [get_full_name $pin]]
+            if {$net eq ""} { continue }
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                if {![string match $name/* [get_full_name $driver]]} { continue }
+                foreach edge {rise fall} {
+                    set arrival [get_property $driver arrival_max_$edge]
+                    set slack [get_property $driver slack_max_$edge]
+                    if {$arrival eq "" || $slack eq "" || abs($arrival) > 1e6 || $slack > 1e6} { continue }
+                    set needed [expr {$period + $mean - ($arrival + $slack)}]
+                    set worst_out [expr {max($worst_out, $needed)}]
+                    incr timed
+                }
+            }
         }
     }
+    puts "flat: $timed slice pin arrivals read at their leaf pins"
     if {$worst_in < -1e8 || $worst_out < -1e8} {
         lappend failures "no slice port pin was timed, so the slice budgets are not judged"
     }
