@@ -37,6 +37,9 @@ check-flow:
 
 # OWN CHECKS
 FLAT_OUT := $(BUILD)/flat
+# The sign-off runs whose netlists and SPEF the flat run reads.
+FLAT_TOP_RUN ?= $(BUILD)/signoff/blu
+FLAT_SLICE_RUN ?= $(BUILD)/signoff/blu_slice
 .PHONY: flat
 flat:
 	@mkdir -p $(FLAT_OUT)
@@ -45,10 +48,10 @@ flat:
 		for corner in slow fast; do \
 			spef=$$([ $$corner = slow ] && echo SS || echo FF); \
 			FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT_OUT) \
-			FLAT_TOP_V=$(BUILD)/signoff/blu/layout/final.v \
-			FLAT_TOP_SPEF=$(BUILD)/signoff/blu/parasitics/$$spef.spef \
-			FLAT_SLICE_V=$(BUILD)/signoff/blu_slice/layout/final.v \
-			FLAT_SLICE_SPEF=$(BUILD)/signoff/blu_slice/parasitics/$$spef.spef \
+			FLAT_TOP_V=$(FLAT_TOP_RUN)/layout/final.v \
+			FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$$spef.spef \
+			FLAT_SLICE_V=$(FLAT_SLICE_RUN)/layout/final.v \
+			FLAT_SLICE_SPEF=$(FLAT_SLICE_RUN)/parasitics/$$spef.spef \
 			sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$$mode.$$corner.log 2>&1 || status=1; \
 			grep -E '^(FIGURE|FLAT)' $(FLAT_OUT)/$$mode.$$corner.log || { echo "flat: no result for $$mode $$corner"; status=1; }; \
 		done; \

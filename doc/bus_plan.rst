@@ -128,4 +128,12 @@ from 205 to 318 ps, which is the clock-gate check behind it. The views of the
 ECO'd slice are now written from sign-off's extraction, one corner a session,
 and each slice's reset comes from a register of its own
 (``g_slice_reset[s].u_reset_copy``, a module that synthesis keeps apart).
-Per-bus figures wait for the flat run on the top built on those views.
+The flat run on the top built on those views (run top-12, before its ECO,
+with slice-eco-2) reads each slice pin at the leaf pins beside it. At SS the
+slices' inputs are reached 441.3 ps after the mean arrival, within their
+560 ps budget, and the top needs up to 619.1 ps after a slice output, over
+its 560 ps budget; at FF the figures are 324.1 and 433.9 ps. The worst flat
+paths are the top's own (the ROB output bytes at SS, -82.1 ps; the slices'
+lane_data into the shuffle at FF, -21.7 ps), as in the top's own run, and the
+reset paths pass. Which lane output sets the 619.1 ps is not yet broken out
+by bus.

@@ -328,7 +328,17 @@ and the slice vias are arrays. The same check on run top-11's routed database
 with only its grid rebuilt this way gave 2.55% (VDD) and 2.58% (VSS), both at
 the slices, where about half of what is left lies along the 1.24 um of the
 slice's own M5 strap between the point where the check feeds the current in
-and the top's via.
+and the top's via. Run top-12, built with this grid, gave the same 2.55% and
+2.58% (run signoff-top-2).
+
+The denser M6 has two costs, seen in run top-12. It takes 7.5% of M6's
+tracks everywhere, and detailed routing detoured nets of the ROB row in the
+north strip (setup -82.1 ps at sign-off). And with M6 at 5.4 um a VDD M6
+strap runs just north of the slices, so the strip's VDD M5 straps come down
+to 0.1 um from the slices' north-edge pins, where routing left 19
+violations; the top's ECO stage cuts those strap ends back to their rail via.
+The next grid should keep M6 at 10.8 um in the strips and add M6 straps over
+the slices only, clear of their edges.
 
 Status
 ------

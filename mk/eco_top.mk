@@ -38,7 +38,8 @@ $(TOP_ECO_DIR)/eco.done: $(TOP_ECO_DIR)/stamps/ECO.sha
 	rm -f $(TOP_ECO_RESULTS)/6_final.* $(TOP_ECO_RESULTS)/6_1_merged.gds
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
 		ECO_INPUT=$(abspath $(TOP_ECO_INPUT)) ECO_PARASITICS=$(abspath $(TOP_ECO_PARASITICS)) \
-		$(TOP_ECO_MARGINS) ECO_SDC=$(CURDIR)/constraints/blu.sdc ECO_LEVEL_TCL=$(CURDIR)/flow/blu/eco.tcl
+		$(TOP_ECO_MARGINS) ECO_SDC=$(CURDIR)/constraints/blu.sdc ECO_LEVEL_TCL=$(CURDIR)/flow/blu/eco.tcl \
+		ECO_ROUTE_DRC=$(CURDIR)/$(TOP_DIR)/reports/asap7/blu/base/5_route_drc.rpt
 	test -s $(TOP_ECO_RESULTS)/6_final.odb -a -s $(TOP_ECO_RESULTS)/6_final.def -a -s $(TOP_ECO_RESULTS)/6_final.v
 	$(TOP_ECO_ORFS) do-gds
 	@grep "^ECO " $(TOP_ECO_DIR)/logs/eco.log

@@ -294,3 +294,13 @@ without taps, and overflow the global router's total over M2 to M7.
      - 0
      - 0
      - not kept
+   * - top-12
+     - d7c41d7
+     - 454.032 x 199.26
+     - GDS with 19 route violations; ECO started
+     - -82.1 (sign-off)
+     - -2.482
+     - -25.0 (sign-off)
+     - 0
+     - 19
+     - not kept

@@ -16,3 +16,102 @@ if {$mean_ps - $sync_ps > 35.0} {
   clock_insert_stage [list [$group findITerm A]] BUFx12_ASAP7_75t_L eco_reset_sync_clock \
       [expr {double($x) / $units}] [expr {double($y) / $units}]
 }
+
+# STRAP ENDS AT THE SLICES' NORTH EDGE
+# With M6 at 5.4 um (run top-12), a VDD M6 strap runs just north of the slices, and the strip's
+# VDD M5 straps came down to it, ending 0.1 um from the slices' pins on their north edge. The
+# router left some 40 spacing and short violations there between those strap ends and the
+# wires into the slice pins. Each such strap end is cut back to the rail via above it, its M5-M6
+# via is removed (the M6 strap stays joined to M7), and the nets named in the route's DRC report
+# lose their wires, to be routed again with the ECO's own changes.
+proc ::blu_via_name {box} {
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$box getTechVia]
+  }
+  return [$via getName]
+}
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "blu_slice"} {
+    lappend edges [[$inst getBBox] yMax]
+  }
+}
+set edges [lsort -unique -integer $edges]
+set reach [expr {round(0.3 * $units)}]
+set trimmed 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  foreach swire [$net getSWires] {
+    set ends {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      foreach edge $edges {
+        if {[$box yMin] >= $edge && [$box yMin] - $edge <= $reach} {
+          lappend ends $box
+        }
+      }
+    }
+    foreach box $ends {
+      set x0 [$box xMin]
+      set x1 [$box xMax]
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+      # The lowest rail via on the strap above its end sets the new end.
+      set rail {}
+      foreach other [$swire getWires] {
+        if {[$other isVia] && [$other xMin] >= $x0 && [$other xMax] <= $x1 && [$other yMin] > $y0
+            && [string match VIA45* [::blu_via_name $other]]} {
+          if {$rail eq "" || [$other yMin] < $rail} {
+            set rail [$other yMin]
+          }
+        }
+      }
+      if {$rail eq ""} {
+        continue
+      }
+      foreach other [$swire getWires] {
+        if {[$other isVia] && [$other xMin] <= $x0 && [$other xMax] >= $x1 && [$other yMin] <= $y0 + $reach
+            && [$other yMax] >= $y0 && [string match VIA56* [::blu_via_name $other]]} {
+          odb::dbSBox_destroy $other
+        }
+      }
+      set layer [$box getTechLayer]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $layer $x0 [expr {$rail - round(0.05 * $units)}] $x1 $y1 STRIPE
+      incr trimmed
+    }
+  }
+}
+utl::info FLW 421 "$trimmed supply M5 strap ends cut back from the slices' north edge"
+
+if {[info exists ::env(ECO_ROUTE_DRC)] && [file exists $::env(ECO_ROUTE_DRC)]} {
+  set report [open $::env(ECO_ROUTE_DRC)]
+  set names {}
+  foreach name [regexp -all -inline {net:(\S+)} [read $report]] {
+    if {![string match net:* $name] && $name ni {VDD VSS}} {
+      dict set names $name 1
+    }
+  }
+  close $report
+  set cleared 0
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 422 "net $name of the route's DRC report is not in the design"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  utl::info FLW 423 "$cleared nets of the route's DRC report cleared for routing again"
+}

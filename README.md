@@ -8,10 +8,10 @@ in ASAP7 at 1.125 GHz (889 ps) as one top level, `blu`, with four copies of
 one hardened partition, `blu_slice`, eight ROB SRAMs at the top and four
 staging SRAMs in each slice.
 
-![The routed top, run top-11: the four slices in a row as their abstracts, the ROB banks and crossbar in the north strip, the shuffle in the south strip](runs/top-11-routed.png)
+![The routed top, run top-12: the four slices in a row as their abstracts, the ROB banks and crossbar in the north strip, the shuffle in the south strip](runs/top-12-routed.png)
 
-The routed top level of run top-11 (454.0 x 199.3 um), drawn by the same
-script.
+The routed top level of run top-12 (454.0 x 199.3 um) before its ECO, drawn
+by the same script.
 
 ![The routed slice after its ECO, run slice-eco-2: staging SRAMs in columns on the west and east edges, rows in from the north, lanes out to the south](runs/slice-10-routed.png)
 
@@ -28,19 +28,30 @@ Every run that decided something has a record in `runs/`.
 
 The design is **not signed off** as a whole. The partition `blu_slice` is
 signed off: its whole `signoff` run on the ECO'd layout of run slice-eco-2
-ends in SIGNOFF PASS (27 checks, setup +7.6 ps and hold +4.1 ps at the slice
-alone). The top level is routed to GDS
-on the signed-off slice (run top-11, 454.0 x 199.3 um) and its whole
-`signoff` run ends in SIGNOFF OPEN (run signoff-top-1): 25 checks pass,
-among them bench, coverage, mutants, gate-level simulation, equivalence, LVS,
-DRC, routing and levels, and it misses setup by 18.7 ps on 27 endpoints, slew
-on 27 pins, IR drop (4.15% against 1.5%) and the port skew of the reset
-synchronizer. The flat timing of both levels finds what
-the top's own run cannot: -128 ps of setup at SS on the slices' reset and
--30.5 ps of hold at FF into the slices' input registers, and a clock skew of
-204 ps over both levels, set by the reset synchronizer's early clock. The
-top's ECO stage is written and repaired the top's own misses before routing,
-but its routing did not finish.
+ends in SIGNOFF PASS (28 checks, setup +7.6 ps and hold +4.1 ps at the slice
+alone), run again on the current RTL. The top level of run top-12 is routed
+to GDS on that slice, with a register of its own for each slice's reset, the
+slice views written from sign-off's extraction and a denser grid. Its whole
+`signoff` run before its ECO (run signoff-top-2) ends in SIGNOFF FAIL: 21
+checks pass, among them bench, coverage, mutants, gate-level simulation,
+equivalence and power. It misses setup by 82.1 ps at SS (nets in the north
+strip that detailed routing detoured) and hold by 25.0 ps at FF (slice lanes
+into the shuffle); 19 route violations and shorts stand at the slices' north
+edge, where the denser grid put a strap; the IR drop is 2.58% against the
+top's 1.5% share, and the shuffle's output registers come up to 88 ps after
+the mean. The top's ECO stage, which cuts those strap ends back and repairs
+on sign-off's extraction (setup -19.9 ps and hold +4.0 ps before its
+routing), was still routing at the end of the session, so no ECO'd top has
+been signed off.
+
+Flat timing of both levels now agrees with the top's own run: its worst
+paths are the top's (setup -82.1 ps at SS, hold -21.7 ps at FF). The slices'
+reset paths (-128 ps in run top-11) and the hold at the slices' inputs pass,
+the slice inputs arrive 441.3 ps after the mean (budget 560 ps), and the top
+needs 619.1 ps after a slice output (budget 560 ps). The clock skew over both
+levels is 155.2 ps (limit 100 ps), from the agen's registers at 376.4 ps to
+the ROB banks' write clocks at 531.6 ps. The own IR sum of both levels,
+2.861%, is within the 3% budget.
 
 Function is complete and all twelve bench runs pass, among them the
 sustained workload and the `opening` stream at 72.0 GB/s and the latency run
@@ -49,18 +60,27 @@ at both levels, and the mutant check passes at both levels (28 of 30 and 29
 of 30 caught); the four survivors have no catching test yet.
 
 RTL freeze is declared at commit 20912fe. Any later RTL change needs a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. One change has been made since:
+commit d7c41d7 gives each slice's reset copy a module of its own
+(`blu_reset_copy`), because synthesis had merged the four registers into one
+that drove all four slices and missed setup by 128 ps in flat timing (run
+top-11). Function is unchanged: all twelve bench runs pass, and equivalence
+passes at the top.
 
 Every open item stands in `signoff/pending` with its figure and reason. The
 ones that matter most:
 
-- the top's IR drop: its grid over the ROB banks and the slices
-- the slices' reset: one merged register drives all four slices (flat setup
-  -128 ps), and the slices' input registers miss hold by 30.5 ps in flat
-  timing at FF
-- the clock skew over both levels (204 ps at SS against 100 ps), and the
-  reset synchronizer's port skew
-- the top's setup and slew misses, for the top's ECO stage
+- the top's ECO stage: its routing of 6,585 nets had not finished, so the
+  top's setup (-82.1 ps), hold (-25.0 ps), slew and the 19 route violations
+  at the slices' north edge stand
+- the north strip's routing: the denser M6 grid cost 7.5% of M6's tracks and
+  detailed routing detoured nets of the ROB row; the next grid should add the
+  M6 straps over the slices only
+- the top's IR drop (2.58% against its 1.5% share), most of it at the slices,
+  where sign-off feeds each slice's current into the middle of its M5 straps
+- the clock skew over both levels (155.2 ps against 100 ps) and the port skew
+  of the shuffle's register-file outputs (88 ps against 44 ps)
+- the top needs 619.1 ps after a slice output against a 560 ps budget
 - each slice stages four blocks, not two descriptors as the requirements
   describe; this deviation needs the customer's agreement
 - the clock arrival at the L1 and register file, which the port budgets take
@@ -84,23 +104,23 @@ the IR drop, which takes the SRAM power as the specification states it.
 | mutants | sign-off's bars | 28 of 30 (top), 29 of 30 (slice) | sign-off, 20912fe |
 | slice setup slack at SS, 889 ps | at least 0 | +7.6 ps | slice-eco-2, 0d67e17 |
 | slice hold slack at FF | at least 0 | +4.1 ps | slice-eco-2, 0d67e17 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | slice-eco-2, 0d67e17 |
-| top setup slack at SS | at least 0 | -18.7 ps on 27 endpoints (top's own run, slice as views) | signoff-top-1, 9251b5e flow |
-| top hold slack at FF | at least 0 | +0.9 ps (top's own run) | signoff-top-1 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass; open: ir, slack, clocks, electrical | signoff-top-1 |
-| flat timing, both levels | every target | setup -128.0 ps (SS), hold -30.5 ps (FF), insertion 499.3 ps (SS), skew 204.3 ps (SS) | make flat on top-11 and slice-eco-2 |
-| insertion delay, both levels | at most 595 ps | 499.3 ps at SS (flat) | make flat |
-| clock skew, both levels | at most 100 ps | 204.3 ps at SS, 139.9 ps at FF (flat); 377.7 to 471.7 ps over the top's registers without the reset synchronizer, placed | make flat, top-11 |
-| top routing layers | M1 to M7, power M8 and M9 | M2 to M7 signal, supply on M8 and M9, no route violation | top-11 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-eco-2, run again on d7c41d7 |
+| top setup slack at SS | at least 0 | -82.1 ps on 162 endpoints (top's own run, slice as views; before the ECO) | signoff-top-2, top-12, d7c41d7 |
+| top hold slack at FF | at least 0 | -25.0 ps on 225 endpoints (top's own run, before the ECO) | signoff-top-2 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL before the ECO, 21 checks pass; failed: routing, drc, lvs, slack, levels, record; open: ir, clocks, electrical | signoff-top-2 |
+| flat timing, both levels | every target | setup -82.1 ps (SS), hold -21.7 ps (FF), slice inputs 441.3 ps after the mean (560), top needs 619.1 ps after slice outputs (560) | make flat on top-12 (signoff-top-2) and slice-eco-2 |
+| insertion delay, both levels | at most 595 ps | 531.6 ps at SS (flat) | make flat, top-12 |
+| clock skew, both levels | at most 100 ps | 155.2 ps at SS, 127.5 ps at FF (flat) | make flat, top-12 |
+| top routing layers | M1 to M7, power M8 and M9 | M2 to M7 signal, supply on M8 and M9; 19 route violations at the slices' north edge before the ECO | top-12 |
 | slice utilization, routed | 54% | 54.3% | slice-eco-2 |
 | channel between slices | at most 12 um | 11.664 um | top floorplan |
 | die | about 2.5 aspect ratio | 454.032 x 199.26 um (90,470 um2), 2.28 | top floorplan, run top-4 onwards |
 | slice outline | | 91.584 x 116.64 um (10,682 um2) | slice-eco-2 |
 | slice routing layers | M1 to M5 | M2 to M5 signal, supply pins on M5 | slice-eco-2 |
 | SLVT share | at most 28% per level | slice 1.63% (247 of 15,198) | ECO report, slice-eco-2 |
-| static IR drop | 3% (1.5% per level) | slice 0.28%, top 4.15% | slice-eco-2, signoff-top-1 |
+| static IR drop | 3% (1.5% per level) | slice 0.28%, top 2.58% (4.15% in top-11), sum 2.861% | slice-eco-2, signoff-top-2 |
 | scan | full scan, every chain | slice: four chains, all 4,525 flops; top: eight chains through the slices, all 26,301 flops, on the routed netlists | own script, slice-eco-2 and top-11 |
-| cells | 22,000 a slice, 18,000 top (estimates) | 12,215 a slice, 43,473 top | synthesis of slice-10 and top-9 |
+| cells | 22,000 a slice, 18,000 top (estimates) | 12,215 a slice, 43,479 top | synthesis of slice-10 and top-12 |
 
 ## Tools
 
