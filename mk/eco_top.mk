@@ -7,8 +7,11 @@ TOP_ECO_PARASITICS ?= build/signoff/blu_routed/parasitics
 TOP_ECO_SETUP_MARGIN ?= 5
 TOP_ECO_HOLD_MARGIN ?= 4
 TOP_ECO_SLEW_MARGIN ?= 0
+# Nets of more pins than this keep their wires beside the ECO's changes (run top-12's
+# first ECO rerouted 6,585 nets, the scan enable among them, and stopped on DRT-1231).
+TOP_ECO_NEAR_MAX_TERMS ?= 32
 TOP_ECO_MARGINS = ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN)
+	ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_NEAR_MAX_TERMS=$(TOP_ECO_NEAR_MAX_TERMS)
 
 TOP_ECO_ORFS = $(TOP_ORFS) \
 	WORK_HOME=$(CURDIR)/$(TOP_ECO_DIR) \

@@ -297,7 +297,7 @@ without taps, and overflow the global router's total over M2 to M7.
    * - top-12
      - d7c41d7
      - 454.032 x 199.26
-     - GDS with 19 route violations; ECO started
+     - GDS with 19 route violations; ECO stopped (DRT-1231)
      - -82.1 (sign-off)
      - -2.482
      - -25.0 (sign-off)

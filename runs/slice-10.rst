@@ -77,3 +77,8 @@ the mean register arrival from the clock pin at SS is 219.1 ps against
 192.8 ps), both without a driving cell. The view's hold figure of
 ``seg_row[3]`` at FF rose from 65.5 to 89.5 ps and the setup figure of
 ``rst_n`` at SS from 205.4 to 318.2 ps.
+
+The shared ECO script later gained ``ECO_NEAR_MAX_TERMS``, which the top sets
+to keep the wires of large nets beside its changes; the slice leaves it unset,
+and its path through the script is unchanged, though the changed script
+makes ``make`` run the slice's ECO stage again.

@@ -104,3 +104,21 @@ and 4 ps of hold margin then gave::
     ECO start, sign-off parasitics        setup -82.08 ps (TNS -4068.6 ps)   hold -24.95 ps
     ECO repaired, before routing          setup -19.91 ps (TNS -202.7 ps)    hold +4.04 ps
     ECO cells changed: 643, nets rerouted: 6585
+
+Its detailed routing stopped in its second pass, 43 minutes in, with the
+router's error DRT-1231: the scan-enable pin of
+``u_xbar/g_station[1].row_q[0]`` had no access point. The first pass had
+ended with 9,290 violations. The ECO had cleared the wires of every net with
+a pin within half a micron of a changed cell (the guard against the same
+error in the slice's ECO), which with 643 changed cells took in the scan
+enable and other nets of thousands of pins, so 6,585 nets were to be routed
+again. No ECO'd top was written. The next ECO should leave such nets' wires
+in place and route only the changed cells' own nets, and should start from a
+route with fewer detours.
+
+The ECO was started again with nets of more than 32 pins kept out of the
+rerouted set (``TOP_ECO_NEAR_MAX_TERMS``), which keeps the scan enable's
+wires in place. Its repair came out the same (setup -19.91 ps, hold
++4.04 ps, 643 cells), and 6,453 nets were still to be routed again, so the
+guard's half-micron neighbourhood, not the large nets, makes the ECO's
+routing this large.

@@ -169,9 +169,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 # it ripped up and then found no access point for. The nets of every cell
 # within half a micron of a new, resized or moved cell, clock leaves
 # included, are therefore routed afresh.
+# A level can leave nets of more than ECO_NEAR_MAX_TERMS pins (the scan enable,
+# for one) out of this, so that their wires stay where they are.
 set block [ord::get_db_block]
 set halo 500
 set bin 2000
+set near_max_terms [expr {[info exists ::env(ECO_NEAR_MAX_TERMS)] ? $::env(ECO_NEAR_MAX_TERMS) : 1e9}]
 set near {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -198,7 +201,7 @@ foreach name $moved_cells {
         }
         foreach term [$other getITerms] {
           set net [$term getNet]
-          if {$net ne "NULL" && ![$net isSpecial]} {
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getITermCount] <= $near_max_terms} {
             dict set changed [$net getName] 1
           }
         }

@@ -41,8 +41,9 @@ edge, where the denser grid put a strap; the IR drop is 2.58% against the
 top's 1.5% share, and the shuffle's output registers come up to 88 ps after
 the mean. The top's ECO stage, which cuts those strap ends back and repairs
 on sign-off's extraction (setup -19.9 ps and hold +4.0 ps before its
-routing), was still routing at the end of the session, so no ECO'd top has
-been signed off.
+routing), stopped in its second routing pass with the router's error
+DRT-1231 (a scan-enable pin with no access point) while rerouting 6,585
+nets, so no ECO'd top exists and none has been signed off.
 
 Flat timing of both levels now agrees with the top's own run: its worst
 paths are the top's (setup -82.1 ps at SS, hold -21.7 ps at FF). The slices'
@@ -70,9 +71,9 @@ passes at the top.
 Every open item stands in `signoff/pending` with its figure and reason. The
 ones that matter most:
 
-- the top's ECO stage: its routing of 6,585 nets had not finished, so the
-  top's setup (-82.1 ps), hold (-25.0 ps), slew and the 19 route violations
-  at the slices' north edge stand
+- the top's ECO stage: its routing of 6,585 nets stopped with the router's
+  error DRT-1231, so the top's setup (-82.1 ps), hold (-25.0 ps), slew and
+  the 19 route violations at the slices' north edge stand
 - the north strip's routing: the denser M6 grid cost 7.5% of M6's tracks and
   detailed routing detoured nets of the ROB row; the next grid should add the
   M6 straps over the slices only
@@ -140,7 +141,7 @@ judges every level; only its SIGNOFF PASS counts as signed off.
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make slice-route`, `make top-place` and the other stage targets | the flow of each level, stage by stage |
-| `make flat` | flat timing of both levels from their sign-off netlists and SPEF |
+| `make flat` | flat timing of both levels from their sign-off netlists and SPEF (`FLAT_TOP_RUN` and `FLAT_SLICE_RUN` name the sign-off runs to read) |
 | `make own-checks` | flat timing, scan shift, SLVT share, IR sum and the four-state reset simulation |
 | `make signoff` | every level to GDS with the ECO stage of each, `signoff` on each level, then the own checks (hours, outside CI) |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) from the sign-off runs |
