@@ -53,3 +53,9 @@ slices' lane_data into the shuffle at FF), and they agree with the top's own
 run, so the views no longer hide the boundary. The slices' reset paths,
 -128 ps in the flat run of top-11, are gone from the list. Shift mode is
 still not judged (no clock through a gate whose test enable is held at 1).
+
+The scan shift check on this run's netlist (``scripts/scan_shift.py`` on
+``build/signoff/blu_t12r/layout/final.v`` with the slice's signed-off
+netlist) passed: eight chains through all 26,304 scan flops (three more than
+top-11, the reset copies), the longest 3,289 flops, 3,545 shift cycles in
+1,351 s.

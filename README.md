@@ -120,7 +120,7 @@ the IR drop, which takes the SRAM power as the specification states it.
 | slice routing layers | M1 to M5 | M2 to M5 signal, supply pins on M5 | slice-eco-2 |
 | SLVT share | at most 28% per level | slice 1.63% (247 of 15,198) | ECO report, slice-eco-2 |
 | static IR drop | 3% (1.5% per level) | slice 0.28%, top 2.58% (4.15% in top-11), sum 2.861% | slice-eco-2, signoff-top-2 |
-| scan | full scan, every chain | slice: four chains, all 4,525 flops; top: eight chains through the slices, all 26,301 flops, on the routed netlists | own script, slice-eco-2 and top-11 |
+| scan | full scan, every chain | slice: four chains, all 4,525 flops; top: eight chains through the slices, all 26,304 flops, on the routed netlists | own script, slice-eco-2 and top-12 (signoff-top-2) |
 | cells | 22,000 a slice, 18,000 top (estimates) | 12,215 a slice, 43,479 top | synthesis of slice-10 and top-12 |
 
 ## Tools
