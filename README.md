@@ -11,12 +11,12 @@ staging SRAMs in each slice.
 ![The routed top, run top-12: the four slices in a row as their abstracts, the ROB banks and crossbar in the north strip, the shuffle in the south strip](runs/top-12-routed.png)
 
 The routed top level of run top-12 (454.0 x 199.3 um) before its ECO, drawn
-by the same script.
+by `scripts/picture_routed.tcl`.
 
 ![The routed slice after its ECO, run slice-eco-2: staging SRAMs in columns on the west and east edges, rows in from the north, lanes out to the south](runs/slice-10-routed.png)
 
 The routed partition `blu_slice` after its ECO, run slice-eco-2
-(91.6 x 116.6 um), drawn by `scripts/picture_routed.tcl`.
+(91.6 x 116.6 um), drawn by the same script.
 
 The specification is in `doc/spec.rst` (structure, floorplan and clocking)
 and `doc/interface.rst` (everything at the ports). The review of the plan is
