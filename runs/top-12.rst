@@ -122,3 +122,13 @@ wires in place. Its repair came out the same (setup -19.91 ps, hold
 +4.04 ps, 643 cells), and 6,453 nets were still to be routed again, so the
 guard's half-micron neighbourhood, not the large nets, makes the ECO's
 routing this large.
+
+That second ECO stopped in its second routing pass (1,829 violations at 80%
+of it) with the same error on the same pin. The pin's net, ``net9829``, is a
+branch of the scan-enable tree with 52 pins, beside the slices' north edge
+(the flop stands at 198.1, 139.6 um); it was not in the half-micron set but
+in the route's DRC report, as a recheck marker at (196.2, 141.4) um on M2, so
+the ECO had cleared its wires, and the router then found no way onto the
+pin that the flow's route had reached. Clearing whole nets named in the DRC
+report is too broad for nets of many pins; only the shorted nets at the
+slice edge need it. No ECO'd top exists at the end of this record.

@@ -41,9 +41,10 @@ edge, where the denser grid put a strap; the IR drop is 2.58% against the
 top's 1.5% share, and the shuffle's output registers come up to 88 ps after
 the mean. The top's ECO stage, which cuts those strap ends back and repairs
 on sign-off's extraction (setup -19.9 ps and hold +4.0 ps before its
-routing), stopped in its second routing pass with the router's error
-DRT-1231 (a scan-enable pin with no access point) while rerouting 6,585
-nets, so no ECO'd top exists and none has been signed off.
+routing), stopped twice in its second routing pass with the router's error
+DRT-1231 on the same scan-enable pin, whose net it had cleared because the
+route's DRC report named it, so no ECO'd top exists and none has been
+signed off.
 
 Flat timing of both levels now agrees with the top's own run: its worst
 paths are the top's (setup -82.1 ps at SS, hold -21.7 ps at FF). The slices'
@@ -71,9 +72,10 @@ passes at the top.
 Every open item stands in `signoff/pending` with its figure and reason. The
 ones that matter most:
 
-- the top's ECO stage: its routing of 6,585 nets stopped with the router's
-  error DRT-1231, so the top's setup (-82.1 ps), hold (-25.0 ps), slew and
-  the 19 route violations at the slices' north edge stand
+- the top's ECO stage: its routing stopped twice with the router's error
+  DRT-1231 on a scan-enable pin beside the slices, so the top's setup
+  (-82.1 ps), hold (-25.0 ps), slew and the 19 route violations at the
+  slices' north edge stand
 - the north strip's routing: the denser M6 grid cost 7.5% of M6's tracks and
   detailed routing detoured nets of the ROB row; the next grid should add the
   M6 straps over the slices only
