@@ -88,7 +88,7 @@ ir-sum:
 .PHONY: signoff handoff
 signoff:
 	$(MAKE) slice-final
-	$(MAKE) slice-parasitics
+	$(MAKE) slice-views
 	$(MAKE) slice-eco-views
 	$(MAKE) top-final
 	$(MAKE) top-parasitics

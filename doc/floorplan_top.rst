@@ -297,7 +297,7 @@ top, because the two add.
    * - M6
      - horizontal
      - 0.288
-     - 5.4
+     - 10.8 in the strips, 5.4 over the slices
      - crosses the slices' M5 supply pins and joins them
    * - M5
      - vertical
@@ -337,8 +337,15 @@ north strip (setup -82.1 ps at sign-off). And with M6 at 5.4 um a VDD M6
 strap runs just north of the slices, so the strip's VDD M5 straps come down
 to 0.1 um from the slices' north-edge pins, where routing left 19
 violations; the top's ECO stage cuts those strap ends back to their rail via.
-The next grid should keep M6 at 10.8 um in the strips and add M6 straps over
-the slices only, clear of their edges.
+From run top-13 on, M6 is at 10.8 um over the core, as in run top-11, and at
+5.4 um over the slices only, from a macro grid of the slice: a macro grid
+with straps of its own takes the core's straps of that layer off the macro,
+so its twenty pairs lie on the core's positions and halfway between them,
+from 3.08 um inside the slice's south edge to 10.4 um inside its north edge.
+No M6 strap then runs beside the slices' north-edge pins, and the strips
+keep top-11's M6 tracks. The grid was read back from the floorplan database
+of a trial top: 20 M6 pairs over each slice, 320 M5-M6 and 160 M6-M7 via
+arrays a net on one slice.
 
 Status
 ------

@@ -2,7 +2,7 @@ ECO_DIR := build/eco_slice
 ECO_RESULTS := $(ECO_DIR)/results
 ECO_STAMPS := $(ECO_DIR)/stamps
 ECO_INPUT ?= $(SLICE_RESULTS)/6_final.odb
-ECO_PARASITICS ?= build/signoff/blu_slice_routed/parasitics
+ECO_PARASITICS ?= $(SLICE_SIGNOFF_PARASITICS)
 ECO_SCRIPT := flow/lib/eco.tcl
 
 # Repair margins: setup and hold in ps, slew and capacitance in percent of the limit.
@@ -53,12 +53,7 @@ $(ECO_DIR)/eco.done: $(ECO_STAMPS)/ECO.sha
 	@grep "^ECO " $(ECO_DIR)/logs/eco.log
 	touch $@
 
-# PARASITICS OF THE ROUTED SLICE
-# Sign-off's own extraction of the flow's routed slice, which the ECO repairs from.
-.PHONY: slice-parasitics slice-eco-views
-slice-parasitics: build/blu_slice/final.done
-	signoff run signoff/blu_slice.toml -D layout=$(SLICE_RESULTS) --only parasitics \
-		--out build/signoff/blu_slice_routed
+.PHONY: slice-eco-views
 
 # PARASITICS OF THE ECO'D SLICE
 # Sign-off's own extraction of the ECO'd slice, one SPEF a corner, for its views.

@@ -10,10 +10,22 @@ TOP_ECO_SLEW_MARGIN ?= 0
 # Nets of more pins than this keep their wires beside the ECO's changes (run top-12's
 # first ECO rerouted 6,585 nets, the scan enable among them, and stopped on DRT-1231).
 TOP_ECO_NEAR_MAX_TERMS ?= 32
+# Both of run top-12's ECOs rerouted over 6,400 nets, since the nets of every cell within half a
+# micron of a changed cell were cleared, and both stopped on DRT-1231 all the same. The top's ECO
+# clears only the changed cells' own nets, and clears more only where the router names a pin
+# without an access point, and then routes again (flow/lib/eco.tcl).
+TOP_ECO_NEAR_HALO ?= 0
 TOP_ECO_MARGINS = ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_NEAR_MAX_TERMS=$(TOP_ECO_NEAR_MAX_TERMS)
+	ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_NEAR_MAX_TERMS=$(TOP_ECO_NEAR_MAX_TERMS) \
+	ECO_NEAR_HALO=$(TOP_ECO_NEAR_HALO)
 
+# The ECO repairs against the ECO'd slice's views, which sign-off reads, and merges its GDS.
+TOP_ECO_SLICE_VIEWS ?= build/eco_slice/views
 TOP_ECO_ORFS = $(TOP_ORFS) \
+	SLICE_LEF=$(abspath $(TOP_ECO_SLICE_VIEWS))/blu_slice.lef \
+	SLICE_LIB_SLOW=$(abspath $(TOP_ECO_SLICE_VIEWS))/blu_slice_slow.lib \
+	SLICE_LIB_FAST=$(abspath $(TOP_ECO_SLICE_VIEWS))/blu_slice_fast.lib \
+	SLICE_GDS=$(abspath $(TOP_ECO_SLICE_VIEWS))/blu_slice.gds \
 	WORK_HOME=$(CURDIR)/$(TOP_ECO_DIR) \
 	LOG_DIR=$(CURDIR)/$(TOP_ECO_DIR)/logs \
 	OBJECTS_DIR=$(CURDIR)/$(TOP_ECO_DIR)/objects \
@@ -23,7 +35,8 @@ TOP_ECO_ORFS = $(TOP_ORFS) \
 # STAGE INPUTS
 $(TOP_ECO_DIR)/stamps/ECO.sha: FORCE
 	@mkdir -p $(@D)
-	@{ cat flow/lib/eco.tcl flow/blu/eco.tcl flow/blu/names.tcl $(TOP_CONFIG) constraints/blu.sdc $(TOP_LIB_FILES); \
+	@{ cat flow/lib/eco.tcl flow/blu/eco.tcl flow/blu/names.tcl flow/blu/clock_ports.tcl $(TOP_CONFIG) constraints/blu.sdc $(TOP_LIB_FILES) \
+	     $(addprefix $(TOP_ECO_SLICE_VIEWS)/,blu_slice.lef blu_slice_slow.lib blu_slice_fast.lib blu_slice.gds); \
 	   echo "$(TOP_DONT_USE) $(abspath $(TOP_ECO_INPUT)) $(TOP_ECO_MARGINS)"; \
 	   cat $(TOP_ECO_INPUT) $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef | sha256sum; } \
 		| sha256sum > $@.new

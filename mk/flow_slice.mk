@@ -91,15 +91,32 @@ $(SLICE_DIR)/final.done: $(SLICE_DIR)/route.done $(SLICE_STAMPS)/FINAL.sha
 	$(SLICE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	touch $@
 
+# PARASITICS OF THE ROUTED SLICE
+# Sign-off's own extraction of the flow's routed slice, one SPEF a corner. The
+# slice's ECO repairs from it, and the views for the top are written on it.
+SLICE_SIGNOFF_PARASITICS := build/signoff/blu_slice_routed/parasitics
+.PHONY: slice-parasitics
+slice-parasitics: $(SLICE_DIR)/parasitics.done
+$(SLICE_DIR)/parasitics.done: $(SLICE_DIR)/final.done
+	signoff run signoff/blu_slice.toml -D layout=$(SLICE_RESULTS) --only parasitics \
+		--out build/signoff/blu_slice_routed
+	test -s $(SLICE_SIGNOFF_PARASITICS)/SS.spef -a -s $(SLICE_SIGNOFF_PARASITICS)/FF.spef
+	touch $@
+
 # VIEWS FOR THE TOP
 # Each Liberty view is written in a session with one corner loaded, since
-# with both loaded the fast view gets the slow clock-to-output.
+# with both loaded the fast view gets the slow clock-to-output, and each on
+# sign-off's extraction at that corner, since the flow's own extraction gives
+# the slice's clock tree less wire load than sign-off's (run slice-10). The
+# top is built on these views of the routed slice, so that it can start while
+# the slice's ECO runs; the top's ECO and sign-off read the ECO'd slice's.
 slice-views: $(SLICE_DIR)/views.done
-$(SLICE_DIR)/views.done: $(SLICE_DIR)/final.done $(SLICE_STAMPS)/VIEWS.sha
+$(SLICE_DIR)/views.done: $(SLICE_DIR)/final.done $(SLICE_DIR)/parasitics.done $(SLICE_STAMPS)/VIEWS.sha
 	@mkdir -p $(SLICE_VIEWS)
-	for corner in slow fast; do \
-		$(SLICE_ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/blu_slice/views.tcl \
-			RUN_LOG_NAME_STEM=views_$$corner VIEW_STAGE=6_final VIEW_DIR=$(CURDIR)/$(SLICE_VIEWS) || exit 1; \
+	for corner in slow:SS fast:FF; do \
+		$(SLICE_ORFS) run CORNERS=$${corner%%:*} RUN_SCRIPT=$(CURDIR)/flow/blu_slice/views.tcl \
+			RUN_LOG_NAME_STEM=views_$${corner%%:*} VIEW_STAGE=6_final VIEW_DIR=$(CURDIR)/$(SLICE_VIEWS) \
+			VIEW_SPEF=$(CURDIR)/$(SLICE_SIGNOFF_PARASITICS)/$${corner##*:}.spef || exit 1; \
 	done
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/blu_slice.gds
 	touch $@

@@ -6,8 +6,10 @@ TOP_STAMPS := $(TOP_DIR)/stamps
 TOP_CONFIG := flow/blu/config.mk
 
 # SLICE VIEWS
-# The views of the ECO'd slice. CI gives the views of the placed slice instead.
-TOP_SLICE_VIEWS ?= build/eco_slice/views
+# The views of the routed slice, on sign-off's extraction, so that the top can start while the
+# slice's ECO runs; the ECO changes no pin and no port path of the slice (run slice-10). The top's
+# ECO and sign-off read the ECO'd slice's views. CI gives the views of the placed slice instead.
+TOP_SLICE_VIEWS ?= build/blu_slice/views
 TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/blu_slice.lef
 TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS)/blu_slice_slow.lib
 TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/blu_slice_fast.lib
@@ -41,7 +43,7 @@ TOP_SYNTH_INPUTS = $(TOP_RTL_FILES) constraints/blu.sdc $(TOP_SLICE_LEF) $(TOP_S
 TOP_FLOORPLAN_INPUTS = $(TOP_LIB_FILES) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_FAST) \
 	$(addprefix flow/blu/,setup.tcl floorplan.tcl macros.tcl pdn.tcl pins.tcl)
 TOP_PLACE_INPUTS = flow/blu/place.tcl flow/blu/place_repair.tcl
-TOP_CTS_INPUTS = flow/blu/cts.tcl flow/blu/cts_repair.tcl
+TOP_CTS_INPUTS = flow/blu/cts.tcl flow/blu/cts_repair.tcl flow/blu/clock_ports.tcl
 TOP_ROUTE_INPUTS = flow/blu/route.tcl
 TOP_FINAL_INPUTS = flow/blu/final.tcl
 

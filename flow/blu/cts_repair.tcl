@@ -82,6 +82,11 @@ source $::env(BLU_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# PORT REGISTERS
+source [file join [file dirname [info script]] clock_ports.tcl]
+::blu::balance_port_registers 15.0 30.0 44.45
+estimate_parasitics -placement
+
 # LEVELS
 # The slices' flops should see the clock just after the top's registers, so their pins come a
 # window early. Whichever side is early gets buffers next to the clock pin, one at a time.
@@ -137,6 +142,7 @@ foreach inst $::blu::robs {
 }
 
 clock_report_window clk
+::blu::report_port_registers "port registers after" [::blu::port_registers] [mean_clock_arrival clk slow] 44.45
 
 # REPAIR
 repair_timing_helper

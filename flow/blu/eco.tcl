@@ -17,6 +17,11 @@ if {$mean_ps - $sync_ps > 35.0} {
       [expr {double($x) / $units}] [expr {double($y) / $units}]
 }
 
+# PORT REGISTERS
+# The same balance as after the tree (clock_ports.tcl), now on sign-off's extraction.
+source [file join [file dirname [info script]] clock_ports.tcl]
+::blu::balance_port_registers 15.0 30.0 44.45
+
 # STRAP ENDS AT THE SLICES' NORTH EDGE
 # With M6 at 5.4 um (run top-12), a VDD M6 strap runs just north of the slices, and the strip's
 # VDD M5 straps came down to it, ending 0.1 um from the slices' pins on their north edge. The
@@ -90,11 +95,24 @@ foreach net_name {VDD VSS} {
 utl::info FLW 421 "$trimmed supply M5 strap ends cut back from the slices' north edge"
 
 if {[info exists ::env(ECO_ROUTE_DRC)] && [file exists $::env(ECO_ROUTE_DRC)]} {
+  # Only the nets of real violations, and of at most ECO_NEAR_MAX_TERMS pins, are cleared: run
+  # top-12's ECO cleared a 52-pin scan-enable branch that a recheck marker named, and the router
+  # then found no access point on one of its pins (DRT-1231).
   set report [open $::env(ECO_ROUTE_DRC)]
   set names {}
-  foreach name [regexp -all -inline {net:(\S+)} [read $report]] {
-    if {![string match net:* $name] && $name ni {VDD VSS}} {
-      dict set names $name 1
+  set type {}
+  set max_terms [expr {[info exists ::env(ECO_NEAR_MAX_TERMS)] ? $::env(ECO_NEAR_MAX_TERMS) : 1e9}]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {violation type:\s*(\S+)} $line -> type]} {
+      continue
+    }
+    if {![regexp {^\s*srcs:} $line] || $type eq "Recheck"} {
+      continue
+    }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni {VDD VSS}} {
+        dict set names $name 1
+      }
     }
   }
   close $report
@@ -106,6 +124,10 @@ if {[info exists ::env(ECO_ROUTE_DRC)] && [file exists $::env(ECO_ROUTE_DRC)]} {
     }
     if {$net eq "NULL"} {
       utl::error FLW 422 "net $name of the route's DRC report is not in the design"
+    }
+    if {[$net getITermCount] > $max_terms} {
+      utl::info FLW 424 "net $name of the route's DRC report has [$net getITermCount] pins and keeps its wires"
+      continue
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {

@@ -10,13 +10,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Sign-off's IR check on run top-11 gave 4.2% at the slices and the ROB banks with M6 at 10.8 um
 # and M8 and M9 at 21.6 um: each slice strap fed its current through one small M5-M6 via, and each
 # ROB bank's current ran some 10 um along M7 to the next M8 strap. M8 and M9 carry no signal, so
-# they are now twice as dense, M6 is twice as dense, and the slice vias are arrays of cuts. Regridding
-# run top-11's routed database this way gave 2.6% in sign-off's IR check (against 4.2% as built).
+# they are now twice as dense, and the slice vias are arrays of cuts. Run top-12 also had M6 at
+# 5.4 um over the whole core (2.6% in sign-off's IR check), but that took 7.5% of M6's tracks in
+# the strips, where the ROB row's nets then detoured (setup -82 ps at sign-off), and put a VDD M6
+# strap just north of the slices' pin edge (19 route violations). M6 is therefore at 10.8 um
+# over the core, as in run top-11, and at 5.4 um over the slices only, clear of their north edge
+# (see the slices' grid below).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.2
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 3.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 4.0
@@ -29,9 +33,16 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SLICES
-# The slice grid ends in M5 straps, which the top's M6 straps cross, each crossing with an
-# array of cuts.
+# The slice grid ends in M5 straps, which M6 straps of the top cross, each crossing with an
+# array of cuts. A macro grid with straps of its own takes the core's straps of that layer off
+# the macro, so over each slice M6 comes from this grid alone: pairs at 5.4 um, on the core's
+# positions and halfway between them (the core's pairs are centred at y = 3.08 + 10.8 k um),
+# from y = 24.68 um, 3.08 um inside the slice's south edge, to 127.28 um, the twentieth pair,
+# which ends 10.4 um inside its north edge, whose pins stay clear of supply wires.
 power_macro_grid blu_slice M5 M6 0 {0.078 0.078}
+add_pdn_stripe -grid macro_blu_slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
+    -offset [expr {$::blu::core_y0 + 2.0 + 2 * 10.8 - $::blu::slice_y}] -number_of_straps 20
+add_pdn_connect -grid macro_blu_slice -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # ROB
 # The register file takes its supply on M4 rails. It is narrower than the M5 pitch of the top,

@@ -171,8 +171,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 # included, are therefore routed afresh.
 # A level can leave nets of more than ECO_NEAR_MAX_TERMS pins (the scan enable,
 # for one) out of this, so that their wires stay where they are.
+# ECO_NEAR_HALO sets that distance in nm (500 by default).
 set block [ord::get_db_block]
-set halo 500
+set halo [expr {[info exists ::env(ECO_NEAR_HALO)] ? $::env(ECO_NEAR_HALO) : 500}]
 set bin 2000
 set near_max_terms [expr {[info exists ::env(ECO_NEAR_MAX_TERMS)] ? $::env(ECO_NEAR_MAX_TERMS) : 1e9}]
 set near {}
@@ -182,14 +183,15 @@ foreach inst [$block getInsts] {
     dict lappend near [expr {[$box yMin] / 270}],$x $inst
   }
 }
-foreach name $moved_cells {
+proc eco_clear_near {name halo bin near near_max_terms changed_var} {
+  upvar 1 $changed_var changed
+  set block [ord::get_db_block]
   set box [[$block findInst $name] getBBox]
   set xmin [expr {[$box xMin] - $halo}]
   set xmax [expr {[$box xMax] + $halo}]
   set ymin [expr {[$box yMin] - $halo}]
   set ymax [expr {[$box yMax] + $halo}]
-  set row [expr {[$box yMin] / 270}]
-  for {set r [expr {$row - 2}]} {$r <= $row + 2} {incr r} {
+  for {set r [expr {($ymin - 270) / 270}]} {$r <= $ymax / 270} {incr r} {
     for {set x [expr {$xmin / $bin}]} {$x <= $xmax / $bin} {incr x} {
       if {![dict exists $near $r,$x]} {
         continue
@@ -209,6 +211,11 @@ foreach name $moved_cells {
     }
   }
 }
+if {$halo > 0} {
+  foreach name $moved_cells {
+    eco_clear_near $name $halo $bin $near $near_max_terms changed
+  }
+}
 
 foreach name [dict keys $changed] {
   set wire [[$block findNet $name] getWire]
@@ -221,12 +228,65 @@ report_eco_timing "repaired, before routing"
 
 # ROUTING
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# The router can stop with DRT-1231, a pin without an access point, on a net
+# beside the changes. The net of each pin that its error names then loses its
+# wires, with the nets of every cell within a micron of that pin's cell, and
+# routing starts again, at most three times.
+proc eco_detailed_route {} {
+  for {set try 1} {1} {incr try} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} error]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {$error ne "DRT-1231" || $try >= 3} {
+      error "ECO routing stopped with $error"
+    }
+    set block [ord::get_db_block]
+    set pins {}
+    foreach line [split $text "\n"] {
+      if {![string match {*DRT-1231*} $line]} {
+        continue
+      }
+      foreach token [split $line " ()"] {
+        set slash [string last / $token]
+        if {$slash < 1} {
+          continue
+        }
+        set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
+        if {$inst ne "NULL" && [$inst findITerm [string range $token [expr {$slash + 1}] end]] ne "NULL"} {
+          lappend pins $token
+        }
+      }
+    }
+    if {![llength $pins]} {
+      error "ECO routing stopped with DRT-1231 on no pin of the design"
+    }
+    set cleared {}
+    foreach pin $pins {
+      set slash [string last / $pin]
+      set name [string range $pin 0 [expr {$slash - 1}]]
+      dict set cleared [[[[$block findInst $name] findITerm [string range $pin [expr {$slash + 1}] end]] getNet] getName] 1
+      eco_clear_near $name 1000 2000 $::eco_near 1e9 cleared
+    }
+    foreach net_name [dict keys $cleared] {
+      set wire [[$block findNet $net_name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "ECO routing stopped with DRT-1231 on [join $pins {, }]; [dict size $cleared] nets cleared, try [expr {$try + 1}]"
+  }
+}
+set ::eco_near $near
+eco_detailed_route
 
 # Rerouted nets can break the antenna rule again.
 if {[check_antennas]} {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  eco_detailed_route
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 

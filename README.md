@@ -147,7 +147,8 @@ judges every level; only its SIGNOFF PASS counts as signed off.
 | `make own-checks` | flat timing, scan shift, SLVT share, IR sum and the four-state reset simulation |
 | `make signoff` | every level to GDS with the ECO stage of each, `signoff` on each level, then the own checks (hours, outside CI) |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) from the sign-off runs |
-| `make slice-parasitics`, `make slice-eco`, `make slice-eco-views` | sign-off's extraction of the routed slice, the ECO stage on it, and the ECO'd slice's views for the top |
+| `make slice-parasitics`, `make slice-views` | sign-off's extraction of the routed slice, and the routed slice's views on it (one corner a session), which the top is built on while the slice's ECO runs |
+| `make slice-eco`, `make slice-eco-views` | the slice's ECO stage on that extraction, and the ECO'd slice's views, which the top's ECO and sign-off read |
 | `make top-parasitics`, `make top-eco` | the same for the top |
 | `make scan-shift`, `make scan-shift-self-test` | the scan shift of both levels, and its failure on two bad netlists |
 
