@@ -304,3 +304,13 @@ without taps, and overflow the global router's total over M2 to M7.
      - 0
      - 19
      - not kept
+   * - top-13
+     - d7c41d7
+     - 454.032 x 199.26
+     - global route; detailed route started, not ended at the record
+     - +0.1 (global route)
+     - 0
+     - +12 margin met
+     - 0
+     - not run
+     - 7,349

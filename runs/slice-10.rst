@@ -82,3 +82,26 @@ The shared ECO script later gained ``ECO_NEAR_MAX_TERMS``, which the top sets
 to keep the wires of large nets beside its changes; the slice leaves it unset,
 and its path through the script is unchanged, though the changed script
 makes ``make`` run the slice's ECO stage again.
+
+Rebuilt on a replaced machine
+-----------------------------
+
+The machine was replaced, with its build folder, and the slice was built
+again from an empty folder on commit ffbb3dd: ``make slice-final`` at eight
+threads, ``make slice-views`` (sign-off's extraction of the routed slice and
+its views, one corner a session) and ``make slice-eco``, then the whole
+sign-off run with ``-j 3``. Synthesis, the tree (4,525 registers, 236.9 to
+284.8 ps at SS, mean 250.9 ps) and the ECO (setup -2.17 ps to +9.17 ps before
+routing and +7.64 ps after, three cells changed, 89 nets rerouted, 247 SLVT
+cells of 15,198) came out as above. The ECO's routing printed eight passes,
+the last with no violation. Sign-off gave the figures of slice-eco-2 again,
+and its record check against ``runs/signoff.csv`` passed::
+
+    figures: ... synth_cells=12215 die_area_um2=10682 core_area_um2=10484 cell_area_um2=2839.4 wire_length_um=1.3933e+05 power_mw=30.539 period_ns=0.889 setup_slack_ns=0.007643 hold_slack_ns=0.004138 timed_endpoints=19026 ...
+    SIGNOFF PASS blu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+This machine is slower than the one of run slice-10: detailed routing took
+1 h 53 min (12 CPU hours) and the ECO stage 1 h 50 min, against about 50
+minutes each there. The ECO script had gained the neighbourhood setting and
+the DRT-1231 retry in between; the slice keeps the neighbourhood of 500 nm,
+and its routing did not stop.

@@ -4,8 +4,9 @@
 # outputs up to 60 ps after the mean (88 ps on sign-off's extraction), and 469 of 1,260 port
 # registers were over the limit. Each clock group (the leaf buffer or gate that drives a register's
 # clock pin) whose port registers come, on average, more than `late` ps after the mean hangs one
-# level up the tree, about 35 ps earlier; each whose port registers come more than `early` ps
-# before the mean gets a buffer in front. The reset synchronizer keeps its own place.
+# level up the tree, about 35 ps earlier, if it is a buffer (a clock gate moved up would give its
+# enable that much less time); each whose port registers come more than `early` ps before the mean
+# gets a buffer in front. The reset synchronizer keeps its own place.
 # Needs the SDC read with a built tree, propagated clocks and parasitics (estimated or read).
 
 proc ::blu::port_registers {} {
@@ -104,6 +105,12 @@ proc ::blu::balance_port_registers {late early limit} {
             continue
         }
         if {$offset > $late} {
+            # A clock gate hung earlier would leave its enable that much less time: the station
+            # gate's enables, behind the slices' lane_valid, missed setup by 75 ps after the tree
+            # once their gates hung a level up. Only buffer groups move.
+            if {![string match BUF* [[$group getMaster] getName]]} {
+                continue
+            }
             set driver [scan_net_driver [$input getNet]]
             if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
                 continue

@@ -1,0 +1,102 @@
+top-13: M6 over the slices only, port registers on the tree
+==========================================================
+
+RTL of commit d7c41d7 (unchanged), flow of commit ffbb3dd and the change to
+``flow/blu/clock_ports.tcl`` described below, outline 454.032 x 199.26 um.
+Built in ``build/`` on a replaced machine from an empty folder:
+``make top-grt`` at eight threads, on the views of the routed slice of run
+slice-10 written from sign-off's extraction (``make slice-views``), while the
+slice's ECO ran beside it at six threads. Two changes against run top-12,
+each from a finding on top-12 (run signoff-top-2):
+
+- the grid: M6 at 10.8 um over the core, as in run top-11, and at 5.4 um over
+  the slices only, from a macro grid of the slice, clear of their north edge
+  (``doc/floorplan_top.rst``, Power grid). Top-12 had M6 at 5.4 um
+  everywhere, which cost the strips 7.5% of M6's tracks (ROB-row detours,
+  setup -82.1 ps at sign-off) and put a VDD strap beside the slices'
+  north-edge pins (19 route violations);
+- the tree: after the tree is built, each clock group whose port registers
+  come more than 15 ps after the mean hangs a level up, and each whose port
+  registers come more than 30 ps early gets a buffer in front
+  (``flow/blu/clock_ports.tcl``), since sign-off's port skew check found 469
+  of 1,260 port registers over 44.45 ps in top-12.
+
+Synthesis gave 22,361.6 um2 of cells at the top, as in top-12. Placement with
+its repair reached -3.1 ps of setup (top-12: -3.2 ps).
+
+The tree stage, first try
+-------------------------
+
+The first try of the tree stage let clock gates move up as well. It hung 11
+groups up and put 8 behind a buffer, and repair after the tree stood at
+-75.3 ps with 1,518 endpoints missing after 590 of its passes, worst on the
+shuffle's station-gate enables (``u_shuf/u_station_gate/u_icg_split13/ENA``):
+a gate that hangs a level up sees the clock about 35 ps earlier, and its
+enable, behind the slices' ``lane_valid``, has that much less time. The stage
+was stopped there, and only buffer groups now move. The figures below are
+from the second try.
+
+The tree stage
+--------------
+
+::
+
+    [INFO FLW-0406] 87 clock gates split into 574 more copies of at most 16 registers within 30 um
+    [INFO FLW-0412] 21 enable trees of 247 buffers in front of split clock gates
+    [INFO FLW-0430] port registers before: 1323 port registers at 362.0 to 429.5 ps, mean of all registers 396.6 ps, 0 over 44.5 ps
+    [INFO FLW-0431] 3 clock groups of port registers hang one level up, 8 got a buffer in front
+    blu: u_slice0 clock pin at 171.6 ps, top registers at 403.2 ps, slice window 251 ps
+    [INFO FLW-0405] clock clk at slow: 8206 registers, 383.7 to 436.8 ps, mean 403.2 ps
+    [INFO FLW-0405] clock clk at fast: 8206 registers, 230.1 to 273.5 ps, mean 244.7 ps
+    [INFO FLW-0430] port registers after: 1323 port registers at 372.4 to 435.3 ps, mean of all registers 403.2 ps, 0 over 44.5 ps
+
+The registers now span 53.1 ps at SS on the flow's placement estimate
+(top-12: 96.8 ps, 371.0 to 467.8). The ROB banks' clock pins came at 434.6
+to 448.5 ps. On these estimates no port register was over the limit before
+the step either; on top-12 sign-off's extraction put the shuffle's
+register-file outputs some 20 ps later than the flow's estimate did, which
+is why groups more than 15 ps late move. Whether that holds on the routed
+top is not known yet.
+
+Repair after the tree started at -405.0 ps on 1,497 endpoints and left
+-45.4 ps on 45, worst on the station-gate enables behind ``lane_valid``
+(top-12: -40.1 ps on 19); it added 7,751 hold buffers (top-12: 8,823).
+
+Global route
+------------
+
+Global routing needed 12 extra passes (top-12: 19) and ended without
+overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1225794        208260           16.99%             0 /  0 /  0
+    M3             1620870        220770           13.62%             0 /  0 /  0
+    M4             1237361        196238           15.86%             0 /  0 /  0
+    M5             1224789         55082            4.50%             0 /  0 /  0
+    M6             1157144        126046           10.89%             0 /  0 /  0
+    M7             1485252          8461            0.57%             0 /  0 /  0
+
+M6 has 1,157,144 tracks (top-12: 1,093,844; top-11: 1,182,752). The repair at
+global route started at -246.1 ps on 1,370 endpoints (the ROB's merge mask
+and output bytes; top-12: -184.7 ps on 1,304) and ended at +0.15 ps with no
+endpoint missing; hold repair there added 256 buffers. The flow's own
+report at the end of the stage reads -22.6 ps, which the stage's repair did
+not see. A timing session on the global-route database, with the SDC read
+before the global-route parasitics, gave -27.4 ps on ``u_track/line_rot``
+from ``l1_ret_tag`` and 11.8 ps of hold; in that session the input delay's
+reference register was picked on other parasitics, so this figure is not a
+finding. The port registers there came at 371.7 to 441.1 ps against a mean
+of 408.3 ps, none over 44.45 ps. The top has 54,204 cells (7,348.8 um2
+without taps), 7,927 of them hold buffers.
+
+Stage times on this machine: placement 27 minutes for global placement, the
+tree stage 28 minutes, global routing with its repair 53 minutes.
+
+Detailed routing
+----------------
+
+``make top-final TOP_CORES=12`` started at 14:47. On this machine the
+slice's detailed routing took 1 h 53 min at eight threads (12 CPU hours),
+so the top's is expected to take about three hours; it had not ended when
+this record was written, and no routed top-13 exists yet. Neither the top's
+ECO nor its sign-off has run on top-13.

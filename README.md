@@ -29,7 +29,22 @@ Every run that decided something has a record in `runs/`.
 The design is **not signed off** as a whole. The partition `blu_slice` is
 signed off: its whole `signoff` run on the ECO'd layout of run slice-eco-2
 ends in SIGNOFF PASS (28 checks, setup +7.6 ps and hold +4.1 ps at the slice
-alone), run again on the current RTL. The top level of run top-12 is routed
+alone), run again on the current RTL, and again after the slice was built
+from an empty build folder on a replaced machine, with the same figures
+(run slice-10, Rebuilt on a replaced machine).
+
+The top's next build, run top-13, has M6 at 10.8 um in the strips and at
+5.4 um over the slices only, and a step after the tree that moves the clock
+groups of late and early port registers. It reached global route without
+overflow (12 extra passes against top-12's 19, 5.8% more M6 tracks than
+top-12) with setup met there (+0.1 ps), the registers within 383.7 to
+436.8 ps at SS on the flow's estimate (top-12: 371.0 to 467.8 ps) and 7,751
+hold buffers after the tree (top-12: 8,823). Its detailed routing had not
+ended when this status was written (on this machine the slice's alone took
+1 h 53 min), so top-13 has no routed database, ECO or sign-off run yet, and
+the figures below for the top are still those of run top-12.
+
+The top level of run top-12 is routed
 to GDS on that slice, with a register of its own for each slice's reset, the
 slice views written from sign-off's extraction and a denser grid. Its whole
 `signoff` run before its ECO (run signoff-top-2) ends in SIGNOFF FAIL: 21
@@ -72,13 +87,18 @@ passes at the top.
 Every open item stands in `signoff/pending` with its figure and reason. The
 ones that matter most:
 
-- the top's ECO stage: its routing stopped twice with the router's error
-  DRT-1231 on a scan-enable pin beside the slices, so the top's setup
+- the top's ECO stage: its routing stopped twice on top-12 with the router's
+  error DRT-1231 on a scan-enable pin beside the slices, so the top's setup
   (-82.1 ps), hold (-25.0 ps), slew and the 19 route violations at the
-  slices' north edge stand
-- the north strip's routing: the denser M6 grid cost 7.5% of M6's tracks and
-  detailed routing detoured nets of the ROB row; the next grid should add the
-  M6 straps over the slices only
+  slices' north edge stand; the stage now reroutes only the changed cells'
+  nets and the real violations' nets, and routes again where the router
+  names a pin without access, but it has not run since
+- the north strip's routing: the denser M6 grid of top-12 cost 7.5% of M6's
+  tracks and detailed routing detoured nets of the ROB row; run top-13 has
+  the M6 straps at 5.4 um over the slices only and is not routed yet
+- the shuffle's station-gate enables, behind the slices' `lane_valid`, miss
+  setup by 45.4 ps after the tree in top-13 (40.1 ps in top-12), which the
+  later repair at global route closed
 - the top's IR drop (2.58% against its 1.5% share), most of it at the slices,
   where sign-off feeds each slice's current into the middle of its M5 straps
 - the clock skew over both levels (155.2 ps against 100 ps) and the port skew
@@ -107,7 +127,7 @@ the IR drop, which takes the SRAM power as the specification states it.
 | mutants | sign-off's bars | 28 of 30 (top), 29 of 30 (slice) | sign-off, 20912fe |
 | slice setup slack at SS, 889 ps | at least 0 | +7.6 ps | slice-eco-2, 0d67e17 |
 | slice hold slack at FF | at least 0 | +4.1 ps | slice-eco-2, 0d67e17 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-eco-2, run again on d7c41d7 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-eco-2, run again on d7c41d7, and rebuilt from an empty build folder on ffbb3dd |
 | top setup slack at SS | at least 0 | -82.1 ps on 162 endpoints (top's own run, slice as views; before the ECO) | signoff-top-2, top-12, d7c41d7 |
 | top hold slack at FF | at least 0 | -25.0 ps on 225 endpoints (top's own run, before the ECO) | signoff-top-2 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL before the ECO, 21 checks pass; failed: routing, drc, lvs, slack, levels, record; open: ir, clocks, electrical | signoff-top-2 |
@@ -115,6 +135,7 @@ the IR drop, which takes the SRAM power as the specification states it.
 | insertion delay, both levels | at most 595 ps | 531.6 ps at SS (flat) | make flat, top-12 |
 | clock skew, both levels | at most 100 ps | 155.2 ps at SS, 127.5 ps at FF (flat) | make flat, top-12 |
 | top routing layers | M1 to M7, power M8 and M9 | M2 to M7 signal, supply on M8 and M9; 19 route violations at the slices' north edge before the ECO | top-12 |
+| top global route | no overflow | no overflow, setup +0.1 ps after its repair, M6 10.9% used | top-13, ffbb3dd (detailed route not ended) |
 | slice utilization, routed | 54% | 54.3% | slice-eco-2 |
 | channel between slices | at most 12 um | 11.664 um | top floorplan |
 | die | about 2.5 aspect ratio | 454.032 x 199.26 um (90,470 um2), 2.28 | top floorplan, run top-4 onwards |
