@@ -307,10 +307,10 @@ without taps, and overflow the global router's total over M2 to M7.
    * - top-13
      - d7c41d7
      - 454.032 x 199.26
-     - global route; detailed route started, not ended at the record
-     - +0.1 (global route)
+     - GDS, no route violation; sign-off before the ECO (signoff-top-3)
+     - -11.5 (sign-off)
+     - -0.090
+     - met (sign-off)
      - 0
-     - +12 margin met
      - 0
-     - not run
-     - 7,349
+     - 7,349 (global route)

@@ -95,8 +95,48 @@ tree stage 28 minutes, global routing with its repair 53 minutes.
 Detailed routing
 ----------------
 
-``make top-final TOP_CORES=12`` started at 14:47. On this machine the
-slice's detailed routing took 1 h 53 min at eight threads (12 CPU hours),
-so the top's is expected to take about three hours; it had not ended when
-this record was written, and no routed top-13 exists yet. Neither the top's
-ECO nor its sign-off has run on top-13.
+``make top-final TOP_CORES=12`` routed the top in 1 h 14 min, with no
+violation left after six passes (top-12: all 64 passes, 19 left at the
+slices' north edge)::
+
+    violations after each pass: 18947 3047 2200 143 2 0
+    Total wire length = 473492 um
+
+and streamed the GDS. There is no supply wire beside the slices' north-edge
+pins any more.
+
+.. image:: top-13-routed.png
+
+The routed top-13, drawn by ``scripts/picture_routed.tcl``.
+
+Sign-off on the routed top, before its ECO
+------------------------------------------
+
+``signoff run signoff/blu.toml -j 13 -D layout=build/blu/results/asap7/blu/base
+-D slice_views=build/blu_slice/views --out build/signoff/blu_t13r`` (run
+signoff-top-3), with the views of the routed slice that the top was built on
+(the ECO'd slice changes no port path), gave::
+
+    fail setup/func/SS: -0.011452 ns (at least 0), u_track/line_rot[0]$_DFF_P_/QN to u_rob/g_out[2].byte_q[6]$_DFF_P_/D; 17 of 19020 endpoints miss, by 0.0895 ns in all
+    fail slew/func/SS: 32 pins over; worst u_xbar/_8917_/Y 0.4403 ns (at most 0.32), u_xbar/_8888_/Y 0.4295 ns (at most 0.32)
+    fail drop/VDD: 2.6513 % (at most 1.5), 18.6 mV at u_rob/g_ram[2].u_ram/u_macro (194.26, 175.92)
+    fail drop/VSS: 2.1774 % (at most 1.5), 15.2 mV at u_rob/g_ram[2].u_ram/u_macro (194.26, 175.92)
+
+Hold at FF (+5.1 ps), routing, LVS, DRC (184 windows, 39 minutes) and the
+port skew now pass, and their rows of ``signoff/pending`` (from top-12)
+failed the run as rows under which nothing fails; they are removed. Two
+more checks failed: levels, since no run of the slice's own has judged the
+slice GDS that this top was built on (the routed slice before its ECO; the
+ECO'd slice is the signed-off one), and record, since the power figure reads
+91.8 mW against the 213.88 mW recorded from top-11's run; the cause of that
+difference was not looked into. The verdict::
+
+    figures: ... synth_cells=43479 die_area_um2=90470 core_area_um2=89064 cell_area_um2=7349.2 wire_length_um=4.7349e+05 power_mw=91.789 period_ns=0.889 setup_slack_ns=-0.011452 hold_slack_ns=0.00509 timed_endpoints=39230 ...
+    SIGNOFF FAIL blu (not signed off): 21 passed; failed: routing, drc, lvs, slack, clocks, levels, record; open: ir, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+(routing, drc, lvs and clocks failed only on their removed rows.) Setup is 70 ps better than top-12's and misses on
+17 endpoints of the ROB's output bytes, and the slew misses are on 32 pins
+of the crossbar. The IR drop's worst point moved from the slices to ROB
+bank 2, in the north strip, where M6 is at 10.8 um again (VDD 2.65% against
+2.55% in top-12, VSS 2.18% against 2.58%); sign-off's current report was not
+read for this run, so the path of the bank's current is not known.

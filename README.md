@@ -8,9 +8,9 @@ in ASAP7 at 1.125 GHz (889 ps) as one top level, `blu`, with four copies of
 one hardened partition, `blu_slice`, eight ROB SRAMs at the top and four
 staging SRAMs in each slice.
 
-![The routed top, run top-12: the four slices in a row as their abstracts, the ROB banks and crossbar in the north strip, the shuffle in the south strip](runs/top-12-routed.png)
+![The routed top, run top-13: the four slices in a row as their abstracts, the ROB banks and crossbar in the north strip, the shuffle in the south strip](runs/top-13-routed.png)
 
-The routed top level of run top-12 (454.0 x 199.3 um) before its ECO, drawn
+The routed top level of run top-13 (454.0 x 199.3 um) before its ECO, drawn
 by `scripts/picture_routed.tcl`.
 
 ![The routed slice after its ECO, run slice-eco-2: staging SRAMs in columns on the west and east edges, rows in from the north, lanes out to the south](runs/slice-10-routed.png)
@@ -33,16 +33,19 @@ alone), run again on the current RTL, and again after the slice was built
 from an empty build folder on a replaced machine, with the same figures
 (run slice-10, Rebuilt on a replaced machine).
 
-The top's next build, run top-13, has M6 at 10.8 um in the strips and at
+The top's newest build, run top-13, has M6 at 10.8 um in the strips and at
 5.4 um over the slices only, and a step after the tree that moves the clock
-groups of late and early port registers. It reached global route without
-overflow (12 extra passes against top-12's 19, 5.8% more M6 tracks than
-top-12) with setup met there (+0.1 ps), the registers within 383.7 to
-436.8 ps at SS on the flow's estimate (top-12: 371.0 to 467.8 ps) and 7,751
-hold buffers after the tree (top-12: 8,823). Its detailed routing had not
-ended when this status was written (on this machine the slice's alone took
-1 h 53 min), so top-13 has no routed database, ECO or sign-off run yet, and
-the figures below for the top are still those of run top-12.
+groups of late and early port registers. It routed with no violation left
+after six passes (top-12: 19 left after 64), and its sign-off run before
+its ECO (run signoff-top-3, on the views of the routed slice it was built
+on) passes hold, routing, LVS, DRC and the port skew, which failed on top-12. It
+misses setup by 11.5 ps at SS on 17 endpoints of the ROB's output bytes
+(top-12: 82.1 ps on 162), the slew limit on 32 crossbar pins (top-12: 56),
+and the IR share: 2.65% (VDD) and 2.18% (VSS) against 1.5%, now worst at a
+ROB bank in the north strip. The top's ECO, which repairs on sign-off's
+extraction, has not run on top-13, and flat timing, the two-level clock
+checks and the scan shift have not run on it yet. The paragraphs below
+describe top-12, the build before.
 
 The top level of run top-12 is routed
 to GDS on that slice, with a register of its own for each slice's reset, the
@@ -93,9 +96,9 @@ ones that matter most:
   slices' north edge stand; the stage now reroutes only the changed cells'
   nets and the real violations' nets, and routes again where the router
   names a pin without access, but it has not run since
-- the north strip's routing: the denser M6 grid of top-12 cost 7.5% of M6's
-  tracks and detailed routing detoured nets of the ROB row; run top-13 has
-  the M6 straps at 5.4 um over the slices only and is not routed yet
+- the top's setup (-11.5 ps on 17 endpoints) and slew (32 pins) on run
+  top-13 before its ECO, and its IR drop (2.65%, at a ROB bank), which the
+  ECO stage and the grid in the north strip are to address
 - the shuffle's station-gate enables, behind the slices' `lane_valid`, miss
   setup by 45.4 ps after the tree in top-13 (40.1 ps in top-12), which the
   later repair at global route closed
@@ -131,11 +134,12 @@ the IR drop, which takes the SRAM power as the specification states it.
 | top setup slack at SS | at least 0 | -82.1 ps on 162 endpoints (top's own run, slice as views; before the ECO) | signoff-top-2, top-12, d7c41d7 |
 | top hold slack at FF | at least 0 | -25.0 ps on 225 endpoints (top's own run, before the ECO) | signoff-top-2 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL before the ECO, 21 checks pass; failed: routing, drc, lvs, slack, levels, record; open: ir, clocks, electrical | signoff-top-2 |
+| top sign-off, top-13 | SIGNOFF PASS | before the ECO: setup -11.5 ps on 17 endpoints, slew 32 pins, IR 2.65% / 2.18%; hold (+5.1 ps), routing, LVS, DRC, port skew pass | signoff-top-3, top-13, 7384607 |
 | flat timing, both levels | every target | setup -82.1 ps (SS), hold -21.7 ps (FF), slice inputs 441.3 ps after the mean (560), top needs 619.1 ps after slice outputs (560) | make flat on top-12 (signoff-top-2) and slice-eco-2 |
 | insertion delay, both levels | at most 595 ps | 531.6 ps at SS (flat) | make flat, top-12 |
 | clock skew, both levels | at most 100 ps | 155.2 ps at SS, 127.5 ps at FF (flat) | make flat, top-12 |
 | top routing layers | M1 to M7, power M8 and M9 | M2 to M7 signal, supply on M8 and M9; 19 route violations at the slices' north edge before the ECO | top-12 |
-| top global route | no overflow | no overflow, setup +0.1 ps after its repair, M6 10.9% used | top-13, ffbb3dd (detailed route not ended) |
+| top global route | no overflow | no overflow, setup +0.1 ps after its repair, M6 10.9% used; detailed route with no violation after six passes | top-13, ffbb3dd |
 | slice utilization, routed | 54% | 54.3% | slice-eco-2 |
 | channel between slices | at most 12 um | 11.664 um | top floorplan |
 | die | about 2.5 aspect ratio | 454.032 x 199.26 um (90,470 um2), 2.28 | top floorplan, run top-4 onwards |
