@@ -140,3 +140,27 @@ of the crossbar. The IR drop's worst point moved from the slices to ROB
 bank 2, in the north strip, where M6 is at 10.8 um again (VDD 2.65% against
 2.55% in top-12, VSS 2.18% against 2.58%); sign-off's current report was not
 read for this run, so the path of the bank's current is not known.
+
+Flat timing
+-----------
+
+``make flat FLAT_TOP_RUN=build/signoff/blu_t13r
+FLAT_SLICE_RUN=build/signoff/blu_slice`` (the signed-off slice's netlist and
+SPEF in each copy) gave, in functional mode::
+
+    FIGURE flat_setup_slack_ps_func_slow -11.5
+    FIGURE flat_hold_slack_ps_func_slow 19.4
+    FIGURE flat_hold_slack_ps_func_fast 4.1
+    FIGURE flat_insertion_max_ps_func_slow 473.8
+    FIGURE flat_skew_ps_func_slow 92.7
+    FIGURE flat_skew_ps_func_fast 67.5
+    FIGURE flat_slice_input_arrival_ps_slow 433.3
+    FIGURE flat_slice_output_need_ps_slow 640.9
+    FLAT FAIL func slow: setup slack -11.451728500162414 ps; slice output need 640.8860504037136 ps over 560.0
+    FLAT PASS func fast
+
+The clock skew over both levels is now within 100 ps at both corners
+(top-12: 155.2 ps at SS), the worst setup path is the top's own, as in its
+sign-off run, and the top's need after a slice output grew from 619.1 to
+640.9 ps against the 560 ps budget. Shift mode is still not judged (skew
+Inf: OpenSTA passes no clock through a gate whose SE is held at 1).

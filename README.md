@@ -43,8 +43,11 @@ misses setup by 11.5 ps at SS on 17 endpoints of the ROB's output bytes
 (top-12: 82.1 ps on 162), the slew limit on 32 crossbar pins (top-12: 56),
 and the IR share: 2.65% (VDD) and 2.18% (VSS) against 1.5%, now worst at a
 ROB bank in the north strip. The top's ECO, which repairs on sign-off's
-extraction, has not run on top-13, and flat timing, the two-level clock
-checks and the scan shift have not run on it yet. The paragraphs below
+extraction, has not run on top-13. Flat timing of top-13 with the signed-off
+slice gives the same setup miss, passes hold (+4.1 ps at FF), and puts the
+clock skew over both levels at 92.7 ps at SS and 67.5 ps at FF (limit 100;
+155.2 ps on top-12) with 473.8 ps of insertion; the top needs 640.9 ps after
+a slice output against a 560 ps budget. The scan shift has not run on it. The paragraphs below
 describe top-12, the build before.
 
 The top level of run top-12 is routed
@@ -137,6 +140,7 @@ the IR drop, which takes the SRAM power as the specification states it.
 | top sign-off, top-13 | SIGNOFF PASS | before the ECO: setup -11.5 ps on 17 endpoints, slew 32 pins, IR 2.65% / 2.18%; hold (+5.1 ps), routing, LVS, DRC, port skew pass | signoff-top-3, top-13, 7384607 |
 | flat timing, both levels | every target | setup -82.1 ps (SS), hold -21.7 ps (FF), slice inputs 441.3 ps after the mean (560), top needs 619.1 ps after slice outputs (560) | make flat on top-12 (signoff-top-2) and slice-eco-2 |
 | insertion delay, both levels | at most 595 ps | 531.6 ps at SS (flat) | make flat, top-12 |
+| clock skew, both levels, top-13 | at most 100 ps | 92.7 ps at SS, 67.5 ps at FF, functional mode (flat); shift mode not judged | make flat, signoff-top-3 |
 | clock skew, both levels | at most 100 ps | 155.2 ps at SS, 127.5 ps at FF (flat) | make flat, top-12 |
 | top routing layers | M1 to M7, power M8 and M9 | M2 to M7 signal, supply on M8 and M9; 19 route violations at the slices' north edge before the ECO | top-12 |
 | top global route | no overflow | no overflow, setup +0.1 ps after its repair, M6 10.9% used; detailed route with no violation after six passes | top-13, ffbb3dd |
