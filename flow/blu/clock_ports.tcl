@@ -76,9 +76,21 @@ proc ::blu::balance_port_registers {late early limit} {
 
     # Port registers by clock group
     set groups {}
+    set other 0
     foreach register $registers {
         set inst [lindex $register 0]
-        set group [scan_net_driver [[$inst findITerm CLK] getNet]]
+        # A register without a CLK pin or clock net stays as it is, and is counted (the first ECO
+        # of run top-13 stopped in this step on a NULL object).
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL"} {
+            incr other
+            continue
+        }
+        if {[$clock getNet] eq "NULL"} {
+            incr other
+            continue
+        }
+        set group [scan_net_driver [$clock getNet]]
         if {$group eq "NULL"} {
             continue
         }
@@ -89,6 +101,10 @@ proc ::blu::balance_port_registers {late early limit} {
     set delayed 0
     dict for {name values} $groups {
         set group [$block findInst $name]
+        if {$group eq "NULL"} {
+            utl::warn FLW 432 "clock group $name of port registers is not found by its name and stays as it is"
+            continue
+        }
         set sum 0.0
         foreach value $values {
             set sum [expr {$sum + $value}]
@@ -122,11 +138,17 @@ proc ::blu::balance_port_registers {late early limit} {
         } elseif {-$offset > $early} {
             lassign [$group getLocation] x y
             set units [$block getDbUnitsPerMicron]
-            clock_insert_stage [list $input] BUFx12_ASAP7_75t_L blu_port_delay_$delayed \
+            # The tree's step named its buffers from 0, so the ECO's take the next free number.
+            set index $delayed
+            while {[$block findInst blu_port_delay_$index] ne "NULL"
+                   || [$block findNet blu_port_delay_${index}_net] ne "NULL"} {
+                incr index
+            }
+            clock_insert_stage [list $input] BUFx12_ASAP7_75t_L blu_port_delay_$index \
                 [expr {double($x) / $units}] [expr {double($y) / $units}]
             incr delayed
         }
     }
-    utl::info FLW 431 "$raised clock groups of port registers hang one level up, $delayed got a buffer in front"
+    utl::info FLW 431 "$raised clock groups of port registers hang one level up, $delayed got a buffer in front, $other without a CLK pin or net left as they are"
     return [list $raised $delayed]
 }

@@ -34,6 +34,10 @@ proc ::blu_via_name {box} {
   if {$via eq "NULL"} {
     set via [$box getTechVia]
   }
+  # Run top-13's grid has via boxes with neither a block nor a tech via; they match no name here.
+  if {$via eq "NULL"} {
+    return ""
+  }
   return [$via getName]
 }
 set block [ord::get_db_block]

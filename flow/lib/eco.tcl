@@ -80,8 +80,12 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # LEVEL'S OWN CHANGES
+# An error there is printed with its stack, since the run reports only this file's line.
 if {[info exists ::env(ECO_LEVEL_TCL)]} {
-  source $::env(ECO_LEVEL_TCL)
+  if {[catch {source $::env(ECO_LEVEL_TCL)} message]} {
+    puts $::errorInfo
+    error $message
+  }
 }
 
 # REPAIR
