@@ -16,12 +16,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # strap just north of the slices' pin edge (19 route violations). M6 is therefore at 10.8 um
 # over the core, as in run top-11, and at 5.4 um over the slices only, clear of their north edge
 # (see the slices' grid below).
+# Sign-off's IR check on run top-13 gave 2.65% (VDD) at ROB bank 2. Trials on top-13's routed
+# database with its grid replaced (make top-ir-trial, on that run's instance powers) gave 16.0 mV
+# with top-13's grid, at the ROB banks and the cells beside them; M5 at 5.4 um alone 14.8 mV (the
+# worst at ROB bank 2), M7 at 5.4 um alone 14.7 mV (at the cells), both 9.4 mV. So M5 and M7 are
+# at 5.4 um over the core; M7 carried 4.8 mm of signal wire in top-13 (runs/ir-trials.rst).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.2
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 3.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 4.0
 

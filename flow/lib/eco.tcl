@@ -240,7 +240,10 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 proc eco_detailed_route {} {
   for {set try 1} {1} {incr try} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} error]
+    # Passes beyond the twentieth changed nothing in run top-13's ECO (473 violations from the
+    # fifth pass to the sixty-fourth); the rounds below take over from there.
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
+                         -droute_end_iter $::eco_end_iter} error]
     set text [utl::teeStringEnd]
     if {!$failed} {
       return
@@ -285,7 +288,65 @@ proc eco_detailed_route {} {
   }
 }
 set ::eco_near $near
+set ::eco_end_iter [expr {[info exists ::env(ECO_DRT_END_ITER)] ? $::env(ECO_DRT_END_ITER) : 20}]
 eco_detailed_route
+
+# The router keeps the wires of nets that the ECO did not clear, and does not rip them up: run
+# top-13's ECO ended with 473 shorts and spacing violations between such nets and rerouted ones,
+# unchanged over its last 60 passes. The nets that the router's report names (of at most
+# ECO_NEAR_MAX_TERMS pins) then lose their wires and are routed again, at most three times.
+proc eco_report_nets {report max_terms} {
+  set block [ord::get_db_block]
+  set nets {}
+  set count 0
+  set large {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[string match {violation type:*} [string trim $line]]} {
+      incr count
+    }
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [split [string trim $sources] " "] {
+      if {![string match net:* $source]} {
+        continue
+      }
+      set net [$block findNet [string range $source 4 end]]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[$net getITermCount] > $max_terms} {
+        dict set large [$net getName] 1
+        continue
+      }
+      dict set nets [$net getName] 1
+    }
+  }
+  close $file
+  return [list $count [dict keys $nets] [dict keys $large]]
+}
+set report_max_terms [expr {[info exists ::env(ECO_NEAR_MAX_TERMS)] ? $::env(ECO_NEAR_MAX_TERMS) : 1e9}]
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [eco_report_nets $::env(REPORTS_DIR)/eco_route_drc.rpt $report_max_terms] count nets large
+  if {$count == 0} {
+    break
+  }
+  if {![llength $nets]} {
+    puts "ECO routing left $count violations on no net it may clear (large: [join $large {, }])"
+    break
+  }
+  foreach net_name $nets {
+    set wire [[$block findNet $net_name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO routing left $count violations; [llength $nets] of their nets cleared, [llength $large] larger nets kept, round $round"
+  eco_detailed_route
+}
+lassign [eco_report_nets $::env(REPORTS_DIR)/eco_route_drc.rpt $report_max_terms] count nets large
+puts "ECO routing violations: $count"
 
 # Rerouted nets can break the antenna rule again.
 if {[check_antennas]} {
