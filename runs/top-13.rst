@@ -164,3 +164,65 @@ The clock skew over both levels is now within 100 ps at both corners
 sign-off run, and the top's need after a slice output grew from 619.1 to
 640.9 ps against the 560 ps budget. Shift mode is still not judged (skew
 Inf: OpenSTA passes no clock through a gate whose SE is held at 1).
+
+Scan shift
+----------
+
+``scripts/scan_shift.py`` on run signoff-top-3's routed netlist, with the
+signed-off slice's netlist in each slice (the command of ``make scan-shift``
+with that run's folder), shifted through all eight chains in 3,545 cycles
+(1,645 s)::
+
+    chain 0: 3287 flops (1025 at this level, u_slice0 chain 0 of 1131, u_slice0 chain 1 of 1131), inverted
+    FIGURE scan_longest_chain 3289
+    SCAN PASS 8 chains through all 26304 scan flops
+
+The lane path behind the slice-output figure
+--------------------------------------------
+
+A timing session on the same netlists and SPEF (the loading part of
+``scripts/flat_timing.tcl`` with ``report_checks -through u_slice0/lane_valid``)
+shows where the top's 640.9 ps go: slice 0's ``lane_valid`` register
+(clock at 428.6 ps, its output at 621.4 ps at the slice pin) feeds the AND
+with the slice's reset copy (48.8 ps), the shuffle's enable, and then an
+enable tree of seven buffers across the die to the 40-odd split copies of the
+station gate (383 ps), whose clock pins come at 323.6 ps, 57 ps before the
+mean register arrival (380.4 ps). The worst copy, ``u_shuf/u_station_gate/u_icg_split13``, has
++40.4 ps of slack in the flat run, so the path meets; what misses is the
+split of the period between the levels. Gating each lane's station
+registers with its own slice's ``lane_valid`` would keep each enable tree
+within a slice's width; it is an RTL change and has not been made.
+
+The ECO on top-13
+-----------------
+
+``make top-eco TOP_CORES=12`` on top-13's routed database, with sign-off's
+extraction of it (``make top-parasitics``, run signoff-top-3's parasitics
+group) and the ECO'd slice's views. Its first three starts stopped in the
+level script: the port-register step tried to make ``blu_port_delay_0_net``,
+which the tree's step had made, and the ECO now numbers its buffers after
+the tree's (commit 159d721). The full run then gave::
+
+    ECO start, sign-off parasitics: setup -11.45 ps (TNS -134.99), hold +5.09 ps, 32 slew pins
+    [INFO FLW-0431] 1 clock groups of port registers hang one level up, 3 got a buffer in front
+    [INFO FLW-0421] 0 supply M5 strap ends cut back from the slices' north edge
+    ECO cells changed: 60, nets rerouted: 129
+    ECO repaired, before routing: setup +5.16 ps, hold +5.09 ps, 18 slew pins (worst place8599/Y 346.5 ps)
+    ECO routing stopped with DRT-1231 on u_track/line_data\[408\]$_DFF_P_/SE; 123 nets cleared, try 2
+    violations after each pass: 1331 529 506 484 473 473 ... 473 (64 passes)
+    ECO routed, extracted: setup -0.06 ps, hold -0.63 ps, 18 slew pins
+
+Clearing only the changed cells' nets (the halo of 0 set for the top)
+cut the rerouted nets from over 6,400 in top-12's ECOs to 129, and the
+retry on DRT-1231 worked. But the router ended with 473 violations (210
+shorts, 174 end-of-line keep-outs, 46 spacing, 25 end-of-line spacing, 18 on
+cuts), in the tracker block (x 100 to 130 um, y 150 to 185 um) and along
+the ROB row, between rerouted nets and nets whose wires were kept: it does
+not rip up a kept wire, so nothing changed after the fifth pass. The layout
+was not signed off. The ECO now stops the router at 20 passes, clears the
+nets that its report names (of at most 32 pins) and routes again, up to
+three rounds (commit bb8113b). The run with those rounds was killed by the
+machine's memory: the ECO's router at twelve threads held 28.7 GB beside
+top-14's detailed routing, so the rounds have not run yet. The 18 slew pins
+that the repair left are crossbar drivers and placement buffers that
+sizing alone did not bring under 320 ps.

@@ -33,48 +33,35 @@ alone), run again on the current RTL, and again after the slice was built
 from an empty build folder on a replaced machine, with the same figures
 (run slice-10, Rebuilt on a replaced machine).
 
-The top's newest build, run top-13, has M6 at 10.8 um in the strips and at
-5.4 um over the slices only, and a step after the tree that moves the clock
-groups of late and early port registers. It routed with no violation left
-after six passes (top-12: 19 left after 64), and its sign-off run before
-its ECO (run signoff-top-3, on the views of the routed slice it was built
-on) passes hold, routing, LVS, DRC and the port skew, which failed on top-12. It
-misses setup by 11.5 ps at SS on 17 endpoints of the ROB's output bytes
-(top-12: 82.1 ps on 162), the slew limit on 32 crossbar pins (top-12: 56),
-and the IR share: 2.65% (VDD) and 2.18% (VSS) against 1.5%, now worst at a
-ROB bank in the north strip. The top's ECO, which repairs on sign-off's
-extraction, has not run on top-13. Flat timing of top-13 with the signed-off
-slice gives the same setup miss, passes hold (+4.1 ps at FF), and puts the
-clock skew over both levels at 92.7 ps at SS and 67.5 ps at FF (limit 100;
-155.2 ps on top-12) with 473.8 ps of insertion; the top needs 640.9 ps after
-a slice output against a 560 ps budget. The scan shift has not run on it. The paragraphs below
-describe top-12, the build before.
+The top's last routed build with a sign-off run is top-13 (M6 at 10.8 um in
+the strips and 5.4 um over the slices, a step after the tree that moves the
+clock groups of late and early port registers). Before its ECO (run
+signoff-top-3) it passes hold, routing, LVS, DRC and the port skew, and
+misses setup by 11.5 ps on 17 endpoints of the ROB's output bytes, the slew
+limit on 32 crossbar pins, and the IR share (2.65% VDD, 2.18% VSS, against
+1.5%, at ROB bank 2). All eight scan chains of its routed netlist shift
+(26,304 flops). The ECO on top-13 repaired setup (+5.2 ps before routing)
+and left 18 slew pins, but its router ended with 473 violations between
+rerouted nets and kept wires, which it does not rip up; the stage now
+clears the nets that the router's report names and routes again, and that
+version has not yet run to its end (the machine's memory stopped it beside
+another routing run), so no ECO'd top has been signed off (runs/top-13.rst).
 
-The top level of run top-12 is routed
-to GDS on that slice, with a register of its own for each slice's reset, the
-slice views written from sign-off's extraction and a denser grid. Its whole
-`signoff` run before its ECO (run signoff-top-2) ends in SIGNOFF FAIL: 21
-checks pass, among them bench, coverage, mutants, gate-level simulation,
-equivalence and power. It misses setup by 82.1 ps at SS (nets in the north
-strip that detailed routing detoured) and hold by 25.0 ps at FF (slice lanes
-into the shuffle); 19 route violations and shorts stand at the slices' north
-edge, where the denser grid put a strap; the IR drop is 2.58% against the
-top's 1.5% share, and the shuffle's output registers come up to 88 ps after
-the mean. The top's ECO stage, which cuts those strap ends back and repairs
-on sign-off's extraction (setup -19.9 ps and hold +4.0 ps before its
-routing), stopped twice in its second routing pass with the router's error
-DRT-1231 on the same scan-enable pin, whose net it had cleared because the
-route's DRC report named it, so no ECO'd top exists and none has been
-signed off.
+Grid trials on top-13's routed database (runs/ir-trials.rst) found the
+strips' drop on the cell rails and on the ROB banks' feed: M5 and M7 at
+5.4 um take it from 16.0 to 9.4 mV. Run top-14 is being built with that
+grid. Sign-off's IR check places each slice's whole current at the middle
+of its supply straps, one row across the slice; `make ir-spread`, the
+project's own check, spreads that current along the pins, and passes the
+top's share on the trial grid (1.23%) where the check's own model puts
+2.04% at the slices' middle.
 
-Flat timing of both levels now agrees with the top's own run: its worst
-paths are the top's (setup -82.1 ps at SS, hold -21.7 ps at FF). The slices'
-reset paths (-128 ps in run top-11) and the hold at the slices' inputs pass,
-the slice inputs arrive 441.3 ps after the mean (budget 560 ps), and the top
-needs 619.1 ps after a slice output (budget 560 ps). The clock skew over both
-levels is 155.2 ps (limit 100 ps), from the agen's registers at 376.4 ps to
-the ROB banks' write clocks at 531.6 ps. The own IR sum of both levels,
-2.861%, is within the 3% budget.
+Flat timing of top-13 with the signed-off slice puts the clock skew over
+both levels at 92.7 ps at SS and 67.5 ps at FF (limit 100 ps) with 473.8 ps
+of insertion, passes hold, and shows the same setup miss; the top needs
+640.9 ps after a slice output against a 560 ps budget, nearly all of it the
+enable tree of the shuffle's station gate behind slice 0's `lane_valid`
+(the path itself meets with +40.4 ps). Shift mode is not judged by it.
 
 Function is complete and all twelve bench runs pass, among them the
 sustained workload and the `opening` stream at 72.0 GB/s and the latency run
@@ -93,23 +80,16 @@ passes at the top.
 Every open item stands in `signoff/pending` with its figure and reason. The
 ones that matter most:
 
-- the top's ECO stage: its routing stopped twice on top-12 with the router's
-  error DRT-1231 on a scan-enable pin beside the slices, so the top's setup
-  (-82.1 ps), hold (-25.0 ps), slew and the 19 route violations at the
-  slices' north edge stand; the stage now reroutes only the changed cells'
-  nets and the real violations' nets, and routes again where the router
-  names a pin without access, but it has not run since
-- the top's setup (-11.5 ps on 17 endpoints) and slew (32 pins) on run
-  top-13 before its ECO, and its IR drop (2.65%, at a ROB bank), which the
-  ECO stage and the grid in the north strip are to address
-- the shuffle's station-gate enables, behind the slices' `lane_valid`, miss
-  setup by 45.4 ps after the tree in top-13 (40.1 ps in top-12), which the
-  later repair at global route closed
-- the top's IR drop (2.58% against its 1.5% share), most of it at the slices,
-  where sign-off feeds each slice's current into the middle of its M5 straps
-- the clock skew over both levels (155.2 ps against 100 ps) and the port skew
-  of the shuffle's register-file outputs (88 ps against 44 ps)
-- the top needs 619.1 ps after a slice output against a 560 ps budget
+- the top's ECO: setup, slew and the route violations that its first full
+  run left on top-13 (the route-clearing rounds have not run to their end)
+- the top's IR share: the strips on top-13's grid (top-14's grid is for
+  them), and the slices' middle, where sign-off's check puts each slice's
+  current on one row
+- the top needs 640.9 ps after a slice output against a 560 ps budget; the
+  fix in view is to gate each lane's station registers with its own slice's
+  `lane_valid` (an RTL change, not made)
+- flat shift mode and the clock skew in shift mode are not judged (OpenSTA
+  passes no clock through a gate whose SE is held at 1)
 - each slice stages four blocks, not two descriptors as the requirements
   describe; this deviation needs the customer's agreement
 - the clock arrival at the L1 and register file, which the port budgets take
@@ -117,6 +97,9 @@ ones that matter most:
 - two stream openings (a 16-row block then a 16-row T32 block, and one
   descriptor of four 16-row T32 blocks) miss 72.0 GB/s on some L1 seeds in
   probes, though every bench run passes
+
+Earlier builds (top-11, top-12) and their sign-off runs are described in
+their records in `runs/`.
 
 ## Targets and measured results
 
@@ -138,6 +121,7 @@ the IR drop, which takes the SRAM power as the specification states it.
 | top hold slack at FF | at least 0 | -25.0 ps on 225 endpoints (top's own run, before the ECO) | signoff-top-2 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL before the ECO, 21 checks pass; failed: routing, drc, lvs, slack, levels, record; open: ir, clocks, electrical | signoff-top-2 |
 | top sign-off, top-13 | SIGNOFF PASS | before the ECO: setup -11.5 ps on 17 endpoints, slew 32 pins, IR 2.65% / 2.18%; hold (+5.1 ps), routing, LVS, DRC, port skew pass | signoff-top-3, top-13, 7384607 |
+| top ECO, top-13 | no route violation, every timing check | setup +5.2 ps before routing and -0.06 ps after (flow's extraction), 18 slew pins, 473 route violations left: not signed off | ECO of top-13, 159d721 |
 | flat timing, both levels | every target | setup -82.1 ps (SS), hold -21.7 ps (FF), slice inputs 441.3 ps after the mean (560), top needs 619.1 ps after slice outputs (560) | make flat on top-12 (signoff-top-2) and slice-eco-2 |
 | insertion delay, both levels | at most 595 ps | 531.6 ps at SS (flat) | make flat, top-12 |
 | clock skew, both levels, top-13 | at most 100 ps | 92.7 ps at SS, 67.5 ps at FF, functional mode (flat); shift mode not judged | make flat, signoff-top-3 |
@@ -150,8 +134,8 @@ the IR drop, which takes the SRAM power as the specification states it.
 | slice outline | | 91.584 x 116.64 um (10,682 um2) | slice-eco-2 |
 | slice routing layers | M1 to M5 | M2 to M5 signal, supply pins on M5 | slice-eco-2 |
 | SLVT share | at most 28% per level | slice 1.63% (247 of 15,198) | ECO report, slice-eco-2 |
-| static IR drop | 3% (1.5% per level) | slice 0.28%, top 2.58% (4.15% in top-11), sum 2.861% | slice-eco-2, signoff-top-2 |
-| scan | full scan, every chain | slice: four chains, all 4,525 flops; top: eight chains through the slices, all 26,304 flops, on the routed netlists | own script, slice-eco-2 and top-12 (signoff-top-2) |
+| static IR drop | 3% (1.5% per level) | slice 0.28%; top 2.65% VDD / 2.18% VSS on top-13 (its run counted no slice current); own check with the macros' current spread: 2.30% on top-13, 1.23% on top-14's grid (trial on top-13's database) | slice-eco-2, signoff-top-3, make ir-spread, runs/ir-trials.rst |
+| scan | full scan, every chain | slice: four chains, all 4,525 flops; top: eight chains through the slices, all 26,304 flops, on the routed netlists | own script, slice-eco-2 and top-13 (signoff-top-3) |
 | cells | 22,000 a slice, 18,000 top (estimates) | 12,215 a slice, 43,479 top | synthesis of slice-10 and top-12 |
 
 ## Tools
@@ -173,12 +157,14 @@ judges every level; only its SIGNOFF PASS counts as signed off.
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make slice-route`, `make top-place` and the other stage targets | the flow of each level, stage by stage |
 | `make flat` | flat timing of both levels from their sign-off netlists and SPEF (`FLAT_TOP_RUN` and `FLAT_SLICE_RUN` name the sign-off runs to read) |
-| `make own-checks` | flat timing, scan shift, SLVT share, IR sum and the four-state reset simulation |
+| `make own-checks` | flat timing, scan shift, SLVT share, IR sum, IR with the macros' current spread, and the four-state reset simulation |
 | `make signoff` | every level to GDS with the ECO stage of each, `signoff` on each level, then the own checks (hours, outside CI) |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) from the sign-off runs |
 | `make slice-parasitics`, `make slice-views` | sign-off's extraction of the routed slice, and the routed slice's views on it (one corner a session), which the top is built on while the slice's ECO runs |
 | `make slice-eco`, `make slice-eco-views` | the slice's ECO stage on that extraction, and the ECO'd slice's views, which the top's ECO and sign-off read |
 | `make top-parasitics`, `make top-eco` | the same for the top |
 | `make scan-shift`, `make scan-shift-self-test` | the scan shift of both levels, and its failure on two bad netlists |
+| `make ir-spread`, `make ir-spread-self-test` | the top's IR drop with each macro's current spread along its supply pins (`IR_SPREAD_RUN` names the top's sign-off run), and its failure with the pins whole |
+| `make top-ir-trial` | a grid trial: the routed top with its grid replaced by `TRIAL_PDN`, on a sign-off run's instance powers (a design aid, not a check) |
 
 The test command, which `.ci/run` calls, is `make check`.
