@@ -93,6 +93,82 @@ if {[info exists ::env(ECO_LEVEL_TCL)]} {
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+
+# On sign-off's extraction repair_design leaves some long two-pin nets over the slew limit
+# without changing them (run top-13's ECO: 18 crossbar and placement-buffer drivers into the
+# slices' pins, 80 to 145 um of wire, "18 nets repaired" with no cell resized). A trial on that
+# ECO's database cleared two of them by sizing the driver up. Each driver that the slew report
+# still names takes the next stronger cell of its kind (same name up to the drive, same library),
+# until the report no longer names it, at most four times.
+proc eco_slew_pins {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -max_count 10000
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc eco_stronger_master {master_name} {
+  if {![regexp {^(.*?x)([0-9]+)f?(_ASAP7_75t_[A-Z]+)$} $master_name -> stem drive tail]} {
+    return ""
+  }
+  set best ""
+  set best_drive 1e9
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {[string first $stem $name] != 0 || ![string match *$tail $name]} {
+        continue
+      }
+      set rest [string range $name [string length $stem] end-[string length $tail]]
+      if {![regexp {^([0-9]+)f?$} $rest -> other] || $other <= $drive || $other >= $best_drive} {
+        continue
+      }
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred} {
+        set best $name
+        set best_drive $other
+      }
+    }
+  }
+  return $best
+}
+proc eco_size_slew_drivers {} {
+  set sized 0
+  for {set round 0} {$round < 4} {incr round} {
+    set pins [eco_slew_pins]
+    if {![llength $pins]} {
+      break
+    }
+    foreach pin $pins {
+      set inst_name [file dirname $pin]
+      set inst [[ord::get_db_block] findInst $inst_name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set stronger [eco_stronger_master [[$inst getMaster] getName]]
+      if {$stronger eq ""} {
+        puts "ECO slew left on $pin: no stronger cell of [[$inst getMaster] getName]"
+        continue
+      }
+      replace_cell [get_cells $inst_name] $stronger
+      incr sized
+    }
+  }
+  puts "ECO slew drivers sized up: $sized, slew pins left: [llength [eco_slew_pins]]"
+}
+if {![info exists ::env(ECO_SLEW_SIZE)] || $::env(ECO_SLEW_SIZE)} {
+  eco_size_slew_drivers
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 
