@@ -307,10 +307,20 @@ without taps, and overflow the global router's total over M2 to M7.
    * - top-13
      - d7c41d7
      - 454.032 x 199.26
-     - GDS, no route violation; sign-off before the ECO (signoff-top-3)
+     - GDS, no route violation; sign-off before the ECO (signoff-top-3); ECO left 473 route violations
      - -11.5 (sign-off)
      - -0.090
      - met (sign-off)
      - 0
      - 0
      - 7,349 (global route)
+   * - top-14
+     - d7c41d7
+     - 454.032 x 199.26
+     - GDS, no route violation (M5 and M7 at 5.4 um); sign-off before the ECO (signoff-top-4)
+     - -532.5 (sign-off)
+     - -172
+     - -115.7 (sign-off)
+     - 0
+     - 0
+     - not kept

@@ -1,0 +1,94 @@
+top-14: M5 and M7 at 5.4 um over the core
+=========================================
+
+RTL of commit d7c41d7 (unchanged, synthesis of top-13 reused), flow of
+commit 159d721 and the grid of commit bb8113b (``flow/blu/pdn.tcl``: M5 and
+M7 at 5.4 um over the core, for the IR drop in the strips, see
+``runs/ir-trials.rst``), outline 454.032 x 199.26 um. The grid script's
+comment in the working tree during this build was an earlier draft, whose
+figures came from trials that left the ROB banks unpowered; bb8113b carries
+the corrected comment, with the same grid commands. Built in ``build/`` with
+``make top-grt TOP_CORES=8`` and ``make top-final TOP_CORES=12``, on the
+views of the routed slice of run slice-10, beside the top-13 ECO runs.
+
+Stages
+------
+
+Placement with its repair reached -4.1 ps of setup (top-13: -3.1 ps). The
+tree stage split 85 clock gates into 562 more copies (top-13: 87 and 574),
+hung 2 port-register groups up and put 12 behind a buffer (top-13: 3 and
+8)::
+
+    [INFO FLW-0430] port registers before: 1322 port registers at 338.0 to 416.3 ps, mean of all registers 378.2 ps, 0 over 44.5 ps
+    [INFO FLW-0405] clock clk at slow: 8206 registers, 368.9 to 457.3 ps, mean 408.0 ps
+    [INFO FLW-0430] port registers after: 1322 port registers at 377.0 to 446.8 ps, mean of all registers 408.0 ps, 0 over 44.5 ps
+
+The registers span 88.4 ps at SS on the flow's estimate (top-13: 53.1 ps).
+Repair after the tree started at -108.8 ps on 1,533 endpoints and left
+-62.6 ps on 589 (top-13: -45.4 ps on 45), worst on the station-gate enables
+behind ``lane_valid``, and added 9,082 hold buffers (top-13: 7,751).
+
+Global routing ended without overflow after 13 extra passes (top-12: 19,
+top-13: 12)::
+
+    M2 17.12%  M3 14.07%  M4 15.59%  M5 4.80%  M6 11.46%  M7 0.69%   overflow 0
+
+M5 has 1,188,302 tracks after the grid's share (top-13: 1,224,789), M6
+1,151,856 (1,157,144), M7 1,308,780 (1,485,252). The repair there started at
+-89.9 ps on 1,639 endpoints and ended at +0.039 ps with none missing; hold
+repair added 663 buffers (top-13: 256). The top has 55,935 cells.
+
+Detailed routing took 1 h 28 min at twelve threads and left no violation
+after nine passes (top-13: six)::
+
+    violations after each pass: 23117 4298 3243 177 16 2 1 1 0
+    wire: M2 103,377  M3 135,598  M4 128,711  M5 38,071  M6 79,355  M7 8,836 um, 493,950 in all (top-13: 473,492)
+
+.. image:: top-14-routed.png
+
+The routed top-14, drawn by ``scripts/picture_routed.tcl``.
+
+Sign-off on the routed top, before its ECO
+------------------------------------------
+
+``signoff run signoff/blu.toml -j 13 -D layout=build/blu/results/asap7/blu/base
+-D slice_views=build/eco_slice/views --out build/signoff/blu_t14r`` (run
+signoff-top-4), with the ECO'd slice's views, so that each slice counts with
+its own run's power (30.54 mW). Its items::
+
+    fail setup/func/SS: -0.53247 ns (at least 0), u_track/line_data[298]$_DFF_P_/QN to u_rob/g_out[17].byte_q[2]$_DFF_P_/D; 1371 of 19008 endpoints miss, by 172 ns in all
+    fail setup/func/TT: -0.12852 ns, 48 of 19008 endpoints miss
+    fail hold/func/FF: -0.11574 ns (at least 0), l1_ret_data[328] to u_track/line_data[328]$_DFF_P_/D; 397 of 19007 endpoints miss (and hold at SS and TT, both modes)
+    fail slew/func/SS: 115 pins over; worst u_rob/_15002_/A 0.7665 ns (at most 0.32)
+    fail port_skew/func/SS/clk: 0.20023 ns (at most 0.04445), u_track/line_data[315]$_DFF_P_/CLK at 0.6012, mean 0.4009; 227 of 1260 port registers over
+    fail drop/VDD: 2.049 % (at most 1.5), 14.3 mV at u_slice2 (277.632, 79.92)
+    fail drop/VSS: 2.1889 % (at most 1.5), 15.3 mV at u_slice1 (174.192, 79.92)
+    fail gds/cells: 1 cells differ between the GDS and the database: blu_slice is not drawn as in its library
+    PASS  power  (each blu_slice counts with the 30.54 mW of its own run)
+
+LVS failed because the top's GDS merges the routed slice it was built on,
+while this run's slice views are the ECO'd slice's; that is a property of
+this run's set-up, not of the layout.
+
+The IR figures are those that the trials foresaw (2.04% and 2.18%): the
+strips now hold, and the worst drop is at the middle of the slices, where
+the check puts each slice's current. On this run's database and power,
+``make ir-spread IR_SPREAD_RUN=build/signoff/blu_t14r`` gives::
+
+    FIGURE ir_spread_pct_VDD 1.221   (8.5 mV at a filler by ROB bank 4)
+    FIGURE ir_spread_pct_VSS 1.101   (7.7 mV at the clock buffer of ROB bank 5)
+    IR_SPREAD PASS
+
+In the check's own model the ROB banks read 11.7 mV (1.68%) on VDD and
+10.1 mV (1.44%) on VSS, from its voltage file.
+
+Timing is much worse than top-13's before its ECO (-11.5 ps). The worst
+path's launch clock reaches ``u_track/line_data[298]`` at 633.6 ps, 232 ps
+after the mean: from ``clkbuf_4_13_0_clk`` (BUFx8 at 253.1, 142.3 um, 10
+loads, 78.9 fF, its net running from y = 71 um to 197 um) the port-delay
+buffer ``blu_port_delay_3`` at 240.9, 197.1 um shows 220.6 ps. Its data then
+leaves through ``u_track/_6054_``, an INVx1 driving 43.5 fF with a 698 ps
+slew. Both were invisible to the flow's estimates (port registers within
+446.8 ps after the tree, setup +0.039 ps after global route). The cause of
+the long clock net and of the weak driver on a long net was not found in
+this session; the top's ECO has not run on top-14.

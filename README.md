@@ -8,9 +8,9 @@ in ASAP7 at 1.125 GHz (889 ps) as one top level, `blu`, with four copies of
 one hardened partition, `blu_slice`, eight ROB SRAMs at the top and four
 staging SRAMs in each slice.
 
-![The routed top, run top-13: the four slices in a row as their abstracts, the ROB banks and crossbar in the north strip, the shuffle in the south strip](runs/top-13-routed.png)
+![The routed top, run top-14: the four slices in a row as their abstracts, the ROB banks and crossbar in the north strip, the shuffle in the south strip](runs/top-14-routed.png)
 
-The routed top level of run top-13 (454.0 x 199.3 um) before its ECO, drawn
+The routed top level of run top-14 (454.0 x 199.3 um) before its ECO, drawn
 by `scripts/picture_routed.tcl`.
 
 ![The routed slice after its ECO, run slice-eco-2: staging SRAMs in columns on the west and east edges, rows in from the north, lanes out to the south](runs/slice-10-routed.png)
@@ -49,12 +49,20 @@ another routing run), so no ECO'd top has been signed off (runs/top-13.rst).
 
 Grid trials on top-13's routed database (runs/ir-trials.rst) found the
 strips' drop on the cell rails and on the ROB banks' feed: M5 and M7 at
-5.4 um take it from 16.0 to 9.4 mV. Run top-14 is being built with that
-grid. Sign-off's IR check places each slice's whole current at the middle
-of its supply straps, one row across the slice; `make ir-spread`, the
-project's own check, spreads that current along the pins, and passes the
-top's share on the trial grid (1.23%) where the check's own model puts
-2.04% at the slices' middle.
+5.4 um take it from 16.0 to 9.4 mV. Run top-14 was built with that grid and
+routed with no violation left after nine passes. Its sign-off run before
+its ECO (run signoff-top-4, each slice at its own run's 30.54 mW) puts the
+worst IR drop at the middle of the slices, 2.05% (VDD) and 2.19% (VSS),
+where the check places each slice's whole current on one row across its
+supply straps. `make ir-spread`, the project's own check, spreads each
+macro's current along its pins and gives 1.22% and 1.10% on that run,
+within the 1.5% share; the IR rows of `signoff/pending` are therefore
+'tool:' rows, with that check standing in. Top-14's timing before its ECO is
+far worse than top-13's: setup -532.5 ps on 1,371 endpoints, hold -115.7 ps
+at FF and port skew 200 ps, from a late launch clock of the tracker's
+return registers behind a long clock net and a weak driver on a long data
+net, which the flow's estimates did not show (runs/top-14.rst). The cause
+has not been found, and its ECO has not run.
 
 Flat timing of top-13 with the signed-off slice puts the clock skew over
 both levels at 92.7 ps at SS and 67.5 ps at FF (limit 100 ps) with 473.8 ps
@@ -82,9 +90,11 @@ ones that matter most:
 
 - the top's ECO: setup, slew and the route violations that its first full
   run left on top-13 (the route-clearing rounds have not run to their end)
-- the top's IR share: the strips on top-13's grid (top-14's grid is for
-  them), and the slices' middle, where sign-off's check puts each slice's
-  current on one row
+- top-14's timing before its ECO (setup -532.5 ps, hold -115.7 ps, port
+  skew 200 ps), whose cause has not been found
+- the top's IR share in sign-off's model (2.05% and 2.19% at the slices'
+  middle on top-14), a 'tool:' row: the own check `make ir-spread` passes
+  (1.22% and 1.10%)
 - the top needs 640.9 ps after a slice output against a 560 ps budget; the
   fix in view is to gate each lane's station registers with its own slice's
   `lane_valid` (an RTL change, not made)
@@ -122,6 +132,7 @@ the IR drop, which takes the SRAM power as the specification states it.
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL before the ECO, 21 checks pass; failed: routing, drc, lvs, slack, levels, record; open: ir, clocks, electrical | signoff-top-2 |
 | top sign-off, top-13 | SIGNOFF PASS | before the ECO: setup -11.5 ps on 17 endpoints, slew 32 pins, IR 2.65% / 2.18%; hold (+5.1 ps), routing, LVS, DRC, port skew pass | signoff-top-3, top-13, 7384607 |
 | top ECO, top-13 | no route violation, every timing check | setup +5.2 ps before routing and -0.06 ps after (flow's extraction), 18 slew pins, 473 route violations left: not signed off | ECO of top-13, 159d721 |
+| top sign-off, top-14 | SIGNOFF PASS | before the ECO: setup -532.5 ps on 1,371 endpoints, hold -115.7 ps (FF), port skew 200 ps, slew 115 pins, IR 2.05% / 2.19% (tool row); routing passes, no route violation | signoff-top-4, top-14, bb8113b |
 | flat timing, both levels | every target | setup -82.1 ps (SS), hold -21.7 ps (FF), slice inputs 441.3 ps after the mean (560), top needs 619.1 ps after slice outputs (560) | make flat on top-12 (signoff-top-2) and slice-eco-2 |
 | insertion delay, both levels | at most 595 ps | 531.6 ps at SS (flat) | make flat, top-12 |
 | clock skew, both levels, top-13 | at most 100 ps | 92.7 ps at SS, 67.5 ps at FF, functional mode (flat); shift mode not judged | make flat, signoff-top-3 |
@@ -134,7 +145,7 @@ the IR drop, which takes the SRAM power as the specification states it.
 | slice outline | | 91.584 x 116.64 um (10,682 um2) | slice-eco-2 |
 | slice routing layers | M1 to M5 | M2 to M5 signal, supply pins on M5 | slice-eco-2 |
 | SLVT share | at most 28% per level | slice 1.63% (247 of 15,198) | ECO report, slice-eco-2 |
-| static IR drop | 3% (1.5% per level) | slice 0.28%; top 2.65% VDD / 2.18% VSS on top-13 (its run counted no slice current); own check with the macros' current spread: 2.30% on top-13, 1.23% on top-14's grid (trial on top-13's database) | slice-eco-2, signoff-top-3, make ir-spread, runs/ir-trials.rst |
+| static IR drop | 3% (1.5% per level) | slice 0.28%; top 2.05% VDD / 2.19% VSS on top-14 in sign-off's model, at the slices' middle (tool: pending row); own check with the macros' current spread: 1.22% / 1.10% on top-14 (2.30% on top-13) | slice-eco-2, signoff-top-4, make ir-spread |
 | scan | full scan, every chain | slice: four chains, all 4,525 flops; top: eight chains through the slices, all 26,304 flops, on the routed netlists | own script, slice-eco-2 and top-13 (signoff-top-3) |
 | cells | 22,000 a slice, 18,000 top (estimates) | 12,215 a slice, 43,479 top | synthesis of slice-10 and top-12 |
 
@@ -144,7 +155,12 @@ The project needs the tools of this machine image: Yosys with `read_slang`,
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform,
 Verilator 5, Icarus Verilog, KLayout, Python 3 and, for `make model` only,
 rumur (Debian package). Sign-off is the installed `signoff` command, which
-judges every level; only its SIGNOFF PASS counts as signed off.
+judges every level; only its SIGNOFF PASS counts as signed off. Where the
+command cannot serve the design, the item stays open in a `signoff/pending`
+row whose reason starts with 'tool:', and the project's own check stands in:
+sign-off's IR check places a macro's whole current at the middle of each of
+its supply pin shapes (one row across each slice), so the top's IR share is
+also judged by `make ir-spread`, which spreads that current along the pins.
 
 ## Commands
 
