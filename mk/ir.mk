@@ -11,8 +11,7 @@ TRIAL_NAME ?= trial
 TRIAL_DIR = $(BUILD)/ir_trial/$(TRIAL_NAME)
 .PHONY: top-ir-trial
 top-ir-trial:
-	@mkdir -p $(TRIAL_DIR)
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) FLOW_HOME=$(FLOW_HOME) \
+	mkdir -p $(TRIAL_DIR) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) FLOW_HOME=$(FLOW_HOME) \
 		WORK_HOME=$(CURDIR)/$(TRIAL_DIR) LOG_DIR=$(CURDIR)/$(TRIAL_DIR) OBJECTS_DIR=$(CURDIR)/$(TRIAL_DIR)/objects \
 		REPORTS_DIR=$(CURDIR)/$(TRIAL_DIR) RESULTS_DIR=$(CURDIR)/$(TRIAL_DIR) NUM_CORES=2 \
 		SLICE_LEF=$(abspath $(TOP_ECO_SLICE_VIEWS))/blu_slice.lef SLICE_LIB_SLOW=$(abspath $(TOP_ECO_SLICE_VIEWS))/blu_slice_slow.lib \
