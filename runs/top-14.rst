@@ -66,7 +66,15 @@ its own run's power (30.54 mW). Its items::
     fail gds/cells: 1 cells differ between the GDS and the database: blu_slice is not drawn as in its library
     PASS  power  (each blu_slice counts with the 30.54 mW of its own run)
 
-LVS failed because the top's GDS merges the routed slice it was built on,
+The verdict::
+
+    figures: ... synth_cells=43479 die_area_um2=90470 core_area_um2=89064 cell_area_um2=7464.1 wire_length_um=4.9395e+05 power_mw=215.25 period_ns=0.889 setup_slack_ns=-0.53247 hold_slack_ns=-0.11574 timed_endpoints=39206 ...
+    SIGNOFF FAIL blu (not signed off): 23 passed; failed: drc, lvs, slack, clocks, electrical, record; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+Routing, levels (the ECO'd slice's own run found) and power pass; the record
+check fails on setup, hold and wire length against top-11's recorded
+figures. DRC ran its deck on 184 of the die's 920 windows and failed only on
+``gds/cells``, and LVS failed, because the top's GDS merges the routed slice it was built on,
 while this run's slice views are the ECO'd slice's; that is a property of
 this run's set-up, not of the layout.
 

@@ -132,7 +132,7 @@ the IR drop, which takes the SRAM power as the specification states it.
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL before the ECO, 21 checks pass; failed: routing, drc, lvs, slack, levels, record; open: ir, clocks, electrical | signoff-top-2 |
 | top sign-off, top-13 | SIGNOFF PASS | before the ECO: setup -11.5 ps on 17 endpoints, slew 32 pins, IR 2.65% / 2.18%; hold (+5.1 ps), routing, LVS, DRC, port skew pass | signoff-top-3, top-13, 7384607 |
 | top ECO, top-13 | no route violation, every timing check | setup +5.2 ps before routing and -0.06 ps after (flow's extraction), 18 slew pins, 473 route violations left: not signed off | ECO of top-13, 159d721 |
-| top sign-off, top-14 | SIGNOFF PASS | before the ECO: setup -532.5 ps on 1,371 endpoints, hold -115.7 ps (FF), port skew 200 ps, slew 115 pins, IR 2.05% / 2.19% (tool row); routing passes, no route violation | signoff-top-4, top-14, bb8113b |
+| top sign-off, top-14 | SIGNOFF PASS | SIGNOFF FAIL before the ECO, 23 checks pass (routing, levels, power among them): setup -532.5 ps on 1,371 endpoints, hold -115.7 ps (FF), port skew 200 ps, slew 115 pins, IR 2.05% / 2.19% (tool row); DRC and LVS failed on the run's set-up (ECO'd slice views against a GDS with the routed slice) | signoff-top-4, top-14, bb8113b |
 | flat timing, both levels | every target | setup -82.1 ps (SS), hold -21.7 ps (FF), slice inputs 441.3 ps after the mean (560), top needs 619.1 ps after slice outputs (560) | make flat on top-12 (signoff-top-2) and slice-eco-2 |
 | insertion delay, both levels | at most 595 ps | 531.6 ps at SS (flat) | make flat, top-12 |
 | clock skew, both levels, top-13 | at most 100 ps | 92.7 ps at SS, 67.5 ps at FF, functional mode (flat); shift mode not judged | make flat, signoff-top-3 |
