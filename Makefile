@@ -107,6 +107,12 @@ ir-spread-self-test:
 # SIGN-OFF AND HAND-OFF
 # Every level from an empty build folder to GDS, then the sign-off command on
 # each level and the project's own checks. It takes hours and runs outside CI.
+# Routed nets far longer than their pins span (a report, no verdict).
+DETOUR_DB ?= $(TOP_RESULTS)/6_final.odb
+.PHONY: detours
+detours:
+	DB=$(DETOUR_DB) openroad -python -no_init -exit scripts/net_detours.py 2>&1 | grep -E "^( |DETOURS|net_detours)"
+
 .PHONY: signoff handoff
 signoff:
 	$(MAKE) slice-final

@@ -97,6 +97,40 @@ loads, 78.9 fF, its net running from y = 71 um to 197 um) the port-delay
 buffer ``blu_port_delay_3`` at 240.9, 197.1 um shows 220.6 ps. Its data then
 leaves through ``u_track/_6054_``, an INVx1 driving 43.5 fF with a 698 ps
 slew. Both were invisible to the flow's estimates (port registers within
-446.8 ps after the tree, setup +0.039 ps after global route). The cause of
-the long clock net and of the weak driver on a long net was not found in
-this session; the top's ECO has not run on top-14.
+446.8 ps after the tree, setup +0.039 ps after global route). The top's ECO
+has not run on top-14.
+
+Cause
+-----
+
+Found after the run, from its logs and routed database. The +0.039 ps was
+the global-route repair's own figure; the stage then placed the repair's
+cells (663 hold buffers, 798 cells resized) and routed their nets again, and
+its closing estimate was already -568.2 ps (``FLW-0009`` in the stage log;
+top-13 at the same point: -22.6 ps). That reroute took 205 s (top-13: 30 s):
+it ran through the ROB's rotate logic at the die's middle, where the first
+route had needed 13 extra passes to clear overflow, and the nets it routed
+went round the full crossing. ``make detours`` (``scripts/net_detours.py``)
+on the routed database::
+
+    top-14: DETOURS nets 57506, over 50 um 114, over 100 um 44
+      243.9 um over:   264.8 um routed, pins span   20.9 um,   3 pins, line_data\[306\]
+      240.9 um over:   405.0 um routed, pins span   91.2 um,  11 pins, clknet_4_13_0_clk M2 11 M3 17 M4 17 M5 199 M6 51 M7 112
+      228.5 um over:   249.4 um routed, pins span   20.9 um,   3 pins, line_data\[298\]
+    top-13: over 50 um 26, over 100 um 1 (106.3 um)
+
+The clock net runs from its driver at y = 142 um down between slices 1 and 2
+to y = 53 um and back, to reach port-delay buffers 55 um above it; the worst
+path's data net ``line_data[298]`` is the third. Top-14's grid takes some
+of the tracks there (M3 2.3%, M4 1.2%, M5 3.0% fewer than top-13), and the
+placer's routability mode ended at a weighted congestion of 1.17 (top-13:
+1.14), so the crossing was full where top-13's still had room.
+
+Routing the whole of top-14's global-route database again from scratch (in a
+scratch session, on the same cells and places) gave -155.2 ps on the global
+route's estimate; with ``-critical_nets_percentage 10`` exactly the same;
+resistance-aware (``-resistance_aware``) -35.2 ps, 499 ps in all, and hold
++1.05 ps. The placement estimate of that database is -61.5 ps. The flow's
+global router is resistance-aware from run top-15 on
+(``ENABLE_RESISTANCE_AWARE`` in ``flow/blu/config.mk``), and the ECO's
+reroute with it.

@@ -92,6 +92,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
+# The global router routes by resistance as well as length. On run top-14 the reroute after the
+# global-route repair (663 hold buffers, 798 cells resized) sent nets around the full crossing of
+# the ROB's rotate logic at the die's middle: 44 nets ran over 100 um longer than their pins
+# span, one a 405 um clock net to the tracker's return registers, and the stage ended at -568 ps
+# of setup on its own estimate (-532.5 ps at sign-off). Routed again from scratch on that
+# database, the same placement gave -155.2 ps plainly and -35.2 ps resistance-aware
+# (-critical_nets_percentage 10 changed nothing).
+export ENABLE_RESISTANCE_AWARE = 1
 
 # FINISH
 # The ROB macros and the SRAMs inside the slice's GDS have empty layouts of their own.

@@ -307,7 +307,12 @@ puts "ECO cells changed: [llength $moved_cells], nets rerouted: [dict size $chan
 report_eco_timing "repaired, before routing"
 
 # ROUTING
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+# A level whose flow routes by resistance (ENABLE_RESISTANCE_AWARE) routes its ECO's nets so too.
+set res_aware {}
+if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) == 1} {
+  set res_aware -resistance_aware
+}
+global_route -end_incremental {*}$res_aware -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # The router can stop with DRT-1231, a pin without an access point, on a net
 # beside the changes. The net of each pin that its error names then loses its
