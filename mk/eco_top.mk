@@ -15,9 +15,13 @@ TOP_ECO_NEAR_MAX_TERMS ?= 32
 # clears only the changed cells' own nets, and clears more only where the router names a pin
 # without an access point, and then routes again (flow/lib/eco.tcl).
 TOP_ECO_NEAR_HALO ?= 0
+# The router routes the whole top again after the ECO's changes (flow/lib/eco.tcl, WHOLE
+# REROUTE): runs top-13's and top-15's ECOs, which kept the unchanged nets' wires, stuck at 473
+# and 998 violations.
+TOP_ECO_REROUTE_ALL ?= 1
 TOP_ECO_MARGINS = ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_NEAR_MAX_TERMS=$(TOP_ECO_NEAR_MAX_TERMS) \
-	ECO_NEAR_HALO=$(TOP_ECO_NEAR_HALO)
+	ECO_NEAR_HALO=$(TOP_ECO_NEAR_HALO) ECO_REROUTE_ALL=$(TOP_ECO_REROUTE_ALL)
 
 # The ECO repairs against the ECO'd slice's views, which sign-off reads, and merges its GDS.
 TOP_ECO_SLICE_VIEWS ?= build/eco_slice/views

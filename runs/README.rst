@@ -324,3 +324,13 @@ without taps, and overflow the global router's total over M2 to M7.
      - 0
      - 0
      - not kept
+   * - top-15
+     - d7c41d7
+     - 454.032 x 199.26
+     - top-14's tree, routed resistance-aware: GDS, no route violation; sign-off timing before the ECO (signoff-top-5)
+     - -25.0 (sign-off)
+     - -0.662
+     - -2.3 (sign-off)
+     - 0
+     - 0
+     - not kept

@@ -105,3 +105,17 @@ This machine is slower than the one of run slice-10: detailed routing took
 minutes each there. The ECO script had gained the neighbourhood setting and
 the DRT-1231 retry in between; the slice keeps the neighbourhood of 500 nm,
 and its routing did not stop.
+
+ECO script of commit 0d5e024
+----------------------------
+
+The shared ECO script has since gained the 20-pass cap with rounds that
+clear the nets named in the route's report, the slew-driver sizing, and the
+resistance-aware reroute for levels that ask for it (the slice does not).
+``make slice-eco ECO_DIR=build/eco_slice_r2`` ran the stage with that script
+on the routed slice and sign-off's parasitics, beside top-15's routing: the
+same three cells and 89 nets, no slew driver to size, routing clean after
+its passes, setup +7.64 ps and hold +2.64 ps on the flow's extraction. Its
+netlist and its DEF (without the date line) are byte for byte those of
+slice-eco-2, so the signed-off slice is still what ``make`` builds. No
+sign-off run was made on the copy.

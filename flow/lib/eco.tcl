@@ -314,6 +314,28 @@ if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWA
 }
 global_route -end_incremental {*}$res_aware -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
+# WHOLE REROUTE
+# With ECO_REROUTE_ALL = 1 every signal and clock net loses its wires and keeps its guide (the
+# changed nets' guides are new), and the detailed router routes the whole level again. Run
+# top-13's ECO, which rerouted only the changed nets among kept wires, stuck at 473 violations,
+# and run top-15's at 998 (shorts and end-of-line spacing in the ROB's crossing, most on
+# rerouted nets of 40 to 82 pins); clearing the nets that the report named and routing again
+# gave the same 998.
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) == 1} {
+  set cleared_all 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared_all
+    }
+  }
+  puts "ECO whole reroute: the wires of $cleared_all nets cleared, their guides kept"
+}
+
 # The router can stop with DRT-1231, a pin without an access point, on a net
 # beside the changes. The net of each pin that its error names then loses its
 # wires, with the nets of every cell within a micron of that pin's cell, and
