@@ -92,3 +92,25 @@ was stopped in its second round.
 The ECO stage now routes the whole top again after its changes
 (``ECO_REROUTE_ALL``, on by default at the top): every signal and clock net
 loses its wires and keeps its guide.
+
+That ECO ran at commit 312d801 (``make top-eco TOP_CORES=12``) with the same
+repair as the first (161 cells changed, +5.03 ps and +4.25 ps before
+routing), cleared the wires of 56,581 nets, and its router left no violation
+after six passes, as the flow's own route::
+
+    violations after each pass: 20232 3638 2577 182 1 0
+    ECO routing violations: 0
+    antennas: 0 net and 0 pin violations
+    wire: 472,014 um
+
+On the flow's own extraction, in one session with both corners, it ends at::
+
+    ECO routed, extracted
+    worst slack max -28.93
+    tns max -350.30
+    worst slack min 2.74
+    max slew: u_xbar/_8932_/Y 377.85, u_xbar/_9088_/Y 344.33, u_xbar/_8188_/Y 341.41 (limit 320)
+
+The whole reroute wired the design anew and lost what the repair had gained
+(top-13's ECO, which kept the unchanged wires, read -0.06 ps on the same
+extraction). Its layout (``build/eco_top``) has had no sign-off run.

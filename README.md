@@ -8,9 +8,9 @@ in ASAP7 at 1.125 GHz (889 ps) as one top level, `blu`, with four copies of
 one hardened partition, `blu_slice`, eight ROB SRAMs at the top and four
 staging SRAMs in each slice.
 
-![The routed top, run top-14: the four slices in a row as their abstracts, the ROB banks and crossbar in the north strip, the shuffle in the south strip](runs/top-14-routed.png)
+![The routed top, run top-15: the four slices in a row as their abstracts, the ROB banks and crossbar in the north strip, the shuffle in the south strip](runs/top-15-routed.png)
 
-The routed top level of run top-14 (454.0 x 199.3 um) before its ECO, drawn
+The routed top level of run top-15 (454.0 x 199.3 um) before its ECO, drawn
 by `scripts/picture_routed.tcl`.
 
 ![The routed slice after its ECO, run slice-eco-2: staging SRAMs in columns on the west and east edges, rows in from the north, lanes out to the south](runs/slice-10-routed.png)
@@ -33,36 +33,46 @@ alone), run again on the current RTL, and again after the slice was built
 from an empty build folder on a replaced machine, with the same figures
 (run slice-10, Rebuilt on a replaced machine).
 
-The top's last routed build with a sign-off run is top-13 (M6 at 10.8 um in
-the strips and 5.4 um over the slices, a step after the tree that moves the
-clock groups of late and early port registers). Before its ECO (run
-signoff-top-3) it passes hold, routing, LVS, DRC and the port skew, and
-misses setup by 11.5 ps on 17 endpoints of the ROB's output bytes, the slew
-limit on 32 crossbar pins, and the IR share (2.65% VDD, 2.18% VSS, against
-1.5%, at ROB bank 2). All eight scan chains of its routed netlist shift
-(26,304 flops). The ECO on top-13 repaired setup (+5.2 ps before routing)
-and left 18 slew pins, but its router ended with 473 violations between
-rerouted nets and kept wires, which it does not rip up; the stage now
-clears the nets that the router's report names and routes again, and that
-version has not yet run to its end (the machine's memory stopped it beside
-another routing run), so no ECO'd top has been signed off (runs/top-13.rst).
+The top's latest routed build is top-15: top-14's floorplan, grid (M5 and
+M7 at 5.4 um over the core), placement and clock tree, with the global router
+made resistance-aware. Top-14's timing before its ECO (setup -532.5 ps at
+sign-off) came from its global-route stage: the reroute after that stage's
+repair sent 44 nets over 100 um round the full crossing of the ROB's rotate
+logic, a clock net to the tracker's return registers among them, and the
+stage's own closing estimate had already read -568 ps (runs/top-14.rst,
+Cause). Top-15's stage closed at +0.1 ps, its detailed routing left no
+violation after six passes, and only 10 nets run over 50 um longer than
+their pins span. Sign-off's timing groups on it before its ECO (run
+signoff-top-5, those groups only) give setup -25.0 ps on 115 endpoints at
+SS, hold -2.3 ps on one endpoint at FF, port skew 46.8 ps at SS (5 of 1,260
+registers over 44.45 ps) and 61 slew pins at SS; setup at TT, hold at SS and
+TT and port skew at TT and FF pass. All eight scan chains of its routed
+netlist shift (26,304 flops) (runs/top-15.rst).
+
+Top-15's first ECO repaired setup to +5.0 ps and hold to +4.3 ps before
+routing with no slew pin left on its own reading, but its router, which
+keeps the unchanged nets' wires, stuck at 998 violations, as top-13's had at
+473, and routing again the nets that its report named gave 998 again. The
+ECO stage now clears every net's wires after its changes and routes the
+whole top again on the kept guides. That ECO (run at commit 312d801) routed
+with no violation after six passes, but on the flow's own extraction it ends
+at -28.9 ps of setup (hold +2.7 ps, 3 slew pins): the new wiring lost what the
+repair had gained. It has had no sign-off run, and no ECO'd top has been
+signed off.
 
 Grid trials on top-13's routed database (runs/ir-trials.rst) found the
 strips' drop on the cell rails and on the ROB banks' feed: M5 and M7 at
-5.4 um take it from 16.0 to 9.4 mV. Run top-14 was built with that grid and
-routed with no violation left after nine passes. Its sign-off run before
-its ECO (run signoff-top-4, each slice at its own run's 30.54 mW) puts the
-worst IR drop at the middle of the slices, 2.05% (VDD) and 2.19% (VSS),
-where the check places each slice's whole current on one row across its
-supply straps. `make ir-spread`, the project's own check, spreads each
-macro's current along its pins and gives 1.22% and 1.10% on that run,
-within the 1.5% share; the IR rows of `signoff/pending` are therefore
-'tool:' rows, with that check standing in. Top-14's timing before its ECO is
-far worse than top-13's: setup -532.5 ps on 1,371 endpoints, hold -115.7 ps
-at FF and port skew 200 ps, from a late launch clock of the tracker's
-return registers behind a long clock net and a weak driver on a long data
-net, which the flow's estimates did not show (runs/top-14.rst). The cause
-has not been found, and its ECO has not run.
+5.4 um take it from 16.0 to 9.4 mV. Top-14, with that grid (as top-15), had
+a whole sign-off run before its ECO (run signoff-top-4, each slice at its own
+run's 30.54 mW): it puts the worst IR drop at the middle of the slices,
+2.05% (VDD) and 2.19% (VSS), where the check places each slice's whole
+current on one row across its supply straps. `make ir-spread`, the
+project's own check, spreads each macro's current along its pins and gives
+1.22% and 1.10% on that run, within the 1.5% share; the IR rows of
+`signoff/pending` are therefore 'tool:' rows, with that check standing in.
+Sign-off version 1.6d reads the same 2.189% on top-14 again. Top-13, the
+last top whose whole sign-off run passed LVS and DRC (signoff-top-3), missed
+setup by 11.5 ps before its ECO.
 
 Flat timing of top-13 with the signed-off slice puts the clock skew over
 both levels at 92.7 ps at SS and 67.5 ps at FF (limit 100 ps) with 473.8 ps
@@ -88,10 +98,11 @@ passes at the top.
 Every open item stands in `signoff/pending` with its figure and reason. The
 ones that matter most:
 
-- the top's ECO: setup, slew and the route violations that its first full
-  run left on top-13 (the route-clearing rounds have not run to their end)
-- top-14's timing before its ECO (setup -532.5 ps, hold -115.7 ps, port
-  skew 200 ps), whose cause has not been found
+- the top's ECO: top-15 before it misses setup by 25.0 ps, hold by 2.3 ps,
+  the port skew by 2.3 ps and the slew limit on 61 pins; the ECO that keeps
+  unchanged wires stuck at 998 route violations, and the ECO that routes the
+  whole top again routed clean but ends at -28.9 ps of setup on the flow's
+  extraction; it has not been signed off
 - the top's IR share in sign-off's model (2.05% and 2.19% at the slices'
   middle on top-14), a 'tool:' row: the own check `make ir-spread` passes
   (1.22% and 1.10%)
@@ -133,6 +144,9 @@ the IR drop, which takes the SRAM power as the specification states it.
 | top sign-off, top-13 | SIGNOFF PASS | before the ECO: setup -11.5 ps on 17 endpoints, slew 32 pins, IR 2.65% / 2.18%; hold (+5.1 ps), routing, LVS, DRC, port skew pass | signoff-top-3, top-13, 7384607 |
 | top ECO, top-13 | no route violation, every timing check | setup +5.2 ps before routing and -0.06 ps after (flow's extraction), 18 slew pins, 473 route violations left: not signed off | ECO of top-13, 159d721 |
 | top sign-off, top-14 | SIGNOFF PASS | SIGNOFF FAIL before the ECO, 23 checks pass (routing, levels, power among them): setup -532.5 ps on 1,371 endpoints, hold -115.7 ps (FF), port skew 200 ps, slew 115 pins, IR 2.05% / 2.19% (tool row); DRC and LVS failed on the run's set-up (ECO'd slice views against a GDS with the routed slice) | signoff-top-4, top-14, bb8113b |
+| top timing, top-15 | setup and hold at least 0, port skew at most 44.45 ps, slew at most 320 ps | before the ECO: setup -25.0 ps on 115 endpoints (SS), hold -2.3 ps on one (FF), port skew 46.8 ps (SS), 61 slew pins (SS); setup at TT, hold at SS and TT pass | signoff-top-5 (timing groups only), top-15, 0d5e024 |
+| top global route, top-15 | no overflow | no overflow, +0.1 ps at the stage's end (top-14: -568 ps); detailed route with no violation after six passes, 471,893 um of wire | top-15, 0d5e024 |
+| top ECO, top-15 | no route violation, every timing check | first ECO: +5.0 ps setup, +4.3 ps hold before routing, stuck at 998 route violations; with the whole top routed again: no route violation, setup -28.9 ps, hold +2.7 ps, 3 slew pins (flow's extraction); not signed off | ECO of top-15, 0d5e024 and 312d801 |
 | flat timing, both levels | every target | setup -82.1 ps (SS), hold -21.7 ps (FF), slice inputs 441.3 ps after the mean (560), top needs 619.1 ps after slice outputs (560) | make flat on top-12 (signoff-top-2) and slice-eco-2 |
 | insertion delay, both levels | at most 595 ps | 531.6 ps at SS (flat) | make flat, top-12 |
 | clock skew, both levels, top-13 | at most 100 ps | 92.7 ps at SS, 67.5 ps at FF, functional mode (flat); shift mode not judged | make flat, signoff-top-3 |
@@ -146,7 +160,7 @@ the IR drop, which takes the SRAM power as the specification states it.
 | slice routing layers | M1 to M5 | M2 to M5 signal, supply pins on M5 | slice-eco-2 |
 | SLVT share | at most 28% per level | slice 1.63% (247 of 15,198) | ECO report, slice-eco-2 |
 | static IR drop | 3% (1.5% per level) | slice 0.28%; top 2.05% VDD / 2.19% VSS on top-14 in sign-off's model, at the slices' middle (tool: pending row); own check with the macros' current spread: 1.22% / 1.10% on top-14 (2.30% on top-13) | slice-eco-2, signoff-top-4, make ir-spread |
-| scan | full scan, every chain | slice: four chains, all 4,525 flops; top: eight chains through the slices, all 26,304 flops, on the routed netlists | own script, slice-eco-2 and top-13 (signoff-top-3) |
+| scan | full scan, every chain | slice: four chains, all 4,525 flops; top: eight chains through the slices, all 26,304 flops, on the routed netlists | own script, slice-eco-2, top-13 (signoff-top-3) and top-15 before its ECO |
 | cells | 22,000 a slice, 18,000 top (estimates) | 12,215 a slice, 43,479 top | synthesis of slice-10 and top-12 |
 
 ## Tools
@@ -181,6 +195,7 @@ also judged by `make ir-spread`, which spreads that current along the pins.
 | `make top-parasitics`, `make top-eco` | the same for the top |
 | `make scan-shift`, `make scan-shift-self-test` | the scan shift of both levels, and its failure on two bad netlists |
 | `make ir-spread`, `make ir-spread-self-test` | the top's IR drop with each macro's current spread along its supply pins (`IR_SPREAD_RUN` names the top's sign-off run), and its failure with the pins whole |
+| `make detours` | a report, with no verdict, of the routed nets that run more than 50 um longer than their pins span (`DETOUR_DB` names the database; default the top's routed one) |
 | `make top-ir-trial` | a grid trial: the routed top with its grid replaced by `TRIAL_PDN`, on a sign-off run's instance powers (a design aid, not a check) |
 
 The test command, which `.ci/run` calls, is `make check`.
