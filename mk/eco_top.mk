@@ -1,4 +1,4 @@
-TOP_ECO_DIR := build/eco_top
+TOP_ECO_DIR ?= build/eco_top
 TOP_ECO_RESULTS := $(TOP_ECO_DIR)/results
 TOP_ECO_INPUT ?= build/blu/results/asap7/blu/base/6_final.odb
 TOP_ECO_PARASITICS ?= build/signoff/blu_routed/parasitics
@@ -15,17 +15,26 @@ TOP_ECO_NEAR_MAX_TERMS ?= 32
 # clears only the changed cells' own nets, and clears more only where the router names a pin
 # without an access point, and then routes again (flow/lib/eco.tcl).
 TOP_ECO_NEAR_HALO ?= 0
-# The router routes the whole top again after the ECO's changes (flow/lib/eco.tcl, WHOLE
-# REROUTE): runs top-13's and top-15's ECOs, which kept the unchanged nets' wires, stuck at 473
-# and 998 violations.
-TOP_ECO_REROUTE_ALL ?= 1
+# With 1 the router routes the whole top again after the ECO's changes (flow/lib/eco.tcl, WHOLE
+# REROUTE). Run top-15's whole-reroute ECO routed clean but wired the top anew and lost what its
+# repair had gained (+5.0 ps before routing, -28.9 ps after). Runs top-13's and top-15's ECOs
+# that kept the unchanged nets' wires stuck at 473 and 998 violations, most on large nets that
+# were cleared only because a cell on them had changed threshold.
+TOP_ECO_REROUTE_ALL ?= 0
+# SLVT cells are offered to the top's ECO, as to the slice's repair, and a cell that only
+# changes threshold keeps its nets' wires (flow/lib/eco.tcl, ECO_KEEP_SWAP_WIRES): the
+# threshold variants of a cell share outline and pin shapes, so nothing needs routing again.
+TOP_ECO_VT ?= LVT RVT SLVT
+TOP_ECO_KEEP_SWAP_WIRES ?= 1
 TOP_ECO_MARGINS = ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_NEAR_MAX_TERMS=$(TOP_ECO_NEAR_MAX_TERMS) \
-	ECO_NEAR_HALO=$(TOP_ECO_NEAR_HALO) ECO_REROUTE_ALL=$(TOP_ECO_REROUTE_ALL)
+	ECO_NEAR_HALO=$(TOP_ECO_NEAR_HALO) ECO_REROUTE_ALL=$(TOP_ECO_REROUTE_ALL) \
+	ECO_KEEP_SWAP_WIRES=$(TOP_ECO_KEEP_SWAP_WIRES)
 
 # The ECO repairs against the ECO'd slice's views, which sign-off reads, and merges its GDS.
 TOP_ECO_SLICE_VIEWS ?= build/eco_slice/views
 TOP_ECO_ORFS = $(TOP_ORFS) \
+	ASAP7_USE_VT='$(TOP_ECO_VT)' \
 	SLICE_LEF=$(abspath $(TOP_ECO_SLICE_VIEWS))/blu_slice.lef \
 	SLICE_LIB_SLOW=$(abspath $(TOP_ECO_SLICE_VIEWS))/blu_slice_slow.lib \
 	SLICE_LIB_FAST=$(abspath $(TOP_ECO_SLICE_VIEWS))/blu_slice_fast.lib \
@@ -41,7 +50,7 @@ $(TOP_ECO_DIR)/stamps/ECO.sha: FORCE
 	@mkdir -p $(@D)
 	@{ cat flow/lib/eco.tcl flow/blu/eco.tcl flow/blu/names.tcl flow/blu/clock_ports.tcl $(TOP_CONFIG) constraints/blu.sdc $(TOP_LIB_FILES) \
 	     $(addprefix $(TOP_ECO_SLICE_VIEWS)/,blu_slice.lef blu_slice_slow.lib blu_slice_fast.lib blu_slice.gds); \
-	   echo "$(TOP_DONT_USE) $(abspath $(TOP_ECO_INPUT)) $(TOP_ECO_MARGINS)"; \
+	   echo "$(TOP_DONT_USE) $(TOP_ECO_VT) $(abspath $(TOP_ECO_INPUT)) $(TOP_ECO_MARGINS)"; \
 	   cat $(TOP_ECO_INPUT) $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef | sha256sum; } \
 		| sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

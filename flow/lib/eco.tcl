@@ -169,7 +169,18 @@ proc eco_size_slew_drivers {} {
 if {![info exists ::env(ECO_SLEW_SIZE)] || $::env(ECO_SLEW_SIZE)} {
   eco_size_slew_drivers
 }
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# With ECO_KEEP_SWAP_WIRES = 1 a cell that only changes threshold (same outline, same pin
+# shapes, same place) keeps its nets' wires, so setup is first repaired by threshold swaps alone,
+# and the general repair then leaves pin swaps and gate clones out, which would move the wires of
+# the large nets that run through the changed cells.
+set keep_swap_wires [expr {[info exists ::env(ECO_KEEP_SWAP_WIRES)] && $::env(ECO_KEEP_SWAP_WIRES) == 1}]
+if {$keep_swap_wires} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap
+  report_eco_timing "threshold swaps"
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning
+} else {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 
 # Hold repair can leave a few endpoints behind (RSZ-0064). Each one left with
@@ -201,15 +212,53 @@ for {set round 0} {$round < 3} {incr round} {
 puts "ECO hold buffers by pin: $hold_count"
 report_slvt_share
 
+# SAME FOOTPRINT
+# Two masters share a footprint when their outlines and every pin's shapes are the same, as for
+# the threshold variants of one cell.
+proc eco_master_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$master getMTerms]] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shapes [$mterm getName] [lsort $boxes]
+  }
+  return $shapes
+}
+proc eco_same_footprint {name_a name_b} {
+  set db [ord::get_db]
+  return [expr {[eco_master_shapes [$db findMaster $name_a]] eq [eco_master_shapes [$db findMaster $name_b]]}]
+}
+# A cell swapped to a master of the same footprint at the same place, with ECO_KEEP_SWAP_WIRES.
+proc eco_kept_swap {inst start_masters} {
+  if {!$::keep_swap_wires} {
+    return 0
+  }
+  set name [$inst getName]
+  if {![dict exists $start_masters $name]} {
+    return 0
+  }
+  lassign [dict get $start_masters $name] master x y
+  if {[list $x $y] ne [$inst getLocation]} {
+    return 0
+  }
+  return [eco_same_footprint $master [[$inst getMaster] getName]]
+}
+
 # LEGALISATION
-# Only new and resized cells move: every other placed cell is locked.
+# Only new and resized cells move: every other placed cell is locked, and so is a cell kept by
+# ECO_KEEP_SWAP_WIRES, whose footprint is unchanged.
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start_masters $name]} {
     continue
   }
-  if {[lindex [dict get $start_masters $name] 0] eq [[$inst getMaster] getName]} {
+  if {[lindex [dict get $start_masters $name] 0] eq [[$inst getMaster] getName]
+      || [eco_kept_swap $inst $start_masters]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -230,10 +279,15 @@ dict for {name terminals} [net_terminals] {
   }
 }
 set moved_cells {}
+set kept_swaps 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {[dict exists $start_masters $name] && [dict get $start_masters $name] eq $now} {
+    continue
+  }
+  if {[eco_kept_swap $inst $start_masters]} {
+    incr kept_swaps
     continue
   }
   lappend moved_cells $name
@@ -304,6 +358,9 @@ foreach name [dict keys $changed] {
   }
 }
 puts "ECO cells changed: [llength $moved_cells], nets rerouted: [dict size $changed]"
+if {$keep_swap_wires} {
+  puts "ECO cells swapped in place to a master of the same footprint, wires kept: $kept_swaps"
+}
 report_eco_timing "repaired, before routing"
 
 # ROUTING
