@@ -624,6 +624,31 @@ def turns():
                                          pitch, x, y, height=height, blocks=blocks, reg=reg,
                                          ident=n, **shape)))
         reg = (reg + 23) & 0xFF
+    return entries + stale_rows()
+
+
+# A block whose only sent row is row r, three blocks with no row, then the
+# next block of the same buffer, which leaves row r out. The last row that
+# the slices saw is then row r of the old block, and unit 0 of the new block
+# must still read that row as zero.
+def stale_rows():
+    base = 0x0_B000_0000
+    pitch = 0x200
+    entries = [packet(configuration(64, 4000), quiet=True)]
+    cases = [(row, dict(esize=0, width=64, vnni=1), 4, -1) if row == 0 else
+             (row, dict(esize=0, width=64, vnni=1), row, 0) for row in range(4)] * 4
+    cases.append(cases[0])
+    cases += [(row, dict(esize=2, width=16, transpose=1), 16, -8) if row < 8 else
+              (row, dict(esize=2, width=16, transpose=1), 8, 0) for row in range(16)]
+    cases += [(row, dict(esize=3, width=8, transpose=1), 8, -4) if row < 4 else
+              (row, dict(esize=3, width=8, transpose=1), 4, 0) for row in range(8)]
+    reg = 0
+    for row, shape, height, y in cases:
+        entries.append(packet(descriptor(base + 0x1000 * len(entries), pitch, 0, -row, 64, row + 1,
+                                         blocks=4, reg=reg), quiet=True))
+        entries.append(packet(descriptor(base + 0x1000 * len(entries), pitch, 0, y, height=height,
+                                         reg=reg + 4, **shape)))
+        reg = (reg + 40) & 0xFF
     return entries
 
 

@@ -142,6 +142,7 @@ module blu_tb;
   bit tag_busy [0:63];
   int tag_returned_at [0:63];
   int lines_held = 0;
+  int idle_count = 0;
   bit returning = 1'b0;
   int returning_request = 0;
   logic [5:0] returning_tag = '0;
@@ -169,6 +170,7 @@ module blu_tb;
   int serial_block_key [0:MAX_WRITES];
   int segment_block [0:MAX_WRITES];
   int block_count = 0;
+  int block_lines [0:MAX_WRITES];
   int row_first [0:MAX_REQUESTS];
   int row_lines [0:MAX_REQUESTS];
   int row_due [0:MAX_REQUESTS];
@@ -318,8 +320,10 @@ module blu_tb;
         block_count++;
       end
     end
+    for (int k = 0; k <= MAX_WRITES; k++) block_lines[k] = 0;
     for (int n = 1; n <= request_count; n++) begin
       if (block_serial[block_key(request_packet(n), request_block(n))] < 0) fail({"a request without writes in ", prefix, "_requests.hex"});
+      block_lines[block_serial[block_key(request_packet(n), request_block(n))]]++;
     end
 
     // the second line of a row follows its first
@@ -832,7 +836,10 @@ module blu_tb;
     end else begin
       l1_ret_valid <= 1'b0;
       l1_ret_tag <= 6'($urandom);
-      l1_ret_data <= {16{$urandom}};
+      // Idle data is a hash of a counter, not a second random draw, so that
+      // the round trips drawn with $urandom stay as they were.
+      l1_ret_data <= line_data(34'(idle_count)) ^ {16{$urandom}};
+      idle_count++;
     end
     l1_idle <= lines_held == 0 && !returning;
 
@@ -928,6 +935,7 @@ module blu_tb;
     int waited;
     real rate;
     int prompt [0:3];
+    int leftover [0:3];
     $display("run %s: %0d requests, %0d writes, %0d errors, %0d packets taken in %0d cycles",
              test, requests_seen, writes_seen, errors_seen, packets_taken, cycle);
     if (shortest_reuse < (1 << 30)) begin
@@ -1016,6 +1024,22 @@ module blu_tb;
                prompt[0], prompt[1], prompt[2], prompt[3]);
       if (prompt[0] < 8 || prompt[1] < 8 || prompt[2] < 8 || prompt[3] < 8) begin
         fail("the turns run had fewer than 8 blocks in some buffer whose rows were in before the buffer was free");
+      end
+
+      // Blocks are commanded in order and rows follow their command, so when
+      // the three blocks between have no line, the last row that reached the
+      // slices before this block's command was a row of the block four before.
+      for (int b = 0; b < 4; b++) leftover[b] = 0;
+      for (int k = 4; k < block_count; k++) begin
+        if (segment_block[k] >= 4 && block_lines[k - 4] > 0 && block_lines[k - 3] == 0 &&
+            block_lines[k - 2] == 0 && block_lines[k - 1] == 0 && block_lines[k] > 0) begin
+          leftover[segment_block[k] % 4]++;
+        end
+      end
+      $display("turns: %0d, %0d, %0d and %0d blocks in buffers 0 to 3 followed the block four before with no row between",
+               leftover[0], leftover[1], leftover[2], leftover[3]);
+      if (leftover[0] < 8 || leftover[1] < 8 || leftover[2] < 8 || leftover[3] < 8) begin
+        fail("the turns run had fewer than 8 blocks in some buffer that followed the block four before with no row between");
       end
     end
     $display("FIGURE cycles %0d", cycle);
