@@ -22,6 +22,39 @@ if {$mean_ps - $sync_ps > 35.0} {
 source [file join [file dirname [info script]] clock_ports.tcl]
 ::blu::balance_port_registers 15.0 30.0 44.45
 
+# LATE CLOCK GATES
+# A clock gate stays where the tree put it (clock_ports.tcl), so a gate whose port registers
+# come late on average goes to the SLVT variant of its master, which has the same footprint and
+# takes about 6 ps off its clock-to-output at SS. On run top-15 the registers behind
+# u_track/u_return_gate/u_icg_split2, on a leaf that the tree's step had delayed for its early
+# port registers, came 46.8 ps after the mean, and the gate's enable had 1.5 ps to spare after
+# the tree, too little to hang it a level up.
+set block [ord::get_db_block]
+set mean [mean_clock_arrival clk slow]
+set arrivals [::blu::port_register_arrivals [::blu::port_registers]]
+set gates {}
+dict for {name arrival} $arrivals {
+  set clock [[$block findInst $name] findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  set gate [scan_net_driver [$clock getNet]]
+  if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
+    dict lappend gates [$gate getName] $arrival
+  }
+}
+set swapped 0
+dict for {name values} $gates {
+  set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]
+  set gate [$block findInst $name]
+  set fast [[ord::get_db] findMaster [regsub {_(L|R)$} [[$gate getMaster] getName] _SL]]
+  if {$offset > 15.0 && $fast ne "NULL" && $fast ne [$gate getMaster]} {
+    $gate swapMaster $fast
+    incr swapped
+  }
+}
+utl::info FLW 425 "$swapped clock gates of late port registers went to SLVT"
+
 # STRAP ENDS AT THE SLICES' NORTH EDGE
 # With M6 at 5.4 um (run top-12), a VDD M6 strap runs just north of the slices, and the strip's
 # VDD M5 straps came down to it, ending 0.1 um from the slices' pins on their north edge. The
