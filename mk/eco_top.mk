@@ -26,10 +26,12 @@ TOP_ECO_REROUTE_ALL ?= 0
 # threshold variants of a cell share outline and pin shapes, so nothing needs routing again.
 TOP_ECO_VT ?= LVT RVT SLVT
 TOP_ECO_KEEP_SWAP_WIRES ?= 1
+# With 1 setup is repaired by threshold swaps alone.
+TOP_ECO_SETUP_VT_ONLY ?= 0
 TOP_ECO_MARGINS = ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_NEAR_MAX_TERMS=$(TOP_ECO_NEAR_MAX_TERMS) \
 	ECO_NEAR_HALO=$(TOP_ECO_NEAR_HALO) ECO_REROUTE_ALL=$(TOP_ECO_REROUTE_ALL) \
-	ECO_KEEP_SWAP_WIRES=$(TOP_ECO_KEEP_SWAP_WIRES)
+	ECO_KEEP_SWAP_WIRES=$(TOP_ECO_KEEP_SWAP_WIRES) ECO_SETUP_VT_ONLY=$(TOP_ECO_SETUP_VT_ONLY)
 
 # The ECO repairs against the ECO'd slice's views, which sign-off reads, and merges its GDS.
 TOP_ECO_SLICE_VIEWS ?= build/eco_slice/views
@@ -61,8 +63,24 @@ top-parasitics: build/blu/final.done
 	signoff run signoff/blu.toml -D layout=$(TOP_RESULTS) -D slice_views=$(TOP_SLICE_VIEWS) \
 		--only parasitics --out build/signoff/blu_routed
 
+# TWO PASSES
+# The ECO that kept the unchanged nets' wires stuck at 1,896 violations in the ROB's crossing
+# even with the threshold swaps keeping theirs (runs/top-15.rst), and the whole reroute loses
+# about 30 ps of setup. The first pass makes every change and routes the whole top again; the
+# second repairs setup on sign-off's extraction of the first by threshold swaps alone, which
+# keep their wires, and hold with buffers, so that only a few nets are routed again.
+TOP_ECO_ROUTE_DIR := build/eco_top_route
+TOP_ECO_ROUTE_SIGNOFF := build/signoff/blu_eco_route
+.PHONY: top-eco-pass
+top-eco:
+	$(MAKE) top-eco-pass TOP_ECO_DIR=$(TOP_ECO_ROUTE_DIR) TOP_ECO_REROUTE_ALL=1
+	signoff run signoff/blu.toml -D layout=$(TOP_ECO_ROUTE_DIR)/results --only parasitics \
+		--out $(TOP_ECO_ROUTE_SIGNOFF)
+	$(MAKE) top-eco-pass TOP_ECO_DIR=build/eco_top TOP_ECO_INPUT=$(TOP_ECO_ROUTE_DIR)/results/6_final.odb \
+		TOP_ECO_PARASITICS=$(TOP_ECO_ROUTE_SIGNOFF)/parasitics TOP_ECO_REROUTE_ALL=0 TOP_ECO_SETUP_VT_ONLY=1
+
 # ECO, GDS AND NETLIST
-top-eco: $(TOP_ECO_DIR)/eco.done
+top-eco-pass: $(TOP_ECO_DIR)/eco.done
 $(TOP_ECO_DIR)/eco.done: $(TOP_ECO_DIR)/stamps/ECO.sha
 	rm -f $(TOP_ECO_RESULTS)/6_final.* $(TOP_ECO_RESULTS)/6_1_merged.gds
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \

@@ -177,7 +177,9 @@ set keep_swap_wires [expr {[info exists ::env(ECO_KEEP_SWAP_WIRES)] && $::env(EC
 if {$keep_swap_wires} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap
   report_eco_timing "threshold swaps"
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning
+  if {![info exists ::env(ECO_SETUP_VT_ONLY)] || !$::env(ECO_SETUP_VT_ONLY)} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning
+  }
 } else {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
