@@ -114,3 +114,62 @@ On the flow's own extraction, in one session with both corners, it ends at::
 The whole reroute wired the design anew and lost what the repair had gained
 (top-13's ECO, which kept the unchanged wires, read -0.06 ps on the same
 extraction). Its layout (``build/eco_top``) has had no sign-off run.
+
+Rebuilt on a replaced machine
+-----------------------------
+
+The machine was replaced, with its build folder, and both levels were built
+again from an empty folder on commit fc52633: ``make slice-final
+SLICE_CORES=8``, ``make slice-views``, ``make slice-eco`` and
+``make slice-eco-views``, ``make top-grt TOP_CORES=8`` and ``make top-final
+TOP_CORES=12``. This machine is about twice as fast as the last one (the top
+from synthesis to its global route in 38 minutes). Everything came out as
+before: the slice's tree (4,525 registers, 236.9 to 284.8 ps at SS), its
+ECO (247 SLVT cells of 15,198), the whole sign-off run of the slice
+(SIGNOFF PASS, 28 checks, the same figures, and its record check passed),
+the global route's closing estimate of the top (+0.115 ps), and its
+detailed route::
+
+    violations after each pass: 20187 3679 2959 177 6 0
+    Total wire length = 471893 um
+
+The ECO's first step on sign-off's extraction also read as before (setup
+-25.02 ps, 661.6 ps in all, hold -2.28 ps; 1,322 port registers at 354.1 to
+429.7 ps against a mean of 382.9 ps, 5 over 44.45 ps).
+
+ECO with threshold swaps in place
+---------------------------------
+
+With ``ECO_KEEP_SWAP_WIRES`` (commit fc52633) setup is repaired first by
+threshold swaps alone, and a cell that only changes threshold keeps its
+place and its nets' wires, since the threshold variants of a cell share the
+outline and pin shapes. SLVT is offered to the top's ECO, as to the slice's
+repair. Commit 7d17b05 added one step: the clock gates whose port registers
+come late on average go to SLVT, for the five registers over the skew limit
+sit behind ``u_track/u_return_gate/u_icg_split2``, whose enable had 1.5 ps
+of slack after the tree, too little to hang the gate a level up. On the
+tree's database the swap took that gate's output 6.5 ps earlier at SS.
+
+``make top-eco TOP_CORES=12`` at commit 7d17b05::
+
+    [INFO FLW-0431] 4 clock groups of port registers hang one level up, 0 got a buffer in front, ...
+    [INFO FLW-0425] 39 clock gates of late port registers went to SLVT
+    ECO slew drivers sized up: 17, slew pins left: 0
+    [INFO RSZ-0051] Resized 383 instances: 0 up, 0 up match, 0 down, 383 VT
+    ECO threshold swaps: worst slack max 5.14, tns max 0.00, worst slack min -23.67
+    [INFO RSZ-0032] Inserted 17 hold buffers.
+    ECO SLVT cells 422 of 55417 (0.76%)
+    ECO cells changed: 45, nets rerouted: 92
+    ECO cells swapped in place to a master of the same footprint, wires kept: 422
+    ECO repaired, before routing: worst slack max 5.14, worst slack min 4.25
+
+The repair needed no other setup move. The router stopped once on DRT-1231
+(73 nets cleared, as designed), then went 5265, 2114, 2016, 1906 and 1896
+violations and stayed at 1896 to its twentieth pass. Its report put them in
+the north strip between x = 180 and 260 um, on M2 to M4 (837 shorts, 720
+end-of-line keep-outs, 141 spacing), most on the crossbar's and ROB's nets.
+Its first round cleared 994 nets of those named (129 larger ones kept) and
+began again at 5877, and the run was stopped there. Keeping the swaps' wires
+did not save this ECO: the few nets that it routes again cross the ROB's
+crossing, where the kept wiring leaves them no room, as in the earlier ECOs
+of top-13 and top-15.
