@@ -334,3 +334,23 @@ without taps, and overflow the global router's total over M2 to M7.
      - 0
      - 0
      - not kept
+   * - top-15, rebuilt, in-place ECO
+     - d7c41d7
+     - 454.032 x 199.26
+     - top-15 built again on a replaced machine (the same route); ECO with threshold swaps keeping their wires, stopped at 1,896 route violations
+     - +5.1 (ECO, before routing)
+     - 0
+     - +4.3 (ECO, before routing)
+     - 0
+     - 1,896
+     - not kept
+   * - top-15, two-pass ECO
+     - d7c41d7
+     - 454.032 x 199.26
+     - whole reroute, then threshold swaps on its extraction (5aa5482): GDS, no route violation; whole sign-off (signoff-top-6)
+     - +4.2 (sign-off)
+     - 0
+     - +0.1 (sign-off)
+     - 0
+     - 0
+     - 7,422 (sign-off, with taps)

@@ -173,3 +173,122 @@ began again at 5877, and the run was stopped there. Keeping the swaps' wires
 did not save this ECO: the few nets that it routes again cross the ROB's
 crossing, where the kept wiring leaves them no room, as in the earlier ECOs
 of top-13 and top-15.
+
+Two-pass ECO
+------------
+
+``make top-eco TOP_CORES=12`` at commit 5aa5482 runs the ECO in two
+passes. The first (``build/eco_top_route``) makes the same changes as above
+and routes the whole top again on the kept guides. The second
+(``build/eco_top``) starts from sign-off's extraction of the first and
+repairs setup by threshold swaps alone (``ECO_SETUP_VT_ONLY``), and hold
+with buffers, so that it routes only a few nets again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - step
+     - setup (ps)
+     - hold (ps)
+     - cells changed, nets rerouted
+     - route violations after each pass
+   * - first pass, before routing
+     - +5.14
+     - +4.25
+     - 45, 55,987 (whole reroute)
+     - 20298 3544 2596 123 0
+   * - first pass, flow's extraction
+     - +2.46
+     - -0.18
+     -
+     -
+   * - second pass, start on sign-off's extraction
+     - +2.46
+     - +4.54
+     -
+     -
+   * - second pass, before routing
+     - +5.84
+     - +4.54
+     - 17, 28
+     - 94 14 14 0
+   * - second pass, flow's extraction
+     - +6.04
+     - -0.18
+     -
+     -
+
+The whole reroute kept this repair, where the earlier one lost 34 ps: the
+threshold swaps do not depend on the wiring, and the buffers and resized
+cells of the earlier repair did. In the second pass the port balance hung one
+more register group a level up (1,322 port registers at 355.7 to 405.0 ps
+against a mean of 383.1 ps, none over the limit before it), which took hold
+to -39.6 ps until 14 hold buffers mended it; one cell changed threshold and
+two slew drivers were sized up. The top has 55,431 cells, 423 of them SLVT
+(0.76%), and 472,058 um of wire.
+
+Sign-off of the ECO'd top
+-------------------------
+
+``signoff run signoff/blu.toml -j 8`` on ``build/eco_top`` (run
+signoff-top-6), with the pending rows of commit 5aa5482::
+
+    PASS  slack: setup/func/SS +4.2 ps (l1_ret_tag[2] to u_track/line_rot[3]), hold/func/FF +0.1 ps, setup/func/TT +144.6 ps, hold/func/SS +20.3 ps, shift mode the same
+    PASS  clocks: port_skew/func/SS 25.0 ps (limit 44.45), 0 of 1260 port registers over
+    fail slew/func/SS: 1 pins over; worst u_xbar/_8929_/Y 0.3389 ns (at most 0.32)
+    fail drop/VDD: 2.049 % (at most 1.5), 14.3 mV at u_slice2 (277.632, 79.92) [open: tool: ...]
+    fail drop/VSS: 2.1889 % (at most 1.5), 15.3 mV at u_slice1 (174.192, 79.92) [open: tool: ...]
+    FAIL  drc: 3 of 4 items passed, 1489 s (the deck on 184 of 920 windows; only the pending row failed)
+    FAIL  lvs: 7 of 9 items passed (only the pending rows failed)
+    SIGNOFF FAIL blu (not signed off): 23 passed; failed: drc, lvs, slack, clocks, electrical, record; open: ir
+
+Every failure but the slew pin was a pending row with nothing left under it:
+setup and hold, the port skew, the slew at TT and FF, LVS and DRC (the
+ECO'd top merges the ECO'd slice that sign-off reads), and two record rows.
+Those rows were removed. The slew pin came with the second pass's own
+wiring: its driver sizing read no slew pin on the first pass's extraction.
+A third pass on this run's extraction would size that driver, and has not
+been run. The record's setup figure (+4.16 ps against top-11's -18.72 ps)
+is recorded by the next run.
+
+The project's own checks on this run (``make flat``, ``make scan-shift``,
+``make vt-share``, ``make ir-sum``, ``make ir-spread``, ``make xsim``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - check
+     - figure
+     - verdict
+   * - flat timing, functional, SS
+     - setup +5.2 ps, hold +20.3 ps, skew 78.9 ps, insertion 452.9 ps,
+       slice inputs 449.7 ps, need after a slice output 556.8 ps (560)
+     - pass
+   * - flat timing, functional, FF
+     - setup +196.6 ps, hold +0.1 ps, skew 66.8 ps
+     - pass
+   * - flat timing, shift, SS and FF
+     - setup +403.1 and +424.8 ps, hold +29.5 and +4.5 ps, skew not
+       judged (earliest sink -inf)
+     - fail
+   * - scan shift
+     - 8 chains, 26,304 flops; slice 4 chains, 4,525 flops
+     - pass
+   * - SLVT share
+     - top 0.76%, slice 1.62% (28%)
+     - pass
+   * - IR sum
+     - 2.466% (3%)
+     - pass
+   * - IR spread
+     - VDD 1.204%, VSS 1.081% (1.5%)
+     - pass
+   * - four-state reset
+     - 955 checks
+     - pass
+
+The top's need after a slice output, 640.9 ps on top-13 against its 560 ps
+budget, is now 556.8 ps, so that budget is met without the RTL change that
+was in view.

@@ -8,10 +8,10 @@ in ASAP7 at 1.125 GHz (889 ps) as one top level, `blu`, with four copies of
 one hardened partition, `blu_slice`, eight ROB SRAMs at the top and four
 staging SRAMs in each slice.
 
-![The routed top, run top-15: the four slices in a row as their abstracts, the ROB banks and crossbar in the north strip, the shuffle in the south strip](runs/top-15-routed.png)
+![The routed top, run top-15 after its two-pass ECO: the four slices in a row as their abstracts, the ROB banks and crossbar in the north strip, the shuffle in the south strip](runs/top-15-eco-routed.png)
 
-The routed top level of run top-15 (454.0 x 199.3 um) before its ECO, drawn
-by `scripts/picture_routed.tcl`.
+The routed top level of run top-15 (454.0 x 199.3 um) after its two-pass
+ECO, commit 5aa5482, drawn by `scripts/picture_routed.tcl`.
 
 ![The routed slice after its ECO, run slice-eco-2: staging SRAMs in columns on the west and east edges, rows in from the north, lanes out to the south](runs/slice-10-routed.png)
 
@@ -29,63 +29,40 @@ Every run that decided something has a record in `runs/`.
 The design is **not signed off** as a whole. The partition `blu_slice` is
 signed off: its whole `signoff` run on the ECO'd layout of run slice-eco-2
 ends in SIGNOFF PASS (28 checks, setup +7.6 ps and hold +4.1 ps at the slice
-alone), run again on the current RTL, and again after the slice was built
-from an empty build folder on a replaced machine, with the same figures
-(run slice-10, Rebuilt on a replaced machine).
+alone), and it gave the same figures each time the slice was built again
+from an empty build folder on a replaced machine, last on commit fc52633
+(runs/slice-10.rst and runs/top-15.rst).
 
-The top's latest routed build is top-15: top-14's floorplan, grid (M5 and
-M7 at 5.4 um over the core), placement and clock tree, with the global router
-made resistance-aware. Top-14's timing before its ECO (setup -532.5 ps at
-sign-off) came from its global-route stage: the reroute after that stage's
-repair sent 44 nets over 100 um round the full crossing of the ROB's rotate
-logic, a clock net to the tracker's return registers among them, and the
-stage's own closing estimate had already read -568 ps (runs/top-14.rst,
-Cause). Top-15's stage closed at +0.1 ps, its detailed routing left no
-violation after six passes, and only 10 nets run over 50 um longer than
-their pins span. Sign-off's timing groups on it before its ECO (run
-signoff-top-5, those groups only) give setup -25.0 ps on 115 endpoints at
-SS, hold -2.3 ps on one endpoint at FF, port skew 46.8 ps at SS (5 of 1,260
-registers over 44.45 ps) and 61 slew pins at SS; setup at TT, hold at SS and
-TT and port skew at TT and FF pass. All eight scan chains of its routed
-netlist shift (26,304 flops) (runs/top-15.rst).
+The top's latest build is top-15 with its two-pass ECO (commit 5aa5482,
+runs/top-15.rst). The ECO repairs setup by threshold swaps, which keep
+their place and their wires, with SLVT offered at the top as in the slice.
+Its first pass makes every change and routes the whole top again; its second
+repairs on sign-off's extraction of the first with threshold swaps and hold
+buffers, and routes only 28 nets again. Both passes route with no violation.
+Sign-off on it (run signoff-top-6) passes setup at every corner (+4.2 ps at
+SS), hold (+0.1 ps at FF, +20.3 ps at SS), the port skew (25.0 ps against
+44.45 ps), LVS and DRC (the deck on 184 of 920 windows), routing, power,
+equivalence, the bench, coverage and mutants. What it still fails is one slew
+pin at SS (`u_xbar/_8929_/Y`, 338.9 ps against 320 ps) and sign-off's IR
+drop model at the slices' middle (2.05% VDD, 2.19% VSS, a 'tool:' row, with
+the own check standing in).
 
-Top-15's first ECO repaired setup to +5.0 ps and hold to +4.3 ps before
-routing with no slew pin left on its own reading, but its router, which
-keeps the unchanged nets' wires, stuck at 998 violations, as top-13's had at
-473, and routing again the nets that its report named gave 998 again. The
-ECO stage now clears every net's wires after its changes and routes the
-whole top again on the kept guides. That ECO (run at commit 312d801) routed
-with no violation after six passes, but on the flow's own extraction it ends
-at -28.9 ps of setup (hold +2.7 ps, 3 slew pins): the new wiring lost what the
-repair had gained. It has had no sign-off run, and no ECO'd top has been
-signed off.
-
-Grid trials on top-13's routed database (runs/ir-trials.rst) found the
-strips' drop on the cell rails and on the ROB banks' feed: M5 and M7 at
-5.4 um take it from 16.0 to 9.4 mV. Top-14, with that grid (as top-15), had
-a whole sign-off run before its ECO (run signoff-top-4, each slice at its own
-run's 30.54 mW): it puts the worst IR drop at the middle of the slices,
-2.05% (VDD) and 2.19% (VSS), where the check places each slice's whole
-current on one row across its supply straps. `make ir-spread`, the
-project's own check, spreads each macro's current along its pins and gives
-1.22% and 1.10% on that run, within the 1.5% share; the IR rows of
-`signoff/pending` are therefore 'tool:' rows, with that check standing in.
-Sign-off version 1.6d reads the same 2.189% on top-14 again. Top-13, the
-last top whose whole sign-off run passed LVS and DRC (signoff-top-3), missed
-setup by 11.5 ps before its ECO.
-
-Flat timing of top-13 with the signed-off slice puts the clock skew over
-both levels at 92.7 ps at SS and 67.5 ps at FF (limit 100 ps) with 473.8 ps
-of insertion, passes hold, and shows the same setup miss; the top needs
-640.9 ps after a slice output against a 560 ps budget, nearly all of it the
-enable tree of the shuffle's station gate behind slice 0's `lane_valid`
-(the path itself meets with +40.4 ps). Shift mode is not judged by it.
+The project's own checks pass on that run, except flat timing in shift
+mode, whose clock skew cannot be judged: flat timing in functional mode
+(setup +5.2 ps at SS, hold +0.1 ps at FF, skew 78.9 ps at SS and 66.8 ps at
+FF, insertion 452.9 ps), the scan shift through all 26,304 flops of the
+top's eight chains, the SLVT share (0.76% at the top), the IR sum (2.47%)
+and the IR drop with the macros' current spread (1.20% and 1.08%). The
+top's need after a slice output, 640.9 ps on top-13 against a 560 ps budget,
+is 556.8 ps here, so that budget is met.
 
 Function is complete and all twelve bench runs pass, among them the
 sustained workload and the `opening` stream at 72.0 GB/s and the latency run
 at a worst first write of 14 cycles. Coverage is 100% of lines and branches
 at both levels, and the mutant check passes at both levels (28 of 30 and 29
-of 30 caught); the four survivors have no catching test yet.
+of 30 caught). A stale-row sweep in the `turns` run now catches the slice's
+capture `row_valid` survivor; three survivors remain, two of them possibly
+equivalent and not proved (doc/testbench.rst, Mutants).
 
 RTL freeze is declared at commit 20912fe. Any later RTL change needs a reason
 from a report, a review or a failing test. One change has been made since:
@@ -98,26 +75,23 @@ passes at the top.
 Every open item stands in `signoff/pending` with its figure and reason. The
 ones that matter most:
 
-- the top's ECO: top-15 before it misses setup by 25.0 ps, hold by 2.3 ps,
-  the port skew by 2.3 ps and the slew limit on 61 pins; the ECO that keeps
-  unchanged wires stuck at 998 route violations, and the ECO that routes the
-  whole top again routed clean but ends at -28.9 ps of setup on the flow's
-  extraction; it has not been signed off
+- one slew pin at SS on the ECO'd top; a third ECO pass on the sign-off run's
+  extraction would size its driver, and has not been run
 - the top's IR share in sign-off's model (2.05% and 2.19% at the slices'
-  middle on top-14), a 'tool:' row: the own check `make ir-spread` passes
-  (1.22% and 1.10%)
-- the top needs 640.9 ps after a slice output against a 560 ps budget; the
-  fix in view is to gate each lane's station registers with its own slice's
-  `lane_valid` (an RTL change, not made)
-- flat shift mode and the clock skew in shift mode are not judged (OpenSTA
-  passes no clock through a gate whose SE is held at 1)
+  middle), a 'tool:' row: the own check `make ir-spread` passes (1.20% and
+  1.08%)
+- flat shift mode's clock skew is not judged (OpenSTA passes no clock
+  through a gate whose SE is held at 1), so flat timing and the skew over
+  both levels are not passed as a whole
 - each slice stages four blocks, not two descriptors as the requirements
   describe; this deviation needs the customer's agreement
 - the clock arrival at the L1 and register file, which the port budgets take
   as the BLU's own mean arrival, needs the integrator's confirmation
-- two stream openings (a 16-row block then a 16-row T32 block, and one
-  descriptor of four 16-row T32 blocks) miss 72.0 GB/s on some L1 seeds in
-  probes, though every bench run passes
+- the write stream falls below 72.0 GB/s in probe streams that the bench
+  runs do not contain: two stream openings on some L1 seeds, and longer
+  streams of short or late transposes after the opening (71.769 GB/s at
+  worst), which the interface specification promises at full rate
+- three mutant survivors without a catching test
 
 Earlier builds (top-11, top-12) and their sign-off runs are described in
 their records in `runs/`.
@@ -134,7 +108,7 @@ the IR drop, which takes the SRAM power as the specification states it.
 | sustained write rate | at least 72.0 GB/s | 72.0 (workload, stream and opening) | bench, 20912fe |
 | first-write latency | at most 15 cycles | 14 (two-line rows drained), 11 for one-line rows | bench, 20912fe |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off, 20912fe |
-| mutants | sign-off's bars | 28 of 30 (top), 29 of 30 (slice) | sign-off, 20912fe |
+| mutants | sign-off's bars | 28 of 30 (top, control 20 of 20), 29 of 30 (slice, control 20 of 20) | sign-off, 0292ca5 |
 | slice setup slack at SS, 889 ps | at least 0 | +7.6 ps | slice-eco-2, 0d67e17 |
 | slice hold slack at FF | at least 0 | +4.1 ps | slice-eco-2, 0d67e17 |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-eco-2, run again on d7c41d7, and rebuilt from an empty build folder on ffbb3dd |
@@ -147,10 +121,13 @@ the IR drop, which takes the SRAM power as the specification states it.
 | top timing, top-15 | setup and hold at least 0, port skew at most 44.45 ps, slew at most 320 ps | before the ECO: setup -25.0 ps on 115 endpoints (SS), hold -2.3 ps on one (FF), port skew 46.8 ps (SS), 61 slew pins (SS); setup at TT, hold at SS and TT pass | signoff-top-5 (timing groups only), top-15, 0d5e024 |
 | top global route, top-15 | no overflow | no overflow, +0.1 ps at the stage's end (top-14: -568 ps); detailed route with no violation after six passes, 471,893 um of wire | top-15, 0d5e024 |
 | top ECO, top-15 | no route violation, every timing check | first ECO: +5.0 ps setup, +4.3 ps hold before routing, stuck at 998 route violations; with the whole top routed again: no route violation, setup -28.9 ps, hold +2.7 ps, 3 slew pins (flow's extraction); not signed off | ECO of top-15, 0d5e024 and 312d801 |
-| flat timing, both levels | every target | setup -82.1 ps (SS), hold -21.7 ps (FF), slice inputs 441.3 ps after the mean (560), top needs 619.1 ps after slice outputs (560) | make flat on top-12 (signoff-top-2) and slice-eco-2 |
-| insertion delay, both levels | at most 595 ps | 531.6 ps at SS (flat) | make flat, top-12 |
-| clock skew, both levels, top-13 | at most 100 ps | 92.7 ps at SS, 67.5 ps at FF, functional mode (flat); shift mode not judged | make flat, signoff-top-3 |
-| clock skew, both levels | at most 100 ps | 155.2 ps at SS, 127.5 ps at FF (flat) | make flat, top-12 |
+| top ECO, top-15, threshold swaps in place | no route violation | +5.1 ps setup, +4.3 ps hold before routing (422 swaps kept their wires, 92 nets rerouted), stuck at 1,896 route violations | ECO of rebuilt top-15, 7d17b05 |
+| top ECO, top-15, two passes | no route violation, every timing check | no route violation in either pass; setup +6.0 ps, hold -0.2 ps on the flow's extraction | ECO of rebuilt top-15, 5aa5482 |
+| top sign-off, top-15 after its ECO | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass; setup +4.2 ps (SS), hold +0.1 ps (FF), port skew 25.0 ps, LVS, DRC, routing pass; 1 slew pin (338.9 ps, SS); IR 2.05% / 2.19% (tool row); the other failures were pending rows left with nothing under them | signoff-top-6, 5aa5482 |
+| flat timing, both levels | every target | functional: setup +5.2 ps (SS), hold +0.1 ps (FF), slice inputs 449.7 ps after the mean (560), top needs 556.8 ps after slice outputs (560); shift: setup and hold met, skew not judged | make flat, signoff-top-6 and slice-eco-2 |
+| insertion delay, both levels | at most 595 ps | 452.9 ps at SS (flat, functional) | make flat, signoff-top-6 |
+| clock skew, both levels | at most 100 ps | 78.9 ps at SS, 66.8 ps at FF, functional mode (flat); shift mode not judged | make flat, signoff-top-6 |
+| clock skew, both levels, top-12 | at most 100 ps | 155.2 ps at SS, 127.5 ps at FF (flat) | make flat, top-12 |
 | top routing layers | M1 to M7, power M8 and M9 | M2 to M7 signal, supply on M8 and M9; 19 route violations at the slices' north edge before the ECO | top-12 |
 | top global route | no overflow | no overflow, setup +0.1 ps after its repair, M6 10.9% used; detailed route with no violation after six passes | top-13, ffbb3dd |
 | slice utilization, routed | 54% | 54.3% | slice-eco-2 |
@@ -158,9 +135,9 @@ the IR drop, which takes the SRAM power as the specification states it.
 | die | about 2.5 aspect ratio | 454.032 x 199.26 um (90,470 um2), 2.28 | top floorplan, run top-4 onwards |
 | slice outline | | 91.584 x 116.64 um (10,682 um2) | slice-eco-2 |
 | slice routing layers | M1 to M5 | M2 to M5 signal, supply pins on M5 | slice-eco-2 |
-| SLVT share | at most 28% per level | slice 1.63% (247 of 15,198) | ECO report, slice-eco-2 |
-| static IR drop | 3% (1.5% per level) | slice 0.28%; top 2.05% VDD / 2.19% VSS on top-14 in sign-off's model, at the slices' middle (tool: pending row); own check with the macros' current spread: 1.22% / 1.10% on top-14 (2.30% on top-13) | slice-eco-2, signoff-top-4, make ir-spread |
-| scan | full scan, every chain | slice: four chains, all 4,525 flops; top: eight chains through the slices, all 26,304 flops, on the routed netlists | own script, slice-eco-2, top-13 (signoff-top-3) and top-15 before its ECO |
+| SLVT share | at most 28% per level | slice 1.62%, top 0.76% (423 of 55,431) | make vt-share, signoff-top-6 |
+| static IR drop | 3% (1.5% per level) | slice 0.28%; top 2.05% VDD / 2.19% VSS in sign-off's model, at the slices' middle (tool: pending row); own check with the macros' current spread: 1.20% / 1.08%; sum 2.47% | slice-eco-2, signoff-top-6, make ir-spread, make ir-sum |
+| scan | full scan, every chain | slice: four chains, all 4,525 flops; top: eight chains through the slices, all 26,304 flops, on the routed netlists | make scan-shift, slice-eco-2 and signoff-top-6 |
 | cells | 22,000 a slice, 18,000 top (estimates) | 12,215 a slice, 43,479 top | synthesis of slice-10 and top-12 |
 
 ## Tools
