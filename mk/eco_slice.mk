@@ -34,7 +34,7 @@ $(ECO_STAMPS)/ECO.sha: slice-force
 	@mkdir -p $(@D)
 	@{ cat $(ECO_SCRIPT) $(SLICE_CONFIG) constraints/blu_slice.sdc $(SLICE_LIB_FILES); \
 	   echo "$(SLICE_DONT_USE) $(abspath $(ECO_INPUT)) $(ECO_MARGINS)"; \
-	   cat $(ECO_INPUT) $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef | sha256sum; } \
+	   { cat $(ECO_INPUT); grep -hv '^\*DATE' $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef; } | sha256sum; } \
 		| sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 

@@ -53,7 +53,7 @@ $(TOP_ECO_DIR)/stamps/ECO.sha: FORCE
 	@{ cat flow/lib/eco.tcl flow/blu/eco.tcl flow/blu/names.tcl flow/blu/clock_ports.tcl $(TOP_CONFIG) constraints/blu.sdc $(TOP_LIB_FILES) \
 	     $(addprefix $(TOP_ECO_SLICE_VIEWS)/,blu_slice.lef blu_slice_slow.lib blu_slice_fast.lib blu_slice.gds); \
 	   echo "$(TOP_DONT_USE) $(TOP_ECO_VT) $(abspath $(TOP_ECO_INPUT)) $(TOP_ECO_MARGINS)"; \
-	   cat $(TOP_ECO_INPUT) $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef | sha256sum; } \
+	   { cat $(TOP_ECO_INPUT); grep -hv '^\*DATE' $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef; } | sha256sum; } \
 		| sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -63,21 +63,28 @@ top-parasitics: build/blu/final.done
 	signoff run signoff/blu.toml -D layout=$(TOP_RESULTS) -D slice_views=$(TOP_SLICE_VIEWS) \
 		--only parasitics --out build/signoff/blu_routed
 
-# TWO PASSES
+# THREE PASSES
 # The ECO that kept the unchanged nets' wires stuck at 1,896 violations in the ROB's crossing
 # even with the threshold swaps keeping theirs (runs/top-15.rst), and the whole reroute loses
-# about 30 ps of setup. The first pass makes every change and routes the whole top again; the
-# second repairs setup on sign-off's extraction of the first by threshold swaps alone, which
-# keep their wires, and hold with buffers, so that only a few nets are routed again.
+# about 30 ps of setup. The first pass makes every change and routes the whole top again. The
+# second and third each repair on sign-off's extraction of the pass before, setup by threshold
+# swaps alone, which keep their wires, and hold and slew with buffers and sizing, so that only a
+# few nets are routed again: after the second, sign-off found one slew pin on the nets that it
+# had routed again (run signoff-top-6).
 TOP_ECO_ROUTE_DIR := build/eco_top_route
-TOP_ECO_ROUTE_SIGNOFF := build/signoff/blu_eco_route
+TOP_ECO_SWAP_DIR := build/eco_top_swap
+TOP_ECO_IN_PLACE = TOP_ECO_REROUTE_ALL=0 TOP_ECO_SETUP_VT_ONLY=1
 .PHONY: top-eco-pass
 top-eco:
 	$(MAKE) top-eco-pass TOP_ECO_DIR=$(TOP_ECO_ROUTE_DIR) TOP_ECO_REROUTE_ALL=1
 	signoff run signoff/blu.toml -D layout=$(TOP_ECO_ROUTE_DIR)/results --only parasitics \
-		--out $(TOP_ECO_ROUTE_SIGNOFF)
-	$(MAKE) top-eco-pass TOP_ECO_DIR=build/eco_top TOP_ECO_INPUT=$(TOP_ECO_ROUTE_DIR)/results/6_final.odb \
-		TOP_ECO_PARASITICS=$(TOP_ECO_ROUTE_SIGNOFF)/parasitics TOP_ECO_REROUTE_ALL=0 TOP_ECO_SETUP_VT_ONLY=1
+		--out build/signoff/blu_eco_route
+	$(MAKE) top-eco-pass TOP_ECO_DIR=$(TOP_ECO_SWAP_DIR) TOP_ECO_INPUT=$(TOP_ECO_ROUTE_DIR)/results/6_final.odb \
+		TOP_ECO_PARASITICS=build/signoff/blu_eco_route/parasitics $(TOP_ECO_IN_PLACE)
+	signoff run signoff/blu.toml -D layout=$(TOP_ECO_SWAP_DIR)/results --only parasitics \
+		--out build/signoff/blu_eco_swap
+	$(MAKE) top-eco-pass TOP_ECO_DIR=build/eco_top TOP_ECO_INPUT=$(TOP_ECO_SWAP_DIR)/results/6_final.odb \
+		TOP_ECO_PARASITICS=build/signoff/blu_eco_swap/parasitics $(TOP_ECO_IN_PLACE)
 
 # ECO, GDS AND NETLIST
 top-eco-pass: $(TOP_ECO_DIR)/eco.done
