@@ -2,19 +2,19 @@ name,figure,value
 blu,bench_cycles,1994
 blu,bench_first_write_cycles,14
 blu,bench_write_gbps,72
-blu,cell_area_um2,7356.32
+blu,cell_area_um2,7422.3
 blu,core_area_um2,89064
 blu,die_area_um2,90470.4
 blu,excepted_endpoints,4
 blu,exceptions,6
-blu,hold_slack_ns,0.000919
+blu,hold_slack_ns,0.004538
 blu,max_delays_ns,0.444
 blu,period_ns,0.889
-blu,power_mw,213.884
-blu,setup_slack_ns,-0.01872
-blu,synth_cells,43473
-blu,timed_endpoints,39213
-blu,wire_length_um,473820
+blu,power_mw,214.402
+blu,setup_slack_ns,0.003182
+blu,synth_cells,43479
+blu,timed_endpoints,39206
+blu,wire_length_um,472058
 blu_slice,bench_cycles,1994
 blu_slice,bench_first_write_cycles,14
 blu_slice,bench_write_gbps,72
