@@ -292,3 +292,45 @@ The project's own checks on this run (``make flat``, ``make scan-shift``,
 The top's need after a slice output, 640.9 ps on top-13 against its 560 ps
 budget, is now 556.8 ps, so that budget is met without the RTL change that
 was in view.
+
+Third pass and the recorded sign-off
+------------------------------------
+
+Commit 9dc8c0d adds a third pass in place (``build/eco_top``) on sign-off's
+extraction of the second (``build/eco_top_swap``, the layout of
+signoff-top-6). It ran as ``make top-eco`` runs it, by hand, since the two
+passes before were already built::
+
+    ECO start, sign-off parasitics: worst slack max 6.04, worst slack min 0.12
+    [INFO RSZ-0034] Found 1 slew violations.
+    ECO slew drivers sized up: 1, slew pins left: 0
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+    ECO cells changed: 3, nets rerouted: 6
+    ECO routed, extracted: worst slack max 6.17, worst slack min -0.18 (flow's extraction)
+
+Its router left no violation after four passes (7, 3, 3, 0), with 472,057 um
+of wire. ``signoff run signoff/blu.toml -j 12 --record`` on it (run
+signoff-top-7), with the pending rows of commit ace70a1::
+
+    PASS  slack: setup/func/SS +3.2 ps (l1_ret_tag[2] to u_track/line_rot[3]), hold/func/FF +4.5 ps, hold/func/SS +24.9 ps, setup/func/TT +144.5 ps; shift mode the same
+    PASS  clocks: port skew 25.0 ps at SS, 0 of 1260 port registers over
+    PASS  electrical: slew 0 pins over at every corner (worst u_xbar/_8012_/Y 318.7 ps at SS)
+    PASS  lvs 7 of 7, drc 3 of 3 (the deck on 184 of 920 windows)
+    OPEN  ir: 2.049% VDD, 2.189% VSS [open: tool: ...]
+    FAIL  electrical: nothing fails under the pending rows blu:electrical:slew/func/SS and slew/shift/SS: remove the row
+    FAIL  record: nothing fails under the pending row blu:record:setup_slack_ns: remove the row
+    SIGNOFF FAIL blu (not signed off): 27 passed; failed: electrical, record; open: ir
+
+The only failures are the three pending rows that nothing fails under any
+more, which were then removed. With them gone only the IR rows stay open,
+and those are 'tool:' rows; that verdict has not been run. The run wrote
+its figures to ``runs/signoff.csv`` (setup +3.182 ps, hold +4.538 ps,
+472,058 um of wire, 214.4 mW).
+
+The project's own checks on signoff-top-7: ``make flat`` meets every
+functional target (setup +4.9 ps and hold +24.9 ps at SS, setup +196.4 ps
+and hold +4.1 ps at FF, skew 78.7 ps and 66.8 ps, insertion 452.8 ps, slice
+inputs 449.6 ps, need after a slice output 556.7 ps) and fails shift mode on
+its skew only (earliest sink -inf; setup +403.1 ps, hold +29.5 and +4.5 ps);
+``make vt-share`` 0.76% at the top and 1.62% in the slice, ``make ir-sum``
+2.466%, ``make ir-spread`` 1.204% (VDD) and 1.081% (VSS); ``make scan-shift`` shifts all four chains of the slice (4,525 flops) and all eight of the top (26,304 flops).

@@ -8,10 +8,10 @@ in ASAP7 at 1.125 GHz (889 ps) as one top level, `blu`, with four copies of
 one hardened partition, `blu_slice`, eight ROB SRAMs at the top and four
 staging SRAMs in each slice.
 
-![The routed top, run top-15 after its two-pass ECO: the four slices in a row as their abstracts, the ROB banks and crossbar in the north strip, the shuffle in the south strip](runs/top-15-eco-routed.png)
+![The routed top, run top-15 after its three-pass ECO: the four slices in a row as their abstracts, the ROB banks and crossbar in the north strip, the shuffle in the south strip](runs/top-15-eco-routed.png)
 
-The routed top level of run top-15 (454.0 x 199.3 um) after its two-pass
-ECO, commit 5aa5482, drawn by `scripts/picture_routed.tcl`.
+The routed top level of run top-15 (454.0 x 199.3 um) after its three-pass
+ECO, commit 9dc8c0d, drawn by `scripts/picture_routed.tcl`.
 
 ![The routed slice after its ECO, run slice-eco-2: staging SRAMs in columns on the west and east edges, rows in from the north, lanes out to the south](runs/slice-10-routed.png)
 
@@ -33,28 +33,30 @@ alone), and it gave the same figures each time the slice was built again
 from an empty build folder on a replaced machine, last on commit fc52633
 (runs/slice-10.rst and runs/top-15.rst).
 
-The top's latest build is top-15 with its two-pass ECO (commit 5aa5482,
+The top's latest build is top-15 with its three-pass ECO (commit 9dc8c0d,
 runs/top-15.rst). The ECO repairs setup by threshold swaps, which keep
 their place and their wires, with SLVT offered at the top as in the slice.
-Its first pass makes every change and routes the whole top again; its second
-repairs on sign-off's extraction of the first with threshold swaps and hold
-buffers, and routes only 28 nets again. Both passes route with no violation.
-Sign-off on it (run signoff-top-6) passes setup at every corner (+4.2 ps at
-SS), hold (+0.1 ps at FF, +20.3 ps at SS), the port skew (25.0 ps against
-44.45 ps), LVS and DRC (the deck on 184 of 920 windows), routing, power,
-equivalence, the bench, coverage and mutants. What it still fails is one slew
-pin at SS (`u_xbar/_8929_/Y`, 338.9 ps against 320 ps) and sign-off's IR
-drop model at the slices' middle (2.05% VDD, 2.19% VSS, a 'tool:' row, with
-the own check standing in).
+Its first pass makes every change and routes the whole top again; the second
+and third repair on sign-off's extraction of the pass before, with threshold
+swaps, hold buffers and driver sizing, and route only a few nets again
+(28, then 6). Every pass routes with no violation. The whole sign-off run on
+it (run signoff-top-7) passes every check of timing (setup +3.2 ps at SS,
+hold +4.5 ps at FF), clocks (port skew 25.0 ps against 44.45 ps), slew,
+LVS, DRC (the deck on 184 of 920 windows), routing, power, equivalence, the
+bench, coverage and mutants. It ends in SIGNOFF FAIL only on three pending
+rows that nothing failed under any more, which were then removed; what stays
+open is sign-off's IR drop model at the slices' middle (2.05% VDD, 2.19%
+VSS), a 'tool:' row with the own check standing in. A run with the rows
+removed, which would end in SIGNOFF OPEN, has not been made.
 
 The project's own checks pass on that run, except flat timing in shift
 mode, whose clock skew cannot be judged: flat timing in functional mode
-(setup +5.2 ps at SS, hold +0.1 ps at FF, skew 78.9 ps at SS and 66.8 ps at
-FF, insertion 452.9 ps), the scan shift through all 26,304 flops of the
-top's eight chains, the SLVT share (0.76% at the top), the IR sum (2.47%)
-and the IR drop with the macros' current spread (1.20% and 1.08%). The
-top's need after a slice output, 640.9 ps on top-13 against a 560 ps budget,
-is 556.8 ps here, so that budget is met.
+(setup +4.9 ps at SS, hold +4.1 ps at FF, skew 78.7 ps at SS and 66.8 ps at
+FF, insertion 452.8 ps), the SLVT share (0.76% at the top), the IR sum
+(2.47%) and the IR drop with the macros' current spread (1.20% and 1.08%).
+All eight scan chains of the top shift through their 26,304 flops, and the
+slice's four through 4,525. The top's need after a slice output, 640.9 ps
+on top-13 against a 560 ps budget, is 556.7 ps here, so that budget is met.
 
 Function is complete and all twelve bench runs pass, among them the
 sustained workload and the `opening` stream at 72.0 GB/s and the latency run
@@ -75,8 +77,6 @@ passes at the top.
 Every open item stands in `signoff/pending` with its figure and reason. The
 ones that matter most:
 
-- one slew pin at SS on the ECO'd top; a third ECO pass on the sign-off run's
-  extraction would size its driver, and has not been run
 - the top's IR share in sign-off's model (2.05% and 2.19% at the slices'
   middle), a 'tool:' row: the own check `make ir-spread` passes (1.20% and
   1.08%)
@@ -123,10 +123,11 @@ the IR drop, which takes the SRAM power as the specification states it.
 | top ECO, top-15 | no route violation, every timing check | first ECO: +5.0 ps setup, +4.3 ps hold before routing, stuck at 998 route violations; with the whole top routed again: no route violation, setup -28.9 ps, hold +2.7 ps, 3 slew pins (flow's extraction); not signed off | ECO of top-15, 0d5e024 and 312d801 |
 | top ECO, top-15, threshold swaps in place | no route violation | +5.1 ps setup, +4.3 ps hold before routing (422 swaps kept their wires, 92 nets rerouted), stuck at 1,896 route violations | ECO of rebuilt top-15, 7d17b05 |
 | top ECO, top-15, two passes | no route violation, every timing check | no route violation in either pass; setup +6.0 ps, hold -0.2 ps on the flow's extraction | ECO of rebuilt top-15, 5aa5482 |
-| top sign-off, top-15 after its ECO | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass; setup +4.2 ps (SS), hold +0.1 ps (FF), port skew 25.0 ps, LVS, DRC, routing pass; 1 slew pin (338.9 ps, SS); IR 2.05% / 2.19% (tool row); the other failures were pending rows left with nothing under them | signoff-top-6, 5aa5482 |
-| flat timing, both levels | every target | functional: setup +5.2 ps (SS), hold +0.1 ps (FF), slice inputs 449.7 ps after the mean (560), top needs 556.8 ps after slice outputs (560); shift: setup and hold met, skew not judged | make flat, signoff-top-6 and slice-eco-2 |
-| insertion delay, both levels | at most 595 ps | 452.9 ps at SS (flat, functional) | make flat, signoff-top-6 |
-| clock skew, both levels | at most 100 ps | 78.9 ps at SS, 66.8 ps at FF, functional mode (flat); shift mode not judged | make flat, signoff-top-6 |
+| top sign-off, top-15 after its two-pass ECO | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass; setup +4.2 ps (SS), hold +0.1 ps (FF), port skew 25.0 ps, LVS, DRC, routing pass; 1 slew pin (338.9 ps, SS); IR 2.05% / 2.19% (tool row); the other failures were pending rows left with nothing under them | signoff-top-6, 5aa5482 |
+| top sign-off, top-15 after its three-pass ECO | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass, among them slack (setup +3.2 ps at SS, hold +4.5 ps at FF), clocks (port skew 25.0 ps), electrical (no slew pin), LVS, DRC and routing; IR 2.05% / 2.19% open (tool row); failed only on three pending rows left with nothing under them, since removed | signoff-top-7, 9dc8c0d |
+| flat timing, both levels | every target | functional: setup +4.9 ps (SS), hold +4.1 ps (FF), slice inputs 449.6 ps after the mean (560), top needs 556.7 ps after slice outputs (560); shift: setup and hold met, skew not judged | make flat, signoff-top-7 and slice-eco-2 |
+| insertion delay, both levels | at most 595 ps | 452.8 ps at SS (flat, functional) | make flat, signoff-top-7 |
+| clock skew, both levels | at most 100 ps | 78.7 ps at SS, 66.8 ps at FF, functional mode (flat); shift mode not judged | make flat, signoff-top-7 |
 | clock skew, both levels, top-12 | at most 100 ps | 155.2 ps at SS, 127.5 ps at FF (flat) | make flat, top-12 |
 | top routing layers | M1 to M7, power M8 and M9 | M2 to M7 signal, supply on M8 and M9; 19 route violations at the slices' north edge before the ECO | top-12 |
 | top global route | no overflow | no overflow, setup +0.1 ps after its repair, M6 10.9% used; detailed route with no violation after six passes | top-13, ffbb3dd |
@@ -135,9 +136,9 @@ the IR drop, which takes the SRAM power as the specification states it.
 | die | about 2.5 aspect ratio | 454.032 x 199.26 um (90,470 um2), 2.28 | top floorplan, run top-4 onwards |
 | slice outline | | 91.584 x 116.64 um (10,682 um2) | slice-eco-2 |
 | slice routing layers | M1 to M5 | M2 to M5 signal, supply pins on M5 | slice-eco-2 |
-| SLVT share | at most 28% per level | slice 1.62%, top 0.76% (423 of 55,431) | make vt-share, signoff-top-6 |
-| static IR drop | 3% (1.5% per level) | slice 0.28%; top 2.05% VDD / 2.19% VSS in sign-off's model, at the slices' middle (tool: pending row); own check with the macros' current spread: 1.20% / 1.08%; sum 2.47% | slice-eco-2, signoff-top-6, make ir-spread, make ir-sum |
-| scan | full scan, every chain | slice: four chains, all 4,525 flops; top: eight chains through the slices, all 26,304 flops, on the routed netlists | make scan-shift, slice-eco-2 and signoff-top-6 |
+| SLVT share | at most 28% per level | slice 1.62%, top 0.76% (423 of 55,433) | make vt-share, signoff-top-7 |
+| static IR drop | 3% (1.5% per level) | slice 0.28%; top 2.05% VDD / 2.19% VSS in sign-off's model, at the slices' middle (tool: pending row); own check with the macros' current spread: 1.20% / 1.08%; sum 2.47% | slice-eco-2, signoff-top-7, make ir-spread, make ir-sum |
+| scan | full scan, every chain | slice: four chains, all 4,525 flops; top: eight chains through the slices, all 26,304 flops, on the routed netlists | make scan-shift, slice-eco-2 and signoff-top-7 |
 | cells | 22,000 a slice, 18,000 top (estimates) | 12,215 a slice, 43,479 top | synthesis of slice-10 and top-12 |
 
 ## Tools
