@@ -29,11 +29,11 @@ check-function:
 	signoff run signoff/blu_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/blu_slice
 
 check-flow:
-	$(MAKE) slice-place
-	$(MAKE) slice-check
-	$(MAKE) slice-early
-	$(MAKE) slice-view-placed
-	$(MAKE) top-early TOP_SLICE_VIEWS=build/blu_slice/views
+	$(MAKE) slice-place SLICE_CORES=$(NUM_CORES)
+	$(MAKE) slice-check SLICE_CORES=$(NUM_CORES)
+	$(MAKE) slice-early SLICE_CORES=$(NUM_CORES)
+	$(MAKE) slice-view-placed SLICE_CORES=$(NUM_CORES)
+	$(MAKE) top-early TOP_SLICE_VIEWS=build/blu_slice/views TOP_CORES=$(NUM_CORES)
 
 # OWN CHECKS
 FLAT_OUT := $(BUILD)/flat
@@ -114,6 +114,7 @@ detours:
 	DB=$(DETOUR_DB) openroad -python -no_init -exit scripts/net_detours.py 2>&1 | grep -E "^( |DETOURS|net_detours)"
 
 .PHONY: signoff handoff
+SIGNOFF_CORES ?= 12
 signoff:
 	$(MAKE) slice-final
 	$(MAKE) slice-views
@@ -121,8 +122,8 @@ signoff:
 	$(MAKE) top-final
 	$(MAKE) top-parasitics
 	$(MAKE) top-eco
-	signoff run signoff/blu_slice.toml --out $(SIGNOFF_OUT)/blu_slice
-	signoff run signoff/blu.toml --out $(SIGNOFF_OUT)/blu
+	signoff run signoff/blu_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/blu_slice
+	signoff run signoff/blu.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/blu
 	$(MAKE) own-checks
 
 # Views for chip integration, from the sign-off runs of both levels

@@ -88,6 +88,7 @@ top-eco:
 
 # ECO, GDS AND NETLIST
 top-eco-pass: $(TOP_ECO_DIR)/eco.done
+$(TOP_ECO_DIR)/eco.done: private TOP_STAGE_CORES = $(TOP_ROUTE_CORES)
 $(TOP_ECO_DIR)/eco.done: $(TOP_ECO_DIR)/stamps/ECO.sha
 	rm -f $(TOP_ECO_RESULTS)/6_final.* $(TOP_ECO_RESULTS)/6_1_merged.gds
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \

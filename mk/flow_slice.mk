@@ -1,5 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
-SLICE_CORES ?= $(or $(NUM_CORES),6)
+# Runs repeat exactly only at a fixed thread count: the recorded slice runs were made at eight.
+SLICE_CORES ?= 8
 SLICE_DIR := build/blu_slice
 SLICE_RESULTS := $(SLICE_DIR)/results
 SLICE_REPORTS := $(SLICE_DIR)/reports

@@ -1,5 +1,10 @@
 FLOW_HOME ?= /opt/orfs/flow
-TOP_CORES ?= 6
+# Runs repeat exactly only at a fixed thread count. The recorded top runs were made at eight
+# threads from synthesis to global route, and at twelve for detailed routing, finishing and the
+# ECO (runs top-14 and top-15).
+TOP_CORES ?= 8
+TOP_ROUTE_CORES ?= 12
+TOP_STAGE_CORES = $(TOP_CORES)
 TOP_DIR := build/blu
 TOP_RESULTS := $(TOP_DIR)/results/asap7/blu/base
 TOP_STAMPS := $(TOP_DIR)/stamps
@@ -23,7 +28,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
 	FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(CURDIR)/$(TOP_DIR) \
-	NUM_CORES=$(TOP_CORES) \
+	NUM_CORES=$(TOP_STAGE_CORES) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) \
 	SLICE_LIB_SLOW=$(abspath $(TOP_SLICE_LIB_SLOW)) \
@@ -97,11 +102,13 @@ $(TOP_DIR)/grt.done: $(TOP_DIR)/cts.done $(TOP_STAMPS)/ROUTE.sha
 	touch $@
 
 top-route: $(TOP_DIR)/route.done
+$(TOP_DIR)/route.done: private TOP_STAGE_CORES = $(TOP_ROUTE_CORES)
 $(TOP_DIR)/route.done: $(TOP_DIR)/grt.done
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 top-final: $(TOP_DIR)/final.done
+$(TOP_DIR)/final.done: private TOP_STAGE_CORES = $(TOP_ROUTE_CORES)
 $(TOP_DIR)/final.done: $(TOP_DIR)/route.done $(TOP_STAMPS)/FINAL.sha
 	$(TOP_ORFS) do-finish do-gds
 	touch $@
