@@ -58,6 +58,17 @@ flat:
 	done; \
 	exit $$status
 
+# Shift mode with the SDC's constant left on the scan_en port, so that no clock passes the clock
+# gates: the script must fail on a sink without a clock arrival.
+.PHONY: flat-self-test
+flat-self-test:
+	@mkdir -p $(FLAT_OUT)/self_test
+	! FLAT_MODE=shift FLAT_CORNER=slow FLAT_REPORT=$(FLAT_OUT)/self_test FLAT_SHIFT_CASE=port \
+		FLAT_TOP_V=$(FLAT_TOP_RUN)/layout/final.v FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/SS.spef \
+		FLAT_SLICE_V=$(FLAT_SLICE_RUN)/layout/final.v FLAT_SLICE_SPEF=$(FLAT_SLICE_RUN)/parasitics/SS.spef \
+		sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_OUT)/self_test/shift.slow.log 2>&1
+	grep -E "^FLAT FAIL: no clock arrival at " $(FLAT_OUT)/self_test/shift.slow.log
+
 SIGNOFF_OUT := $(BUILD)/signoff
 .PHONY: own-checks scan-shift scan-shift-self-test vt-share ir-sum
 own-checks: flat scan-shift vt-share ir-sum ir-spread xsim
@@ -126,13 +137,19 @@ signoff:
 	signoff run signoff/blu.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/blu
 	$(MAKE) own-checks
 
-# Views for chip integration, from the sign-off runs of both levels
+# Views for chip integration, from the sign-off runs of both levels: the top's own LEF and
+# Liberty at each corner (make top-views), and the slice's, which the top's netlist instantiates.
+# The SDCs are written out for each sign-off mode with every port budget's reference pin
+# resolved (scripts/resolve_sdc.tcl), since the project's SDCs source the sign-off command's
+# helper.
 HANDOFF := $(BUILD)/handoff
 handoff:
 	@for level in blu_slice blu; do \
 		test -f $(SIGNOFF_OUT)/$$level/report.json || { echo "handoff: no sign-off run of $$level"; exit 1; }; \
 	done
 	mkdir -p $(HANDOFF)
+	$(MAKE) top-views TOP_VIEWS_PARASITICS=$(SIGNOFF_OUT)/blu/parasitics
+	cp build/eco_top/views/blu.lef build/eco_top/views/blu_slow.lib build/eco_top/views/blu_fast.lib $(HANDOFF)/
 	cp build/eco_slice/views/blu_slice.lef build/eco_slice/views/blu_slice_slow.lib \
 		build/eco_slice/views/blu_slice_fast.lib build/eco_slice/views/blu_slice.gds $(HANDOFF)/
 	cp $(SIGNOFF_OUT)/blu_slice/layout/final.v $(HANDOFF)/blu_slice.v
@@ -142,4 +159,13 @@ handoff:
 		cp $(SIGNOFF_OUT)/blu_slice/parasitics/$$corner.spef $(HANDOFF)/blu_slice_$$corner.spef; \
 		cp $(SIGNOFF_OUT)/blu/parasitics/$$corner.spef $(HANDOFF)/blu_$$corner.spef; \
 	done
-	cp constraints/blu.sdc constraints/blu_slice.sdc $(HANDOFF)/
+	for mode in func shift; do \
+		$(TOP_ECO_ORFS) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/resolve_sdc.tcl RUN_LOG_NAME_STEM=sdc_$$mode \
+			VIEW_DB=$(CURDIR)/$(TOP_ECO_RESULTS)/6_final.odb VIEW_SDC=$(CURDIR)/constraints/blu.sdc \
+			VIEW_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/blu/parasitics/SS.spef SDC_MODE=$$mode \
+			SDC_OUT=$(CURDIR)/$(HANDOFF)/blu_$$mode.sdc || exit 1; \
+		$(ECO_ORFS) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/resolve_sdc.tcl RUN_LOG_NAME_STEM=sdc_$$mode \
+			VIEW_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb VIEW_SDC=$(CURDIR)/constraints/blu_slice.sdc \
+			VIEW_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/blu_slice/parasitics/SS.spef SDC_MODE=$$mode \
+			SDC_OUT=$(CURDIR)/$(HANDOFF)/blu_slice_$$mode.sdc || exit 1; \
+	done

@@ -99,3 +99,23 @@ $(TOP_ECO_DIR)/eco.done: $(TOP_ECO_DIR)/stamps/ECO.sha
 	$(TOP_ECO_ORFS) do-gds
 	@grep "^ECO " $(TOP_ECO_DIR)/logs/eco.log
 	touch $@
+
+# VIEWS OF THE TOP FOR THE CHIP
+# The block is placed many times in the chip, so the integrator needs its own abstract LEF and
+# a Liberty view at each corner. Each view is written in a session with one corner loaded (with
+# both loaded the fast view gets the slow clock-to-output) and on sign-off's extraction at that
+# corner, from the final ECO'd top.
+TOP_VIEWS_DIR := $(TOP_ECO_DIR)/views
+TOP_VIEWS_PARASITICS ?= build/signoff/blu/parasitics
+.PHONY: top-views
+top-views:
+	test -f $(TOP_ECO_DIR)/eco.done
+	test -s $(TOP_VIEWS_PARASITICS)/SS.spef -a -s $(TOP_VIEWS_PARASITICS)/FF.spef
+	@mkdir -p $(TOP_VIEWS_DIR)
+	for corner in slow:SS fast:FF; do \
+		$(TOP_ECO_ORFS) run CORNERS=$${corner%%:*} RUN_SCRIPT=$(CURDIR)/flow/blu/views.tcl \
+			RUN_LOG_NAME_STEM=views_$${corner%%:*} VIEW_DB=$(CURDIR)/$(TOP_ECO_RESULTS)/6_final.odb \
+			VIEW_SDC=$(CURDIR)/constraints/blu.sdc VIEW_DIR=$(CURDIR)/$(TOP_VIEWS_DIR) \
+			VIEW_SPEF=$(CURDIR)/$(TOP_VIEWS_PARASITICS)/$${corner##*:}.spef || exit 1; \
+	done
+	test -s $(TOP_VIEWS_DIR)/blu.lef -a -s $(TOP_VIEWS_DIR)/blu_slow.lib -a -s $(TOP_VIEWS_DIR)/blu_fast.lib

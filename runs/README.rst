@@ -357,7 +357,7 @@ without taps, and overflow the global router's total over M2 to M7.
    * - top-15, three-pass ECO
      - d7c41d7
      - 454.032 x 199.26
-     - a third pass in place on sign-off's extraction of the second (9dc8c0d): GDS, no route violation; whole sign-off (signoff-top-7)
+     - a third pass in place on sign-off's extraction of the second (9dc8c0d): GDS, no route violation; whole sign-off (signoff-top-7), and SIGNOFF OPEN on the cleaned pending list (signoff-top-8)
      - +3.2 (sign-off)
      - 0
      - +4.5 (sign-off)

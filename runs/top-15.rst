@@ -334,3 +334,99 @@ inputs 449.6 ps, need after a slice output 556.7 ps) and fails shift mode on
 its skew only (earliest sink -inf; setup +403.1 ps, hold +29.5 and +4.5 ps);
 ``make vt-share`` 0.76% at the top and 1.62% in the slice, ``make ir-sum``
 2.466%, ``make ir-spread`` 1.204% (VDD) and 1.081% (VSS); ``make scan-shift`` shifts all four chains of the slice (4,525 flops) and all eight of the top (26,304 flops).
+
+Sign-off on the cleaned pending list (signoff-top-8)
+----------------------------------------------------
+
+``signoff run signoff/blu.toml -j 12 --record`` on the same layout
+(``build/eco_top``), with the pending rows of commit f8c9715, at commit
+07dc57c (25 minutes, DRC 1,477 s of it)::
+
+    PASS  slack: setup/func/SS +3.182 ps (l1_ret_tag[2] to u_track/line_rot[3]), hold/func/FF +4.538 ps, hold/func/SS +24.9 ps, setup/func/TT +144.5 ps
+    PASS  clocks 10 of 10, electrical 13 of 13, routing 6 of 6, lvs 7 of 7, drc 3 of 3
+    OPEN  ir: drop/VDD 2.049 %, 14.3 mV at u_slice2 (277.632, 79.92); drop/VSS 2.1889 %, 15.3 mV at u_slice1 (174.192, 79.92) [open: tool: ...]
+    N/A   record: 16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN blu (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure equals signoff-top-7's, and ``runs/signoff.csv`` did not change.
+The IR check was tried again in this run and reads as before, so its rows
+stay 'tool:' rows with ``make ir-spread`` standing in.
+
+Flat shift mode judged
+~~~~~~~~~~~~~~~~~~~~~~
+
+The flat script failed shift mode on its skew only, with the earliest sink's
+arrival at -inf. The SDC holds the ``scan_en`` port at 1 in shift mode, and
+that constant reaches the SE pins of the 911 clock gates (ICG) as well as the
+26,304 scan flops; OpenSTA passes no rising edge through a gate whose SE is
+held, so the registers behind the gates had no clock and were not timed in
+shift mode at all. The script now moves the constant from the port to the
+scan flops' SE pins, leaves the gates' SE free (a gate then passes the clock
+on the same arc), and false-paths the static ``scan_en``. It first walks
+``scan_en`` through its buffers and the slices' pins, and fails if it meets
+anything but scan flop and gate SE pins. ``make flat-self-test`` keeps the
+constant on the port and passes only when the script fails on a sink without
+a clock arrival; it did (``no clock arrival at u_agen/_5828_/CLK``).
+
+``make flat`` on signoff-top-8 and the slice's sign-off run, all four runs
+passing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - mode, corner
+     - setup (ps)
+     - hold (ps)
+     - insertion (ps)
+     - skew (ps)
+     - slice pins (ps)
+   * - func, SS
+     - +4.9
+     - +24.9
+     - 374.0 to 452.8
+     - 78.7
+     - inputs 449.6, need 556.7 (560)
+   * - func, FF
+     - +196.4
+     - +4.1
+     - 219.5 to 286.3
+     - 66.8
+     - inputs 291.4, need 364.1
+   * - shift, SS
+     - +403.1
+     - +24.9
+     - 374.0 to 452.8
+     - 78.7
+     -
+   * - shift, FF
+     - +424.8
+     - +4.1
+     - 219.5 to 286.3
+     - 66.8
+     -
+
+Shift-mode hold at FF is now +4.1 ps, against +4.5 ps before, since the
+registers behind the gates are now timed too. The other own checks on this
+run: scan shift through all four slice chains (4,525 flops) and all eight top
+chains (26,304 flops), SLVT share 0.76% at the top (423 of 55,442 cells) and
+1.62% in the slice (247 of 15,202), IR sum 2.466%, IR spread 1.204% (VDD)
+and 1.081% (VSS), four-state reset simulation 955 checks, all passing.
+
+Views of the top for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` copied the slice's views but had no LEF or Liberty of the
+top itself, which the chip needs to place the block. ``make top-views``
+writes them from the final ECO'd top (``flow/blu/views.tcl``): the abstract
+LEF (454.032 x 199.26 um, 1,261 pins: signals on M4 and M5, supplies on M9) and
+one Liberty view a corner, each in a session with that corner alone loaded,
+on sign-off's extraction, from the SDC without its driving cell. Clock to
+``rf_wr_valid`` reads 510 to 655 ps at SS and 300 to 360 ps at FF over the
+load table, and the clock tree 333 to 362 ps at SS and 198 to 204 ps at FF,
+so neither view carries the other corner's delays. The project's SDCs source
+sign-off's port-budget helper, which an integrator does not have, so the
+hand-off now carries each level's SDC for each sign-off mode written out by
+OpenSTA with every budget's reference pin resolved
+(``scripts/resolve_sdc.tcl``, which fails if the result still sources a
+file or lacks a clock, port delays or case analysis).

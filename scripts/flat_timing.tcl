@@ -77,6 +77,63 @@ foreach ram {fakeregfile_64x64 fakeram_256x64} {
 }
 set_propagated_clock [all_clocks]
 
+# SHIFT MODE'S CONSTANT
+# The SDC holds the scan_en port at 1 in shift mode. OpenSTA then passes no
+# rising edge through a clock gate (ICG) whose SE carries that constant, so
+# every register behind the 911 gates would go untimed and have no clock
+# arrival. The constant goes on the scan flops' SE pins instead, and the
+# gates' SE pins stay free: a gate then passes the clock, with the same
+# CLK-to-GCLK arc. scan_en is static through shift, so no path starts at it.
+# FLAT_SHIFT_CASE=port keeps the SDC's constant on the port, the bad input of
+# the self-test, which must fail on a sink without a clock arrival.
+set shift_case [expr {[info exists ::env(FLAT_SHIFT_CASE)] ? $::env(FLAT_SHIFT_CASE) : "pins"}]
+if {$mode eq "shift" && $shift_case eq "pins"} {
+    # Every leaf input that scan_en reaches through buffers, across the
+    # slices' hierarchical pins.
+    set queue [list [get_nets scan_en]]
+    set seen [dict create]
+    set scan_se {}
+    set gate_se 0
+    set other {}
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [get_full_name $net]]} { continue }
+        dict set seen [get_full_name $net] 1
+        foreach pin [get_pins -of_objects $net] {
+            if {[get_property $pin direction] ne "input"} { continue }
+            if {[get_property $pin is_hierarchical]} {
+                lappend queue [get_nets [get_full_name $pin]]
+                continue
+            }
+            set ref [get_property [get_cells -of_objects $pin] ref_name]
+            set port [lindex [split [get_full_name $pin] /] end]
+            if {[regexp {^(BUF|HB)} $ref]} {
+                foreach out [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+                    lappend queue [get_nets -of_objects $out]
+                }
+            } elseif {[string match SDF* $ref] && $port eq "SE"} {
+                lappend scan_se $pin
+            } elseif {[string match ICG* $ref] && $port eq "SE"} {
+                incr gate_se
+            } else {
+                lappend other "[get_full_name $pin] ($ref)"
+            }
+        }
+    }
+    if {[llength $other] > 0 || [llength $scan_se] == 0 || $gate_se == 0} {
+        puts "FLAT FAIL: scan_en reaches [llength $scan_se] scan flop SE pins, $gate_se clock gate SE pins and [llength $other] others: [lrange $other 0 4]"
+        exit 1
+    }
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 $scan_se
+    set_false_path -from [get_ports scan_en]
+    puts "flat: shift constant on [llength $scan_se] scan flop SE pins; $gate_se clock gate SE pins left free"
+} elseif {$mode eq "shift" && $shift_case ne "port"} {
+    puts "FLAT FAIL: FLAT_SHIFT_CASE is $shift_case, not pins or port"
+    exit 1
+}
+
 set failures {}
 
 # SLACK
@@ -119,7 +176,7 @@ set earliest 1e9
 set total 0.0
 foreach pin $sinks {
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq ""} {
+    if {$arrival eq "" || abs($arrival) > 1e6} {
         puts "FLAT FAIL: no clock arrival at [get_full_name $pin]"
         exit 1
     }

@@ -43,17 +43,21 @@ swaps, hold buffers and driver sizing, and route only a few nets again
 it (run signoff-top-7) passes every check of timing (setup +3.2 ps at SS,
 hold +4.5 ps at FF), clocks (port skew 25.0 ps against 44.45 ps), slew,
 LVS, DRC (the deck on 184 of 920 windows), routing, power, equivalence, the
-bench, coverage and mutants. It ends in SIGNOFF FAIL only on three pending
-rows that nothing failed under any more, which were then removed; what stays
-open is sign-off's IR drop model at the slices' middle (2.05% VDD, 2.19%
-VSS), a 'tool:' row with the own check standing in. A run with the rows
-removed, which would end in SIGNOFF OPEN, has not been made.
+bench, coverage and mutants. It ended in SIGNOFF FAIL only on three pending
+rows that nothing failed under any more. With those rows removed, the same
+layout's whole run (signoff-top-8, commit 07dc57c) ends in **SIGNOFF OPEN**:
+28 checks pass, with the same figures, and only the IR check is open, on
+sign-off's IR drop model at the slices' middle (2.05% VDD, 2.19% VSS), a
+'tool:' row with the own check standing in.
 
-The project's own checks pass on that run, except flat timing in shift
-mode, whose clock skew cannot be judged: flat timing in functional mode
-(setup +4.9 ps at SS, hold +4.1 ps at FF, skew 78.7 ps at SS and 66.8 ps at
-FF, insertion 452.8 ps), the SLVT share (0.76% at the top), the IR sum
-(2.47%) and the IR drop with the macros' current spread (1.20% and 1.08%).
+Every one of the project's own checks passes on signoff-top-8: flat timing
+in both modes at SS and FF (setup +4.9 ps at SS, hold +4.1 ps at FF, skew
+78.7 ps at SS and 66.8 ps at FF, insertion 452.8 ps), the SLVT share (0.76%
+at the top), the IR sum (2.47%) and the IR drop with the macros' current
+spread (1.20% and 1.08%). Flat shift mode is now judged: the script puts
+shift mode's constant on the scan flops' SE pins rather than on the
+`scan_en` port, so that the 911 clock gates pass the clock
+(runs/top-15.rst).
 All eight scan chains of the top shift through their 26,304 flops, and the
 slice's four through 4,525. The top's need after a slice output, 640.9 ps
 on top-13 against a 560 ps budget, is 556.7 ps here, so that budget is met.
@@ -80,9 +84,6 @@ ones that matter most:
 - the top's IR share in sign-off's model (2.05% and 2.19% at the slices'
   middle), a 'tool:' row: the own check `make ir-spread` passes (1.20% and
   1.08%)
-- flat shift mode's clock skew is not judged (OpenSTA passes no clock
-  through a gate whose SE is held at 1), so flat timing and the skew over
-  both levels are not passed as a whole
 - each slice stages four blocks, not two descriptors as the requirements
   describe; this deviation needs the customer's agreement
 - the clock arrival at the L1 and register file, which the port budgets take
@@ -125,9 +126,10 @@ the IR drop, which takes the SRAM power as the specification states it.
 | top ECO, top-15, two passes | no route violation, every timing check | no route violation in either pass; setup +6.0 ps, hold -0.2 ps on the flow's extraction | ECO of rebuilt top-15, 5aa5482 |
 | top sign-off, top-15 after its two-pass ECO | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass; setup +4.2 ps (SS), hold +0.1 ps (FF), port skew 25.0 ps, LVS, DRC, routing pass; 1 slew pin (338.9 ps, SS); IR 2.05% / 2.19% (tool row); the other failures were pending rows left with nothing under them | signoff-top-6, 5aa5482 |
 | top sign-off, top-15 after its three-pass ECO | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass, among them slack (setup +3.2 ps at SS, hold +4.5 ps at FF), clocks (port skew 25.0 ps), electrical (no slew pin), LVS, DRC and routing; IR 2.05% / 2.19% open (tool row); failed only on three pending rows left with nothing under them, since removed | signoff-top-7, 9dc8c0d |
-| flat timing, both levels | every target | functional: setup +4.9 ps (SS), hold +4.1 ps (FF), slice inputs 449.6 ps after the mean (560), top needs 556.7 ps after slice outputs (560); shift: setup and hold met, skew not judged | make flat, signoff-top-7 and slice-eco-2 |
-| insertion delay, both levels | at most 595 ps | 452.8 ps at SS (flat, functional) | make flat, signoff-top-7 |
-| clock skew, both levels | at most 100 ps | 78.7 ps at SS, 66.8 ps at FF, functional mode (flat); shift mode not judged | make flat, signoff-top-7 |
+| top sign-off, top-15 after its three-pass ECO, cleaned pending list | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass with signoff-top-7's figures; open: IR 2.05% / 2.19% (tool row) | signoff-top-8, 07dc57c |
+| flat timing, both levels | every target | functional: setup +4.9 ps (SS), hold +4.1 ps (FF), slice inputs 449.6 ps after the mean (560), top needs 556.7 ps after slice outputs (560); shift: setup +403.1 ps (SS), hold +4.1 ps (FF) | make flat, signoff-top-8 and slice-eco-2 |
+| insertion delay, both levels | at most 595 ps | 452.8 ps at SS (flat, both modes) | make flat, signoff-top-8 |
+| clock skew, both levels | at most 100 ps | 78.7 ps at SS, 66.8 ps at FF (flat, both modes) | make flat, signoff-top-8 |
 | clock skew, both levels, top-12 | at most 100 ps | 155.2 ps at SS, 127.5 ps at FF (flat) | make flat, top-12 |
 | top routing layers | M1 to M7, power M8 and M9 | M2 to M7 signal, supply on M8 and M9; 19 route violations at the slices' north edge before the ECO | top-12 |
 | top global route | no overflow | no overflow, setup +0.1 ps after its repair, M6 10.9% used; detailed route with no violation after six passes | top-13, ffbb3dd |
@@ -136,9 +138,9 @@ the IR drop, which takes the SRAM power as the specification states it.
 | die | about 2.5 aspect ratio | 454.032 x 199.26 um (90,470 um2), 2.28 | top floorplan, run top-4 onwards |
 | slice outline | | 91.584 x 116.64 um (10,682 um2) | slice-eco-2 |
 | slice routing layers | M1 to M5 | M2 to M5 signal, supply pins on M5 | slice-eco-2 |
-| SLVT share | at most 28% per level | slice 1.62%, top 0.76% (423 of 55,433) | make vt-share, signoff-top-7 |
-| static IR drop | 3% (1.5% per level) | slice 0.28%; top 2.05% VDD / 2.19% VSS in sign-off's model, at the slices' middle (tool: pending row); own check with the macros' current spread: 1.20% / 1.08%; sum 2.47% | slice-eco-2, signoff-top-7, make ir-spread, make ir-sum |
-| scan | full scan, every chain | slice: four chains, all 4,525 flops; top: eight chains through the slices, all 26,304 flops, on the routed netlists | make scan-shift, slice-eco-2 and signoff-top-7 |
+| SLVT share | at most 28% per level | slice 1.62%, top 0.76% (423 of 55,442 cells) | make vt-share, signoff-top-8 |
+| static IR drop | 3% (1.5% per level) | slice 0.28%; top 2.05% VDD / 2.19% VSS in sign-off's model, at the slices' middle (tool: pending row); own check with the macros' current spread: 1.20% / 1.08%; sum 2.47% | slice-eco-2, signoff-top-8, make ir-spread, make ir-sum |
+| scan | full scan, every chain | slice: four chains, all 4,525 flops; top: eight chains through the slices, all 26,304 flops, on the routed netlists | make scan-shift, slice-eco-2 and signoff-top-8 |
 | cells | 22,000 a slice, 18,000 top (estimates) | 12,215 a slice, 43,479 top | synthesis of slice-10 and top-12 |
 
 ## Tools
@@ -167,7 +169,8 @@ also judged by `make ir-spread`, which spreads that current along the pins.
 | `make flat` | flat timing of both levels from their sign-off netlists and SPEF (`FLAT_TOP_RUN` and `FLAT_SLICE_RUN` name the sign-off runs to read) |
 | `make own-checks` | flat timing, scan shift, SLVT share, IR sum, IR with the macros' current spread, and the four-state reset simulation |
 | `make signoff` | every level to GDS with the ECO stage of each, `signoff` on each level, then the own checks (hours, outside CI) |
-| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) from the sign-off runs |
+| `make handoff` | the hand-off views from the sign-off runs: GDS, netlist and SPEF of both levels; the top's own LEF and Liberty at SS and FF (`make top-views`) and the slice's; each level's SDC for each mode, written out with the budgets' reference pins resolved |
+| `make flat-self-test` | flat shift mode with the SDC's constant on the `scan_en` port, which must fail on a sink without a clock arrival |
 | `make slice-parasitics`, `make slice-views` | sign-off's extraction of the routed slice, and the routed slice's views on it (one corner a session), which the top is built on while the slice's ECO runs |
 | `make slice-eco`, `make slice-eco-views` | the slice's ECO stage on that extraction, and the ECO'd slice's views, which the top's ECO and sign-off read |
 | `make top-parasitics`, `make top-eco` | the same for the top |
