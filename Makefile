@@ -22,7 +22,7 @@ help:
 # floorplan check and early sign-off, and the top's early sign-off on its
 # synthesized netlist over the placed slice's views.
 .PHONY: check check-function check-flow
-check: check-function check-flow
+check: check-function proofs check-flow
 
 check-function:
 	signoff run signoff/blu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/blu
@@ -34,6 +34,30 @@ check-flow:
 	$(MAKE) slice-early SLICE_CORES=$(NUM_CORES)
 	$(MAKE) slice-view-placed SLICE_CORES=$(NUM_CORES)
 	$(MAKE) top-early TOP_SLICE_VIEWS=build/blu_slice/views TOP_CORES=$(NUM_CORES)
+
+# PROOFS
+# Three k-induction proofs in SymbiYosys (formal/), each with a self-test task that must fail on a
+# bad input: the block unit's mode registers are one-hot or zero after reset, the output
+# sequencer reads its unit's group-ready only where a T32 block's later group cannot be selected,
+# and a gather row of the reader loads the staging read data only in the cycle after a read.
+PROOFS := block_mode output_unit reader_read
+PROOF_OUT := $(abspath $(BUILD))/proofs
+.PHONY: proofs
+proofs:
+	@mkdir -p $(PROOF_OUT)
+	status=0; for proof in $(PROOFS); do \
+		for task in proof self_test; do \
+			rm -rf $(PROOF_OUT)/$${proof}_$$task; \
+			want=$$([ $$task = proof ] && echo PASS || echo FAIL); \
+			(cd formal && timeout 600 sby -f -d $(PROOF_OUT)/$${proof}_$$task $$proof.sby $$task) \
+				> $(PROOF_OUT)/$${proof}_$$task.log 2>&1; rc=$$?; \
+			if [ $$rc -eq 0 ] && grep -q "DONE ($$want, rc=0)" $(PROOF_OUT)/$${proof}_$$task.log; then \
+				echo "PROOF $$proof $$task: $$want as required"; \
+			else \
+				echo "PROOF $$proof $$task: not $$want (rc $$rc), see $(PROOF_OUT)/$${proof}_$$task.log"; status=1; \
+			fi; \
+		done; \
+	done; exit $$status
 
 # OWN CHECKS
 FLAT_OUT := $(BUILD)/flat

@@ -522,15 +522,59 @@ return and write, in the build folder:
   without a read. No run, no L1 seed from 1 to 40 of ``random``, ``edges``
   and ``turns``, 60 random case sets and 60 sets of transposes (every width
   and height, clipped, late rows of 40 to 120 cycles, gaps) caught it from
-  either start. We think it is equivalent at the ports, but we did not
-  prove it.
+  either start. It is equivalent at the ports, as shown under Equivalence
+  proofs below.
 - ``halves_in[1]`` stuck at 0 in ``u_slice1`` (survives). It concerns the
   later group of a T32 block. The same seed sweeps and case sets, and
   streams of 32-row T32 and T64 blocks with the second group late, moved no
   register write. If the term only gates the start of a block, as its
   survival suggests, it cannot act on group 1, because a block's first
-  register always lies in group 0. We think the mutant is equivalent, and
-  did not prove it.
+  register always lies in group 0. It is equivalent at the ports, as shown
+  under Equivalence proofs below.
+
+Equivalence proofs
+~~~~~~~~~~~~~~~~~~
+
+``make proofs`` runs three k-induction proofs in SymbiYosys (``formal/``),
+each on one RTL unit with every input free, and each with a self-test task
+that must fail on a bad input. All three pass, and all three self-tests
+fail as they must (also in CI):
+
+- ``block_mode``: in ``blu_slice_block``, every buffer's mode register is
+  one-hot or zero once reset has been low for two rising clock edges. The
+  clock gates are modelled (a latch open while the clock is low, and the
+  clock gated by it), and each step is half a clock period. Self-test: a
+  gate that ignores its enable leaves the registers as they powered up.
+- ``output_unit``: in ``blu_slice_output``, with the sequencer's advance
+  (``fire``) cut to a free input and the mode registers taken as one-hot or
+  zero (``block_mode``), the sequencer is never in its unused phase, is at
+  major 0 whenever it is at a block's first unit, and wherever it reads its
+  unit's ``unit_ready`` (first unit, or the second unit of a single-row
+  block) no T32 block's later group (mode bit 1 with ``major[0]``) is
+  selected. Self-test: the same claim where it reads the gather sets fails,
+  since there a T32 block's later group is reached.
+- ``reader_read``: in ``blu_slice_reader``, outside reset a gather row
+  register's clock gate opens only in the cycle after a staging read
+  (``pipe_valid && pipe_in_range`` needs ``ram_read`` one cycle before).
+  Self-test: the claim that the read falls in the same cycle fails.
+
+The rest was read from the RTL and not proved by a tool:
+
+- ``halves_in[1]``: within ``blu_slice_unit`` it feeds only ``unit_ready``,
+  and only through the T32 term ``mode[1] && halves_in[major[0]]``; in
+  ``blu_slice_output`` the unit's ``unit_ready`` feeds only ``fire``, in the
+  two places that ``output_unit`` covers. With ``output_unit`` the stuck
+  term never reaches ``fire``, so the slice behaves the same.
+- Staging SRAM enable of the low macro of pair 0 stuck at 1: the enable is
+  ``write || read``, so every write already has it, and the memory contents
+  stay the same; only the read data register changes, by extra reads.
+  ``pair_data`` goes only to the multiplexer that ``read_pair_q`` selects,
+  and ``read_pair_q`` is the pair read in the cycle before. Its output goes
+  only to the reader's gather rows, which load it outside reset only in the
+  cycle after a read (``reader_read``), and then from the pair that was
+  read, whose macro did the same read in both designs. In reset the rows
+  load a value that is arbitrary in both (no macro has been read or
+  written).
 
 While probing for the drain-order mutant we found streams in which the
 unchanged RTL writes less than one register a cycle, although the

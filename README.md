@@ -67,8 +67,11 @@ sustained workload and the `opening` stream at 72.0 GB/s and the latency run
 at a worst first write of 14 cycles. Coverage is 100% of lines and branches
 at both levels, and the mutant check passes at both levels (28 of 30 and 29
 of 30 caught). A stale-row sweep in the `turns` run now catches the slice's
-capture `row_valid` survivor; three survivors remain, two of them possibly
-equivalent and not proved (doc/testbench.rst, Mutants).
+capture `row_valid` survivor. Three survivors remain. Two of them, the
+slice's `halves_in[1]` and staging SRAM enable mutants, are shown equivalent
+at the ports by three small k-induction proofs (`make proofs`, in CI) together
+with the slice's wiring as read from the RTL; the drain-order survivor is not
+equivalent and has no catching test (doc/testbench.rst, Mutants).
 
 RTL freeze is declared at commit 20912fe. Any later RTL change needs a reason
 from a report, a review or a failing test. One change has been made since:
@@ -92,7 +95,8 @@ ones that matter most:
   runs do not contain: two stream openings on some L1 seeds, and longer
   streams of short or late transposes after the opening (71.769 GB/s at
   worst), which the interface specification promises at full rate
-- three mutant survivors without a catching test
+- the drain-order mutant survives without a catching test (the other two
+  survivors are shown equivalent)
 
 Earlier builds (top-11, top-12) and their sign-off runs are described in
 their records in `runs/`.
@@ -147,7 +151,7 @@ the IR drop, which takes the SRAM power as the specification states it.
 
 The project needs the tools of this machine image: Yosys with `read_slang`,
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform,
-Verilator 5, Icarus Verilog, KLayout, Python 3 and, for `make model` only,
+Verilator 5, Icarus Verilog, KLayout, SymbiYosys with Yices, Python 3 and, for `make model` only,
 rumur (Debian package). Sign-off is the installed `signoff` command, which
 judges every level; only its SIGNOFF PASS counts as signed off. Where the
 command cannot serve the design, the item stays open in a `signoff/pending`
@@ -160,7 +164,8 @@ also judged by `make ir-spread`, which spreads that current along the pins.
 
 | command | what it does |
 | --- | --- |
-| `make check` | the CI checks: function of both levels (lock, design, bench, coverage, mutants), the slice through placement with its floorplan check and early sign-off, and the top's early sign-off |
+| `make check` | the CI checks: function of both levels (lock, design, bench, coverage, mutants), the proofs, the slice through placement with its floorplan check and early sign-off, and the top's early sign-off |
+| `make proofs` | three k-induction proofs in SymbiYosys (`formal/`), each run with a self-test task that must fail |
 | `make sim` | every bench run on the RTL with Verilator |
 | `make xsim` | the four-state reset simulation in Icarus |
 | `make model` | the two Murphi protocol models (outside CI) |
