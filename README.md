@@ -20,7 +20,9 @@ The routed partition `blu_slice` after its ECO, run slice-eco-2
 
 The specification is in `doc/spec.rst` (structure, floorplan and clocking)
 and `doc/interface.rst` (everything at the ports). The review of the plan is
-in `doc/design_review.rst`, the bus plan in `doc/bus_plan.rst`, the test plan
+in `doc/design_review.rst`, the bus plan in `doc/bus_plan.rst`, the notes for
+the chip's integrator (views, outline, clocking, port budgets, test, power)
+in `doc/integration.rst`, the test plan
 in `doc/testbench.rst` and the protocol model in `doc/protocol_model.rst`.
 Every run that decided something has a record in `runs/`.
 
