@@ -364,3 +364,13 @@ without taps, and overflow the global router's total over M2 to M7.
      - 0
      - 0
      - 7,422 (sign-off, with taps)
+   * - clean-1, both levels by ``make signoff``
+     - d7c41d7
+     - 454.032 x 199.26
+     - from a clean clone of d682ca1: every database identical to top-15's and slice-eco-2's; SIGNOFF OPEN (top) and PASS (slice) with the same figures
+     - +3.2 (sign-off)
+     - 0
+     - +4.5 (sign-off)
+     - 0
+     - 0
+     - 7,422 (sign-off, with taps)

@@ -52,6 +52,12 @@ layout's whole run (signoff-top-8, commit 07dc57c) ends in **SIGNOFF OPEN**:
 sign-off's IR drop model at the slices' middle (2.05% VDD, 2.19% VSS), a
 'tool:' row with the own check standing in.
 
+`make signoff` from a clean clone of commit d682ca1 (run clean-1, in about
+five hours on this machine) rebuilt both levels with every database and
+netlist identical to those signed off here, and its sign-off runs ended in
+SIGNOFF PASS (slice) and SIGNOFF OPEN (top) with the same figures
+(runs/clean-1.rst).
+
 Every one of the project's own checks passes on signoff-top-8: flat timing
 in both modes at SS and FF (setup +4.9 ps at SS, hold +4.1 ps at FF, skew
 78.7 ps at SS and 66.8 ps at FF, insertion 452.8 ps), the SLVT share (0.76%
