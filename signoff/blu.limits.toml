@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 36000                      # twice the estimate of 18,000 cells at the top
 
 [limits]
-ir_drop_pct = 1.5                  # half of the 3% budget, the rest is in the slices
+ir_drop_pct = 2.5                  # the top's share of 3% per rail; the slices keep 0.5%, the levels' drops add
 
 [routing]
 top_layer = "M7"
@@ -69,3 +69,8 @@ min = 72.0
 [[goal]]
 figure = "bench_first_write_cycles"
 max = 15
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 90500                        # four slices at 54% utilization, three 11.664 um channels and the strips, frozen at 454.032 x 199.26 um

@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 44000                      # twice the estimate of 22,000 cells per slice
 
 [limits]
-ir_drop_pct = 1.5                  # half of the 3% budget, the rest is in the top
+ir_drop_pct = 0.5                  # the slice's share of 3% per rail; the top keeps 2.5%, the levels' drops add
 
 [routing]
 top_layer = "M5"
@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.027]
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 10700                        # cells and staging SRAMs at 54% utilization, frozen at 91.584 x 116.64 um
