@@ -7,19 +7,15 @@ TOP_ECO_PARASITICS ?= build/signoff/blu_routed/parasitics
 TOP_ECO_SETUP_MARGIN ?= 5
 TOP_ECO_HOLD_MARGIN ?= 4
 TOP_ECO_SLEW_MARGIN ?= 0
-# Nets of more pins than this keep their wires beside the ECO's changes (run top-12's
-# first ECO rerouted 6,585 nets, the scan enable among them, and stopped on DRT-1231).
+# Nets of more pins than this keep their wires beside the ECO's changes, since clearing the
+# scan enable's large branches leaves the router pins without access points (DRT-1231).
 TOP_ECO_NEAR_MAX_TERMS ?= 32
-# Both of run top-12's ECOs rerouted over 6,400 nets, since the nets of every cell within half a
-# micron of a changed cell were cleared, and both stopped on DRT-1231 all the same. The top's ECO
-# clears only the changed cells' own nets, and clears more only where the router names a pin
-# without an access point, and then routes again (flow/lib/eco.tcl).
+# The top's ECO clears only the changed cells' own nets, and clears more only where the router
+# names a pin without an access point, and then routes again (flow/lib/eco.tcl). Clearing every
+# net within a halo of the changes reroutes thousands of nets for nothing.
 TOP_ECO_NEAR_HALO ?= 0
 # With 1 the router routes the whole top again after the ECO's changes (flow/lib/eco.tcl, WHOLE
-# REROUTE). Run top-15's whole-reroute ECO routed clean but wired the top anew and lost what its
-# repair had gained (+5.0 ps before routing, -28.9 ps after). Runs top-13's and top-15's ECOs
-# that kept the unchanged nets' wires stuck at 473 and 998 violations, most on large nets that
-# were cleared only because a cell on them had changed threshold.
+# REROUTE). That routes clean but wires the top anew, and loses about 30 ps of setup.
 TOP_ECO_REROUTE_ALL ?= 0
 # SLVT cells are offered to the top's ECO, as to the slice's repair, and a cell that only
 # changes threshold keeps its nets' wires (flow/lib/eco.tcl, ECO_KEEP_SWAP_WIRES): the
@@ -64,13 +60,12 @@ top-parasitics: build/blu/final.done
 		--only parasitics --out build/signoff/blu_routed
 
 # THREE PASSES
-# The ECO that kept the unchanged nets' wires stuck at 1,896 violations in the ROB's crossing
-# even with the threshold swaps keeping theirs (runs/top-15.rst), and the whole reroute loses
-# about 30 ps of setup. The first pass makes every change and routes the whole top again. The
-# second and third each repair on sign-off's extraction of the pass before, setup by threshold
-# swaps alone, which keep their wires, and hold and slew with buffers and sizing, so that only a
-# few nets are routed again: after the second, sign-off found one slew pin on the nets that it
-# had routed again (run signoff-top-6).
+# An ECO that keeps the unchanged nets' wires sticks at violations in the ROB's crossing, and the
+# whole reroute loses about 30 ps of setup. The first pass therefore makes every change and
+# routes the whole top again. The second and third each repair on sign-off's extraction of the
+# pass before, setup by threshold swaps alone, which keep their wires, and hold and slew with
+# buffers and sizing, so that only a few nets are routed again. The third clears what the
+# second's rerouted nets leave.
 TOP_ECO_ROUTE_DIR := build/eco_top_route
 TOP_ECO_SWAP_DIR := build/eco_top_swap
 TOP_ECO_IN_PLACE = TOP_ECO_REROUTE_ALL=0 TOP_ECO_SETUP_VT_ONLY=1

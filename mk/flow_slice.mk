@@ -108,7 +108,7 @@ $(SLICE_DIR)/parasitics.done: $(SLICE_DIR)/final.done
 # Each Liberty view is written in a session with one corner loaded, since
 # with both loaded the fast view gets the slow clock-to-output, and each on
 # sign-off's extraction at that corner, since the flow's own extraction gives
-# the slice's clock tree less wire load than sign-off's (run slice-10). The
+# the slice's clock tree less wire load than sign-off's. The
 # top is built on these views of the routed slice, so that it can start while
 # the slice's ECO runs; the top's ECO and sign-off read the ECO'd slice's.
 slice-views: $(SLICE_DIR)/views.done

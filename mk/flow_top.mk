@@ -1,7 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
-# Runs repeat exactly only at a fixed thread count. The recorded top runs were made at eight
-# threads from synthesis to global route, and at twelve for detailed routing, finishing and the
-# ECO (runs top-14 and top-15).
+# Runs repeat exactly only at a fixed thread count: eight threads from synthesis to global
+# route, and twelve for detailed routing, finishing and the ECO.
 TOP_CORES ?= 8
 TOP_ROUTE_CORES ?= 12
 TOP_STAGE_CORES = $(TOP_CORES)
@@ -12,7 +11,7 @@ TOP_CONFIG := flow/blu/config.mk
 
 # SLICE VIEWS
 # The views of the routed slice, on sign-off's extraction, so that the top can start while the
-# slice's ECO runs; the ECO changes no pin and no port path of the slice (run slice-10). The top's
+# slice's ECO runs; the ECO changes no pin and no port path of the slice. The top's
 # ECO and sign-off read the ECO'd slice's views. CI gives the views of the placed slice instead.
 TOP_SLICE_VIEWS ?= build/blu_slice/views
 TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/blu_slice.lef

@@ -1,8 +1,7 @@
 # PORT REGISTERS ON THE TREE
 # Sign-off holds every register on a port path within 5% of the period (44 ps) of the mean clock
-# arrival. On run top-12 the tree builder put some register groups of the shuffle's register-file
-# outputs up to 60 ps after the mean (88 ps on sign-off's extraction), and 469 of 1,260 port
-# registers were over the limit. Each clock group (the leaf buffer or gate that drives a register's
+# arrival, and the tree builder leaves some groups of the shuffle's register-file outputs well
+# after the mean. Each clock group (the leaf buffer or gate that drives a register's
 # clock pin) whose port registers come, on average, more than `late` ps after the mean hangs one
 # level up the tree, about 35 ps earlier, if it is a buffer (a clock gate moved up would give its
 # enable that much less time); each whose port registers come more than `early` ps before the mean
@@ -79,8 +78,7 @@ proc ::blu::balance_port_registers {late early limit} {
     set other 0
     foreach register $registers {
         set inst [lindex $register 0]
-        # A register without a CLK pin or clock net stays as it is, and is counted (the first ECO
-        # of run top-13 stopped in this step on a NULL object).
+        # A register without a CLK pin or clock net stays as it is, and is counted.
         set clock [$inst findITerm CLK]
         if {$clock eq "NULL"} {
             incr other
@@ -121,9 +119,8 @@ proc ::blu::balance_port_registers {late early limit} {
             continue
         }
         if {$offset > $late} {
-            # A clock gate hung earlier would leave its enable that much less time: the station
-            # gate's enables, behind the slices' lane_valid, missed setup by 75 ps after the tree
-            # once their gates hung a level up. Only buffer groups move.
+            # Only buffer groups move. A clock gate hung earlier would leave its enable that much
+            # less time, and the station gates' enables behind the slices' lane_valid have none.
             if {![string match BUF* [[$group getMaster] getName]]} {
                 continue
             }

@@ -68,9 +68,9 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # PLACEMENT
-# The slice's own tree at SS, from its clock pin to the mean of its flops (237 to 285 ps in run
-# slice-10). Until the top's tree is built the slice clock pins are taken that much early, and
-# after it the trunk is set to meet it.
+# The slice's own tree at SS, from its clock pin to the mean of its flops. Until the top's tree
+# is built the slice clock pins are taken that much early, and after it the trunk is set to
+# meet it.
 export BLU_SLICE_WINDOW = 251
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
@@ -78,9 +78,9 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 12
 
 # CLOCK TREE
-# The slices' flops are set 20 ps after the top's register mean. The slice lanes go straight
-# into the shuffle's registers at the late end of the top's tree, which cost 9,363 hold buffers
-# with the two levels matched (run top-10).
+# The slices' flops are set 20 ps after the top's register mean, since the slice lanes go
+# straight into the shuffle's registers at the late end of the top's tree and would otherwise
+# need thousands of hold buffers.
 export BLU_SLICE_LAG = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW)/cts.tcl
@@ -92,13 +92,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
-# The global router routes by resistance as well as length. On run top-14 the reroute after the
-# global-route repair (663 hold buffers, 798 cells resized) sent nets around the full crossing of
-# the ROB's rotate logic at the die's middle: 44 nets ran over 100 um longer than their pins
-# span, one a 405 um clock net to the tracker's return registers, and the stage ended at -568 ps
-# of setup on its own estimate (-532.5 ps at sign-off). Routed again from scratch on that
-# database, the same placement gave -155.2 ps plainly and -35.2 ps resistance-aware
-# (-critical_nets_percentage 10 changed nothing).
+# Resistance-aware global routing keeps the reroute after repair from sending nets around the
+# crowded ROB crossing at the die's middle.
 export ENABLE_RESISTANCE_AWARE = 1
 
 # FINISH

@@ -20,7 +20,7 @@ foreach inst $::blu::slices {
 # Nearly every register sits behind one of about 200 gates, some of which span the die. Each
 # gate is split into LVT copies for clusters of 16 registers within 30 um, and the few free
 # registers are grouped the same way behind buffers. The builder then balances one tree over
-# gates and buffers only, and the nets below them need no tree (run top-10).
+# gates and buffers only, and the nets below them need no tree.
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {

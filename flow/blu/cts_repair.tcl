@@ -57,10 +57,9 @@ clock_pad_short_branches clkbuf_leaf_* clkbuf_* BUFx12_ASAP7_75t_L
 
 # RESET SYNCHRONIZER
 # The synchronized reset reaches every register and, through the gate enables, every clock
-# gate, over a tree of several hundred ps. Its flops take the clock one level early. Four levels
-# (run top-11) put them 96 ps before the mean at SS, past the 44 ps port skew limit, since the
-# synchronizer's output also gates desc_ready and l1_req_valid; on that run's routed database
-# the worst reset path still had 105 ps to spare, enough for three levels back.
+# gate, over a tree of several hundred ps. Its flops take the clock one level early. More levels
+# would break the port skew limit, since the synchronizer's output also gates desc_ready and
+# l1_req_valid.
 clock_hang_early u_reset_sync/* 1
 
 # ROB CLOCK PINS

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] names.tcl]
 
 # RESET SYNCHRONIZER CLOCK
 # The synchronizer's output gates desc_ready and l1_req_valid, so its flops are port registers
-# and must stay within 44 ps of the mean arrival. Where they came out more than 35 ps early at SS,
+# and must stay within 44 ps of the mean arrival. Where they come more than 35 ps early at SS,
 # a BUFx12 in front of their register group brings them back among the others.
 set group [scan_net_driver [[[[ord::get_db_block] findInst {u_reset_sync/second_stage$_DFF_P_}] findITerm CLK] getNet]]
 set sync_vertex [lindex [[get_pins {u_reset_sync/second_stage$_DFF_P_/CLK}] vertices] 0]
@@ -25,10 +25,8 @@ source [file join [file dirname [info script]] clock_ports.tcl]
 # LATE CLOCK GATES
 # A clock gate stays where the tree put it (clock_ports.tcl), so a gate whose port registers
 # come late on average goes to the SLVT variant of its master, which has the same footprint and
-# takes about 6 ps off its clock-to-output at SS. On run top-15 the registers behind
-# u_track/u_return_gate/u_icg_split2, on a leaf that the tree's step had delayed for its early
-# port registers, came 46.8 ps after the mean, and the gate's enable had 1.5 ps to spare after
-# the tree, too little to hang it a level up.
+# takes about 6 ps off its clock-to-output at SS. Such a gate's enable has too little slack to
+# hang it a level up.
 set block [ord::get_db_block]
 set mean [mean_clock_arrival clk slow]
 set arrivals [::blu::port_register_arrivals [::blu::port_registers]]
@@ -56,10 +54,9 @@ dict for {name values} $gates {
 utl::info FLW 425 "$swapped clock gates of late port registers went to SLVT"
 
 # STRAP ENDS AT THE SLICES' NORTH EDGE
-# With M6 at 5.4 um (run top-12), a VDD M6 strap runs just north of the slices, and the strip's
-# VDD M5 straps came down to it, ending 0.1 um from the slices' pins on their north edge. The
-# router left some 40 spacing and short violations there between those strap ends and the
-# wires into the slice pins. Each such strap end is cut back to the rail via above it, its M5-M6
+# Where a VDD M6 strap runs just north of the slices, the strip's VDD M5 straps come down to it
+# and end 0.1 um from the slices' pins on their north edge, too close for the wires into those
+# pins. Each such strap end is cut back to the rail via above it, its M5-M6
 # via is removed (the M6 strap stays joined to M7), and the nets named in the route's DRC report
 # lose their wires, to be routed again with the ECO's own changes.
 proc ::blu_via_name {box} {
@@ -67,7 +64,7 @@ proc ::blu_via_name {box} {
   if {$via eq "NULL"} {
     set via [$box getTechVia]
   }
-  # Run top-13's grid has via boxes with neither a block nor a tech via; they match no name here.
+  # Some grid via boxes have neither a block nor a tech via, and match no name here.
   if {$via eq "NULL"} {
     return ""
   }
@@ -132,9 +129,9 @@ foreach net_name {VDD VSS} {
 utl::info FLW 421 "$trimmed supply M5 strap ends cut back from the slices' north edge"
 
 if {[info exists ::env(ECO_ROUTE_DRC)] && [file exists $::env(ECO_ROUTE_DRC)]} {
-  # Only the nets of real violations, and of at most ECO_NEAR_MAX_TERMS pins, are cleared: run
-  # top-12's ECO cleared a 52-pin scan-enable branch that a recheck marker named, and the router
-  # then found no access point on one of its pins (DRT-1231).
+  # Only the nets of real violations, and of at most ECO_NEAR_MAX_TERMS pins, are cleared. A
+  # cleared scan-enable branch of some 50 pins left the router without an access point on one
+  # of its pins (DRT-1231).
   set report [open $::env(ECO_ROUTE_DRC)]
   set names {}
   set type {}

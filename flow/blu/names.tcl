@@ -1,6 +1,6 @@
 # NET NAMES
-# The trunk's nets were once named like the buffers that drive them (run top-11), and a Verilog
-# reader refuses a wire and a cell of one name. Such a net takes a suffix.
+# A net named like a cell takes a suffix, since a Verilog reader refuses a wire and a cell of
+# one name.
 set renamed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {

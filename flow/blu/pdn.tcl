@@ -7,20 +7,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TOP GRID
 # M9 and M8 carry the supply across the die and are the block's supply pins. M7 and M6 bring it
 # down over the slices, whose own grid ends in M5 pins, and M5 reaches the rails in the strips.
-# Sign-off's IR check on run top-11 gave 4.2% at the slices and the ROB banks with M6 at 10.8 um
-# and M8 and M9 at 21.6 um: each slice strap fed its current through one small M5-M6 via, and each
-# ROB bank's current ran some 10 um along M7 to the next M8 strap. M8 and M9 carry no signal, so
-# they are now twice as dense, and the slice vias are arrays of cuts. Run top-12 also had M6 at
-# 5.4 um over the whole core (2.6% in sign-off's IR check), but that took 7.5% of M6's tracks in
-# the strips, where the ROB row's nets then detoured (setup -82 ps at sign-off), and put a VDD M6
-# strap just north of the slices' pin edge (19 route violations). M6 is therefore at 10.8 um
-# over the core, as in run top-11, and at 5.4 um over the slices only, clear of their north edge
-# (see the slices' grid below).
-# Sign-off's IR check on run top-13 gave 2.65% (VDD) at ROB bank 2. Trials on top-13's routed
-# database with its grid replaced (make top-ir-trial, on that run's instance powers) gave 16.0 mV
-# with top-13's grid, at the ROB banks and the cells beside them; M5 at 5.4 um alone 14.8 mV (the
-# worst at ROB bank 2), M7 at 5.4 um alone 14.7 mV (at the cells), both 9.4 mV. So M5 and M7 are
-# at 5.4 um over the core; M7 carried 4.8 mm of signal wire in top-13 (runs/ir-trials.rst).
+# M8 and M9 carry no signal, so they are dense for the IR drop. M6 stays at 10.8 um over the
+# core, since a denser M6 took the tracks that the ROB row's nets need in the strips, and is
+# at 5.4 um over the slices only, clear of their north pin edge. M5 and M7 at 5.4 um feed the
+# ROB banks and the cells beside them.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -56,8 +56,7 @@ export MAX_ROUTING_LAYER = M5
 # PLACEMENT
 export PLACE_DENSITY ?= 0.55
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/place.tcl
-# Routing took 1.4 ps of setup, 7 ps of hold and 3% of slew from the
-# repaired global route (run slice-7), so repair leaves that much room.
+# Repair leaves room for what detailed routing takes from the repaired global route.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN = 10

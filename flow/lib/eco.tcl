@@ -94,10 +94,8 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 
-# On sign-off's extraction repair_design leaves some long two-pin nets over the slew limit
-# without changing them (run top-13's ECO: 18 crossbar and placement-buffer drivers into the
-# slices' pins, 80 to 145 um of wire, "18 nets repaired" with no cell resized). A trial on that
-# ECO's database cleared two of them by sizing the driver up. Each driver that the slew report
+# On sign-off's extraction repair_design leaves some long two-pin nets into the slices' pins
+# over the slew limit without changing them. Each driver that the slew report
 # still names takes the next stronger cell of its kind (same name up to the drive, same library),
 # until the report no longer names it, at most four times.
 proc eco_slew_pins {} {
@@ -375,11 +373,9 @@ global_route -end_incremental {*}$res_aware -congestion_report_file $::env(REPOR
 
 # WHOLE REROUTE
 # With ECO_REROUTE_ALL = 1 every signal and clock net loses its wires and keeps its guide (the
-# changed nets' guides are new), and the detailed router routes the whole level again. Run
-# top-13's ECO, which rerouted only the changed nets among kept wires, stuck at 473 violations,
-# and run top-15's at 998 (shorts and end-of-line spacing in the ROB's crossing, most on
-# rerouted nets of 40 to 82 pins); clearing the nets that the report named and routing again
-# gave the same 998.
+# changed nets' guides are new), and the detailed router routes the whole level again, since
+# rerouting only the changed nets among kept wires can stick at hundreds of shorts and
+# end-of-line violations in the ROB's crossing.
 if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) == 1} {
   set cleared_all 0
   foreach net [$block getNets] {
@@ -402,8 +398,7 @@ if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) == 1} {
 proc eco_detailed_route {} {
   for {set try 1} {1} {incr try} {
     utl::teeStringBegin
-    # Passes beyond the twentieth changed nothing in run top-13's ECO (473 violations from the
-    # fifth pass to the sixty-fourth); the rounds below take over from there.
+    # The rounds below take over after twenty passes, beyond which the router changes little.
     set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
                          -droute_end_iter $::eco_end_iter} error]
     set text [utl::teeStringEnd]
@@ -453,9 +448,8 @@ set ::eco_near $near
 set ::eco_end_iter [expr {[info exists ::env(ECO_DRT_END_ITER)] ? $::env(ECO_DRT_END_ITER) : 20}]
 eco_detailed_route
 
-# The router keeps the wires of nets that the ECO did not clear, and does not rip them up: run
-# top-13's ECO ended with 473 shorts and spacing violations between such nets and rerouted ones,
-# unchanged over its last 60 passes. The nets that the router's report names (of at most
+# The router keeps the wires of nets that the ECO did not clear, and does not rip them up, so
+# violations between such nets and rerouted ones can stay over any number of passes. The nets that the router's report names (of at most
 # ECO_NEAR_MAX_TERMS pins) then lose their wires and are routed again, at most three times.
 proc eco_report_nets {report max_terms} {
   set block [ord::get_db_block]
