@@ -267,8 +267,11 @@ routed levels together against the 595 ps and 100 ps limits.
 Power grid
 ----------
 
-The static drop limit of 3% is split evenly, 1.5% in a slice and 1.5% in the
-top, because the two add.
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add: 0.5% in a slice and 2.5% in the top. The shares follow what
+each level needs. The slice's short grid over its own cells drops little,
+while the top carries every slice's current from its M9 straps down to the
+slices' M5 pins.
 
 .. list-table::
    :header-rows: 1

@@ -374,3 +374,76 @@ without taps, and overflow the global router's total over M2 to M7.
      - 0
      - 0
      - 7,422 (sign-off, with taps)
+
+Sign-off runs of the top
+------------------------
+
+Each whole or partial ``signoff run`` of the top, in order, with its verdict
+and the figures that decided the next step. Setup is at SS and hold at FF,
+in ps. The records named in the last column hold the report lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 56
+
+   * - run
+     - layout, commit
+     - verdict
+     - figures
+   * - signoff-top-1
+     - top-11
+     - SIGNOFF FAIL
+     - setup -18.7 on 27 endpoints, slew on 27 pins, IR 4.02% / 4.15%,
+       reset synchronizer port skew 96 ps (signoff-top-1)
+   * - signoff-top-2
+     - top-12, d7c41d7
+     - SIGNOFF FAIL, 21 checks pass
+     - before the ECO: setup -82.1 on 162 endpoints, hold -25.0 on 225;
+       failed routing, drc, lvs, slack, levels, record; open ir, clocks,
+       electrical (signoff-top-2, top-12)
+   * - signoff-top-3
+     - top-13, 7384607
+     - SIGNOFF FAIL
+     - before the ECO: setup -11.5 on 17 endpoints, slew on 32 pins, IR
+       2.65% / 2.18%; hold +5.1, routing, LVS, DRC and port skew pass
+       (top-13). Its ECO (159d721) reached +5.2 before routing and -0.06
+       after, with 18 slew pins and 473 route violations left
+   * - signoff-top-4
+     - top-14, bb8113b
+     - SIGNOFF FAIL, 23 checks pass
+     - before the ECO: setup -532.5 on 1,371 endpoints, hold -115.7, port
+       skew 200 ps, slew on 115 pins, IR 2.05% / 2.19%; DRC and LVS failed
+       on the run's set-up, ECO'd slice views against a GDS with the routed
+       slice (top-14)
+   * - signoff-top-5
+     - top-15, 0d5e024
+     - timing groups only
+     - before the ECO: setup -25.0 on 115 endpoints, hold -2.3 on one, port
+       skew 46.8 ps, 61 slew pins (top-15)
+   * - signoff-top-6
+     - top-15 after two ECO passes, 5aa5482
+     - SIGNOFF FAIL, 23 checks pass
+     - setup +4.2, hold +0.1, port skew 25.0 ps, one slew pin (338.9 ps);
+       IR 2.05% / 2.19% open on its 'tool:' rows; the other failures were
+       pending rows with nothing failing under them (top-15)
+   * - signoff-top-7
+     - top-15 after three ECO passes, 9dc8c0d
+     - SIGNOFF FAIL, 27 checks pass
+     - setup +3.2, hold +4.5, port skew 25.0 ps, no slew pin; failed only on
+       three pending rows with nothing under them (top-15)
+   * - signoff-top-8
+     - the same layout, 07dc57c
+     - SIGNOFF OPEN, 28 checks pass
+     - the figures of signoff-top-7; open only the IR check on its two
+       'tool:' rows, 2.049% / 2.189% against the top's share at the time,
+       1.5% (top-15)
+   * - clean-1
+     - rebuilt from a clean clone of d682ca1
+     - SIGNOFF OPEN (top), PASS (slice)
+     - every database identical to top-15's and slice-eco-2's, the same
+       figures (clean-1)
+
+Earlier flat timing on top-12 gave a clock skew of 155.2 ps at SS and
+127.5 ps at FF across both levels (top-12), against 100 ps. The slice's own
+sign-off runs are in the slice table above (signoff-slice-1, signoff-slice-2
+and slice-eco-2).
