@@ -540,6 +540,11 @@ into the build folder. The table gives the seeds that reach 72.0:
      - 200
      -
 
+Those case files were not kept. The first two openings are now committed
+as probe streams, written afresh from the same description (the test plan,
+Throughput probes), and on the built RTL they reach 72.0 on 154 and 63 of the
+200 seeds from the zero start.
+
 The wider hold, which also applies when a transpose of any height follows a
 block that is not a transpose, was tried on a copy of the RTL and is not
 built. The four-block descriptor cannot be helped by a hold, because its first

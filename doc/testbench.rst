@@ -453,6 +453,96 @@ on the slice netlist that the flow's synthesis made from the current RTL. The
 final netlist does not exist yet, because the slice has not been routed with
 the start hold.
 
+Throughput probes
+-----------------
+
+Five streams of aligned 64-byte-wide blocks fall below one register a cycle
+on some L1 seeds, although the interface specification promises that rate
+for them under Latency and throughput. They are listed misses and are not
+among the bench runs in ``design.json``, because the sign-off mutant check
+needs every bench run to pass. ``make throughput-probes`` runs them outside
+``make check``, CI and sign-off.
+
+``model/gen_cases.py`` writes each stream with the other cases, as
+``tests/cases/probe_NAME_*.hex``. The target builds the bench with the
+Verilator options of ``make sim`` in ``build/probes/obj``. The bench measures
+the write rate only in its stream runs, so every probe runs as the ``stream``
+run in a folder of its own, whose ``tests/cases`` links to the probe's files.
+Each L1 seed (``+seed=N``) runs from all-zero registers, and for two probes
+also from all-ones registers (``+verilator+rand+reset+1``). Runs go two at a
+time (``PROBE_JOBS``). A run reaches the rate when the bench passes with
+``write_gbps`` 72.0. A run that fails any other check, crashes, prints no
+figure or takes more than 300 s is reported as failed and counts among the
+runs below. For each probe the target prints the number of runs, the runs at
+72.0 GB/s, the runs that failed before the rate check and the worst figure,
+then a line ``PROBE NAME PASS|FAIL runs N below K worst X GB/s``. It exits
+non-zero if any run is below 72.0 GB/s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 16 11 11
+
+   * - probe
+     - stream
+     - L1 seeds, starts
+     - runs at 72.0
+     - worst (GB/s)
+   * - ``opening_short_transpose``
+     - a 16-row plain block, then a 16-row T32 block
+     - 1 to 200, zero
+     - 154 of 200
+     - 65.829
+   * - ``opening_four_transposes``
+     - one descriptor of four 16-row T32 blocks
+     - 1 to 200, zero
+     - 63 of 200
+     - 64.901
+   * - ``long_workload``
+     - 60 descriptors of the workload generator with seed 2
+     - 1 to 20, both
+     - 11 of 40
+     - 71.715
+   * - ``late_transposes``
+     - 40 descriptors of one or four 16-row T32 blocks, the last 4 rows of
+       every block at 40 cycles
+     - 1, zero
+     - 0 of 1
+     - 71.836
+   * - ``short_blocks``
+     - 60 descriptors of one to four 16-row blocks, in plain mode of every
+       element size, T64, V16 and V8
+     - 1 to 10, both
+     - 13 of 20
+     - 71.934
+
+The figures are from ``make throughput-probes`` on the current RTL, which
+took 34 s from an empty build folder, about 19 s of it for the bench build.
+No run failed before the rate check, and two more runs gave the same figures.
+
+- In ``long_workload`` the worst run (seed 9, all-ones start) pauses 16
+  cycles before the first write of packet 5, four 24-row T32 blocks, in a
+  stream that opens with a 16-row block. Seed 2 from zero gives 71.769 with
+  a 13-cycle pause at the same write.
+- ``late_transposes`` loses three single cycles over 1,312 writes. From
+  all-ones registers the same seed gives 71.781, which we ran by hand and
+  which is not part of the target.
+- The specification's table under Throughput gives 109 and 48 of 200 seeds
+  at 72.0 for the first two streams. Those figures came from earlier case
+  files that are not in the repository, and the committed cases give 154 and
+  63.
+
+The target was also run on copies of case files in a scratch folder
+(``ROOT`` and ``PROBES`` set on the command line). It passed on the
+``opening`` run's cases over 50 seeds from both starts. It reported every
+run as failed and exited non-zero for a case with one expected dword changed
+(``data differs``), for missing case files, and with ``PROBE_SECONDS`` cut
+to 1 ms.
+
+The probes share the cause given for openings in the specification under
+Throughput. The lead of the write stream is set when it starts and never
+grows, so a later transpose whose group completes late still stalls the
+stream.
+
 Mutants
 -------
 
@@ -507,15 +597,24 @@ return and write, in the build folder:
   fail below 72.0. ``stream`` falls to 71.686 with the mutant from the zero
   start and gives 72.0 from the ones start. With the L1 seeds 1 to 40 it
   failed in 2 of 40 runs from zero and in none from ones, and no other run
-  moved a single register write from either start. Streams of 60
-  descriptors from the workload generator caught it in at most 3 of 20 L1
-  seeds from zero and 1 of 20 from ones. Streams with late last rows, odd
-  heights from 17 to 31, or only 16- or 32-row blocks, and 4-block latency
-  cases with one late row per block, did not catch it. The mutant seems to
-  need one ROB slot holding the only ready row of one buffer while a later
-  block streams in, and we found no way to steer a row into a given slot
-  from the ports. A single lucky seed would not be a test of the rule, so
-  we added none.
+  moved a single register write from either start. The mutant seems to need
+  one ROB slot holding the only ready row of one buffer while a later block
+  streams in, and we found no way to steer a row into a given slot from the
+  ports.
+
+  The committed probe ``long_workload`` (Throughput probes) does catch it.
+  We ran every probe over its seeds from both starts (``late_transposes``
+  over the L1 seeds 1 to 40), once on the RTL and once with the mutant in a copy of ``rtl/blu_rob.sv``, each with
+  ``make throughput-probes`` and ``PROBES`` and ``FILES`` set on the command
+  line. The mutant took every one of the 40 ``long_workload`` runs down to
+  67.403 to 68.146 GB/s, where the RTL gives 71.715 to 72.0. From the
+  all-ones start the L1 seeds 2, 4 and 8 reach 72.0 on the RTL and fall to
+  67.844, 68.035 and 68.019 with the mutant, and from the zero start seeds
+  1, 5, 10, 11 and 14 to 17 do the same. The other four probes gave the
+  same figure in every run with and without the mutant. No ``long_workload`` seed
+  reaches 72.0 from both starts on the RTL, and sign-off's gate-level check
+  runs every bench run from several starts, so no such run was added to the
+  bench, and the mutant stays a survivor of sign-off's check.
 - Staging SRAM enable stuck at 1 on the low macro of pair 0 (survives). The
   macro then reads in every cycle without a write. A port could only see
   it if the slice used a read result one or more cycles after a cycle
@@ -577,32 +676,8 @@ The rest was read from the RTL and not proved by a tool:
   written).
 
 While probing for the drain-order mutant we found streams in which the
-unchanged RTL writes less than one register a cycle, although the
-interface specification promises that rate for them:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - stream
-     - result
-   * - 60 descriptors of the workload generator with seed 2, L1 seeds 1 to
-       20, both starts
-     - 29 of 40 below 72.0, for example 71.769 with a 13-cycle pause before
-       a 24-row T32 block (packet 5), after an opening 16-row block
-   * - 40 descriptors of 16-row T32 blocks, one or four a descriptor, the
-       last 4 rows of every block at 40 cycles
-     - 71.836, with pauses at the opening and again at cycle 229
-   * - 60 descriptors of 16-row blocks in plain, T64, V16 and V8 modes, L1
-       seeds 1 to 10, both starts
-     - 7 of 20 below 72.0
-
-They share the cause given for openings in the specification under
-Throughput. The lead of the write stream is set when it starts and never
-grows, so a later transpose whose group completes late still stalls the
-stream. The cases were written by the case generator into the build folder
-and are not among the runs, because every run must pass for the mutant
-check.
+unchanged RTL writes less than one register a cycle. They are described
+under Throughput probes.
 
 While ``opening`` failed, we ran the mutant check in a copy of the repository
 without that run. Of the 50 mutants drawn there, six survived before the

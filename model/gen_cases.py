@@ -652,6 +652,62 @@ def stale_rows():
     return entries
 
 
+# THROUGHPUT PROBES
+# Streams of aligned blocks that the RTL writes at less than one register a
+# cycle for some L1 seeds. They are not bench runs, because every bench run
+# must pass for the mutant check. make throughput-probes runs them.
+
+def opening_short_transpose():
+    base = 0x1_4000_0000
+    shapes = [dict(esize=0, width=64), dict(esize=2, width=16, transpose=1)]
+    return [packet(descriptor(base + 0x10_0000 * n, 4096, 0, 0, height=16, reg=40 * n, ident=n,
+                              **shape))
+            for n, shape in enumerate(shapes)]
+
+
+def opening_four_transposes():
+    return [packet(descriptor(0x1_4000_0000, 4096, 0, 0, 16, 16, blocks=4, esize=2, transpose=1))]
+
+
+def long_workload():
+    return aligned_stream(random.Random(2), 60)
+
+
+# The last late_rows rows of every block take 40 cycles, the other lines a
+# random round trip.
+def block_stream(count, choose, late_rows=0):
+    rng = random.Random(11)
+    entries = []
+    forced = {}
+    reg = 0
+    for n in range(count):
+        shape, height, blocks = choose(n, rng)
+        base = rng.randrange(0, 1 << 38) & ~63
+        pitch = 64 * rng.randrange(4, 64)
+        y = rng.randrange(0, 1000)
+        entries.append(packet(descriptor(base, pitch, 0, y, height=height, blocks=blocks, reg=reg,
+                                         ident=n, **shape)))
+        late_range = range(height - late_rows, height)
+        late = {(block, row, 0): 40 for block in range(blocks) for row in late_range}
+        forced[len(entries)] = (late, 0)
+        reg = (reg + 37) & 0xFF
+    return entries, forced_delays(forced)
+
+
+def late_transposes():
+    transpose = dict(esize=2, width=16, transpose=1)
+    return block_stream(40, lambda n, rng: (transpose, 16, rng.choice([1, 4])), late_rows=4)
+
+
+def short_blocks():
+    shapes = [
+        dict(esize=0, width=64), dict(esize=1, width=32), dict(esize=2, width=16),
+        dict(esize=3, width=8), dict(esize=3, width=8, transpose=1),
+        dict(esize=1, width=32, vnni=1), dict(esize=0, width=64, vnni=1),
+    ]
+    return block_stream(60, lambda n, rng: (shapes[n % len(shapes)], 16, rng.choice([1, 2, 3, 4])))
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     latency_entries, latency_delay = latency()
@@ -673,6 +729,20 @@ def main():
     for name, entries, delay in runs:
         counts = write_run(name, entries, delay)
         print("%-9s %3d packets %5d requests %5d writes %3d errors" % ((name, len(entries)) + counts))
+
+    late_entries, late_delay = late_transposes()
+    short_entries, short_delay = short_blocks()
+    probes = [
+        ("opening_short_transpose", opening_short_transpose(), None),
+        ("opening_four_transposes", opening_four_transposes(), None),
+        ("long_workload", long_workload(), None),
+        ("late_transposes", late_entries, late_delay),
+        ("short_blocks", short_entries, short_delay),
+    ]
+    for name, entries, delay in probes:
+        counts = write_run("probe_" + name, entries, delay)
+        print("probe %-23s %3d packets %5d requests %5d writes %3d errors"
+              % ((name, len(entries)) + counts))
 
 
 if __name__ == "__main__":
