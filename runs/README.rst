@@ -442,6 +442,13 @@ in ps. The records named in the last column hold the report lines.
      - SIGNOFF OPEN (top), PASS (slice)
      - every database identical to top-15's and slice-eco-2's, the same
        figures (clean-1)
+   * - signoff-top-9
+     - the same layout, 9cd6631
+     - SIGNOFF PASS, 29 checks
+     - the IR limit shared as 0.5% in a slice and 2.5% in the top: 2.049% /
+       2.189% pass, with every other figure as before; the slice's run
+       (signoff-slice-3, a39e7fa) also passes, with 0.277% against 0.5%. A
+       first top run beside the slice's failed levels only (signoff-top-9)
 
 Earlier flat timing on top-12 gave a clock skew of 155.2 ps at SS and
 127.5 ps at FF across both levels (top-12), against 100 ps. The slice's own
