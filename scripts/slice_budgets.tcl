@@ -102,6 +102,7 @@ proc held {pins} {
 # as the top's, which errs toward failure on setup and away from it on hold.
 set failures {}
 set rows 0
+set untimed_rows 0
 foreach slice $slices {
     set slice_name [get_full_name $slice]
     lassign [reference $slice_name] registers mean ref_pin ref_mid ref_early ref_late
@@ -205,7 +206,7 @@ foreach slice $slices {
             if {$setup < 0} { lappend problems [format "setup slack %.1f ps" $setup] }
             if {$hold < 0} { lappend problems [format "hold slack %.1f ps" $hold] }
         }
-        set verdict [expr {[llength $problems] ? "FAIL" : "PASS"}]
+        set verdict [expr {[llength $problems] ? "FAIL" : ($timed > 0 ? "PASS" : "UNTIMED")}]
         set short [expr {$direction eq "input" ? "in" : "out"}]
         set head [format "BUDGET %s %s %-9s %-3s %3d pins  budget %.0f/%.0f" \
             $slice_name $tag $group $short [llength $pins] $max_limit $min_limit]
@@ -231,11 +232,14 @@ foreach slice $slices {
             lappend failures "$slice_name $group: $problem"
         }
         incr rows
+        if {$timed == 0} {
+            incr untimed_rows
+        }
     }
 }
 
 if {[llength $failures] > 0} {
-    puts "BUDGETS FAIL $tag: [llength $failures] of $rows rows: [join $failures {; }]"
+    puts "BUDGETS FAIL $tag: [llength $failures] of $rows rows ($untimed_rows untimed): [join $failures {; }]"
     exit 1
 }
-puts "BUDGETS PASS $tag: $rows rows"
+puts "BUDGETS PASS $tag: $rows rows, $untimed_rows of them untimed (no path crosses the boundary)"
