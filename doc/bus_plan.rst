@@ -9,6 +9,9 @@ in the strips and in the 11.7 um channels between the slices.
 
 The figures below were made on the sign-off runs signoff-top-8 (top) and
 slice-eco-2's sign-off run (slice) with ``make bus-plan`` and ``make flat``.
+Release 1.0 (commit d59b2a3) rebuilt both levels with identical netlists
+and extraction, and its ``make flat`` gave the same figures (run
+release-1.0), so the plan holds for the release.
 ``make bus-plan`` reads the routed top database with
 ``scripts/bus_layers.py`` and times each bus in the flat netlist of both
 levels with ``scripts/bus_timing.tcl``. Both take the buses from

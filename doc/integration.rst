@@ -11,8 +11,13 @@ slice-eco-2, and the project's own scripts on both (``make flat``,
 ``make slice-budgets``, ``make neighbour-clock``, ``make scan-shift``,
 ``make ir-sum``).
 
-For the block's sign-off verdict, see the README's status. The items still
-open are listed at the end.
+Both levels are signed off. Release 1.0 (commit d59b2a3, tag ``v1.0``) was
+built by ``make signoff`` from a clean clone, and its sign-off runs end in
+SIGNOFF PASS at both levels with every own check passing (run release-1.0).
+Its netlists, extraction and sign-off figures are identical to those of the
+runs named above, so every figure here holds for the release, and
+``make handoff`` in that build gave the views below. The items still open
+are listed at the end.
 
 Hand-off views
 --------------

@@ -449,6 +449,11 @@ in ps. The records named in the last column hold the report lines.
        2.189% pass, with every other figure as before; the slice's run
        (signoff-slice-3, a39e7fa) also passes, with 0.277% against 0.5%. A
        first top run beside the slice's failed levels only (signoff-top-9)
+   * - release-1.0
+     - rebuilt from a clean clone of d59b2a3 (tag v1.0)
+     - SIGNOFF PASS (top, 29 checks; slice, 28)
+     - every netlist, extraction and sign-off figure identical to
+       signoff-top-9's; own checks and hand-off pass (release-1.0)
 
 Earlier flat timing on top-12 gave a clock skew of 155.2 ps at SS and
 127.5 ps at FF across both levels (top-12), against 100 ps. The slice's own

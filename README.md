@@ -11,58 +11,63 @@ staging SRAMs in each slice.
 ![The routed top: four slices in a row, the eight ROB banks and the tracker, ROB and crossbar cells in the north strip, the shuffle in the south strip, clk on the north edge](runs/blu-routed.png)
 
 The routed top (454.0 x 199.3 um) of run top-15 after its three-pass ECO,
-the layout that signoff-top-9 signs off, drawn by `make pictures` with the
+the layout of release 1.0, drawn by `make pictures` with the
 cells coloured by unit. The slice is drawn the same way in
 `runs/blu_slice-routed.png`.
 
 ## Status
 
-Both levels are **signed off**. On the routed slice of run slice-eco-2 and
-the routed top of run top-15 after its three-pass ECO, the whole `signoff`
-run of each level ends in SIGNOFF PASS: signoff-slice-3 (28 checks) and
-signoff-top-9 (29 checks), with the IR limit shared as 0.5% in a slice and
-2.5% in the top (runs/signoff-top-9.rst). Every own check passes on those
-two runs (`make own-checks`): flat timing of both levels in both modes at
-SS and FF, the scan shift through every chain of both levels, the SLVT share, the IR
-sum and the four-state reset simulation.
+Release 1.0 is commit d59b2a3 (tag `v1.0`). Both levels are **signed off**
+on it: `make signoff` from a clean clone of that commit into an empty build
+folder (run release-1.0) rebuilt the slice and the top with their ECOs,
+and the whole `signoff` run of each level ended in SIGNOFF PASS, the slice
+with 28 checks and the top with 29. Every own check passed on those runs
+(`make own-checks`): flat timing of both levels in both modes at SS and FF,
+the scan shift through every chain of both levels, the SLVT share, the IR
+sum and the four-state reset simulation. The release's databases equal
+those of signoff-top-9 and signoff-slice-3, and so do its figures, and
+`signoff run --release` passes at both levels on those layouts
+(runs/release-1.0.rst). `make handoff` in the release's build folder
+wrote the hand-off views that the integration notes describe.
 
 The RTL is frozen. Function is complete, all twelve bench runs pass, and
 coverage is 100% of lines and branches at both levels. The design still has
-open items, listed below: they do not fail any sign-off check, but each
-needs the customer, the integrator or a later build.
+open items, listed below. They fail no sign-off check, but each needs the
+customer, the integrator or a later build.
 
 ## Targets and measured results
 
-Each figure comes from the run named, on the layouts of run top-15 after its
-three-pass ECO and run slice-eco-2. Every timing figure on a path through an
+Each figure comes from the run named. release-1.0 is the clean build of
+commit d59b2a3, whose layouts are those of run top-15 after its three-pass
+ECO and of run slice-eco-2. Every timing figure on a path through an
 SRAM is an estimate, because the SRAM macros have typical views only
 (derated by 10%), and so is the IR drop, which takes the SRAM power as the
 specification states it.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| write rate | at least 72.0 GB/s | 72.0 in the workload, stream and opening bench runs at both levels; probe streams fall below (open items) | signoff-top-9 bench |
-| first-write latency | at most 15 cycles | 14 | signoff-top-9 bench |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff-top-9, signoff-slice-3 |
-| mutants | 26 of 30, and 14 of 20 in control | top 28 of 30 and 20 of 20, slice 29 of 30 and 20 of 20 | signoff-top-9, signoff-slice-3 |
-| setup at SS, 889 ps, 5% OCV | at least 0 | slice +7.6 ps, top +3.2 ps (slices as views), flat +4.9 ps | signoff-slice-3, signoff-top-9, make flat on signoff-top-9 |
-| hold at FF | at least 0 | slice +4.1 ps, top +4.5 ps, flat +4.1 ps | signoff-slice-3, signoff-top-9, make flat on signoff-top-9 |
-| scan shift at 100 MHz | setup and hold at least 0 | flat +403.1 ps at SS, +4.1 ps hold at FF; the scan enable's own transition misses its 5.0 ns budget (open items) | make flat on signoff-top-9, make bus-plan |
-| port budgets of the top | L1 return 355 ps, descriptors 480 ps in; L1 request 400 ps, register-file write 445 ps out | met at SS and FF in both sign-off modes; port-register skew 25.0 ps against 44.45 ps | signoff-top-9 |
-| port budgets of the slice | 560 ps on `seg_`, `cmd_` and `lane_`, 250 ps on `rst_n` | latest input 448.8 ps, top's need after `lane_` 526.3 ps, at SS; the `lane_` hold and `scan_out` setup rows do not hold (open items) | make slice-budgets on signoff-top-9, signoff-slice-3 |
-| clock insertion delay | at most 595 ps, every flop and SRAM clock pin of both levels | 374.0 to 452.8 ps at SS, 219.5 to 286.3 ps at FF | make flat on signoff-top-9 |
-| clock skew | at most 100 ps | 78.7 ps at SS, 66.8 ps at FF | make flat on signoff-top-9 |
-| slew, capacitance, fanout | Liberty and SDC limits | no violation at either level | signoff-top-9, signoff-slice-3 |
-| static IR drop | 3% per rail: 0.5% in a slice, 2.5% in the top | slice 0.28%, top 2.049% VDD and 2.189% VSS, sum 2.47% | signoff-slice-3, signoff-top-9, make ir-sum |
-| SLVT share | at most 28% of cells per level | slice 1.62%, top 0.76% | make vt-share |
-| utilization of the slice | 54% | 54.3% | signoff-slice-3 |
+| write rate | at least 72.0 GB/s | 72.0 in the workload, stream and opening bench runs at both levels; probe streams fall below (open items) | release-1.0, top bench |
+| first-write latency | at most 15 cycles | 14 | release-1.0, top bench |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | release-1.0, both levels |
+| mutants | 26 of 30, and 14 of 20 in control | top 28 of 30 and 20 of 20, slice 29 of 30 and 20 of 20 | release-1.0, both levels |
+| setup at SS, 889 ps, 5% OCV | at least 0 | slice +7.6 ps, top +3.2 ps (slices as views), flat +4.9 ps | release-1.0, both levels and make flat |
+| hold at FF | at least 0 | slice +4.1 ps, top +4.5 ps, flat +4.1 ps | release-1.0, both levels and make flat |
+| scan shift at 100 MHz | setup and hold at least 0 | flat +403.1 ps at SS, +4.1 ps hold at FF; the scan enable's own transition misses its 5.0 ns budget (open items) | release-1.0, make flat, make bus-plan |
+| port budgets of the top | L1 return 355 ps, descriptors 480 ps in; L1 request 400 ps, register-file write 445 ps out | met at SS and FF in both sign-off modes; port-register skew 25.0 ps against 44.45 ps | release-1.0, top |
+| port budgets of the slice | 560 ps on `seg_`, `cmd_` and `lane_`, 250 ps on `rst_n` | latest input 448.8 ps, top's need after `lane_` 526.3 ps, at SS; the `lane_` hold and `scan_out` setup rows do not hold (open items) | make slice-budgets on signoff-top-9 and signoff-slice-3 |
+| clock insertion delay | at most 595 ps, every flop and SRAM clock pin of both levels | 374.0 to 452.8 ps at SS, 219.5 to 286.3 ps at FF | release-1.0, make flat |
+| clock skew | at most 100 ps | 78.7 ps at SS, 66.8 ps at FF | release-1.0, make flat |
+| slew, capacitance, fanout | Liberty and SDC limits | no violation at either level | release-1.0, both levels |
+| static IR drop | 3% per rail: 0.5% in a slice, 2.5% in the top | slice 0.28%, top 2.049% VDD and 2.189% VSS, sum 2.47% | release-1.0, slice, top and make ir-sum |
+| SLVT share | at most 28% of cells per level | slice 1.62%, top 0.76% | release-1.0, make vt-share |
+| utilization of the slice | 54% | 54.3% | release-1.0, slice |
 | channels between slices | at most 12 um | 11.664 um | top floorplan |
-| outline | about 2.5 times as wide as tall; die at most 90,500 um2 (top) and 10,700 um2 (slice) | 454.032 x 199.26 um (90,470 um2, 2.28); slice 91.584 x 116.64 um (10,682 um2) | signoff-top-9, signoff-slice-3 |
-| routing layers | slice M1 to M5; top M1 to M7, M8 and M9 for power | slice signals M2 to M5; top signals M2 to M7, grid to M9 | signoff-top-9, signoff-slice-3 |
-| DRC, LVS, routing | no violation beyond a stock block's | pass at both levels | signoff-top-9, signoff-slice-3 |
-| full scan | every flop on a chain | slice 4 chains, all 4,525 flops; top 8 chains through the slices, all 26,304 flops | make scan-shift |
-| cells | estimates 22,000 a slice and 18,000 at the top | 12,215 a slice and 43,479 at the top after synthesis | signoff-top-9, signoff-slice-3 |
-| power | none stated | 214.4 mW at TT on the workload, 30.5 mW of it in each slice | signoff-top-9 |
+| outline | about 2.5 times as wide as tall; die at most 90,500 um2 (top) and 10,700 um2 (slice) | 454.032 x 199.26 um (90,470 um2, 2.28); slice 91.584 x 116.64 um (10,682 um2) | release-1.0, both levels |
+| routing layers | slice M1 to M5; top M1 to M7, M8 and M9 for power | slice signals M2 to M5; top signals M2 to M7, grid to M9 | release-1.0, both levels |
+| DRC, LVS, routing | no violation beyond a stock block's | pass at both levels | release-1.0, both levels |
+| full scan | every flop on a chain | slice 4 chains, all 4,525 flops; top 8 chains through the slices, all 26,304 flops | release-1.0, make scan-shift |
+| cells | estimates 22,000 a slice and 18,000 at the top | 12,215 a slice and 43,479 at the top after synthesis | release-1.0, both levels |
+| power | none stated | 214.4 mW at TT on the workload, 30.5 mW of it in each slice | release-1.0, top |
 
 ## Open items
 
