@@ -5,7 +5,9 @@ Release 1.0 is commit d59b2a3, tagged ``v1.0``. It holds every change that
 the release needs in the flow, the constraints, the sign-off configuration
 and the project's own checks. This record, the README's figures and the
 run names in the documents came in the commits after it, which change no
-file that ``make signoff`` reads.
+file that ``make signoff`` reads: they touch ``README.md``, ``runs/``,
+``doc/bus_plan.rst``, ``doc/integration.rst`` and
+``scripts/slice_budgets.tcl`` (a message of ``make slice-budgets``) only.
 
 Set-up
 ------
