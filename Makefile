@@ -12,17 +12,23 @@ include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help
 help:
-	@echo "make check      the CI checks (function, early constraints, placed slice)"
-	@echo "make sim        every testbench run on the RTL"
+	@echo "make check      the CI checks of release 1.1 (function, probes, early constraints, placed slice)"
+	@echo "make sim        every testbench run on the RTL of release 1.0"
+	@echo "make v1.1-NAME  make NAME in the copy of the sources with release 1.1's patch"
 	@echo "make model      the protocol models (rumur)"
-	@echo "make signoff    every level from a clean checkout to GDS, then signoff"
+	@echo "make signoff    release 1.1 at every level from a clean checkout to GDS, then signoff"
 
 # CI
-# Function of both levels, then the slice through placement with its
-# floorplan check and early sign-off, and the top's early sign-off on its
-# synthesized netlist over the placed slice's views.
+# Function of both levels, the proofs and the throughput probes, then the
+# slice through placement with its floorplan check and early sign-off, and
+# the top's early sign-off on its synthesized netlist over the placed slice's
+# views. make check judges release 1.1, in its copy (mk/eco.mk).
 .PHONY: check check-function check-flow
-check: check-function proofs check-flow
+ifeq ($(RELEASE_COPY),)
+check: v1.1-check
+else
+check: check-function proofs throughput-probes check-flow
+endif
 
 check-function:
 	signoff run signoff/blu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/blu
@@ -149,18 +155,40 @@ DETOUR_DB ?= $(TOP_RESULTS)/6_final.odb
 detours:
 	DB=$(DETOUR_DB) openroad -python -no_init -exit scripts/net_detours.py 2>&1 | grep -E "^( |DETOURS|net_detours)"
 
-.PHONY: signoff handoff
+# make signoff builds and signs off release 1.1 in its copy, after the
+# floorplans of release 1.0 that its frozen check compares with. In the copy
+# it is the whole flow of one release.
+.PHONY: signoff handoff frozen-start
 SIGNOFF_CORES ?= 12
+ifeq ($(RELEASE_COPY),)
+signoff: frozen-start
+	$(MAKE) v1.1-signoff
+
+# Release 1.0's floorplans, the top's over the placed slice's views
+frozen-start:
+	$(MAKE) slice-place
+	$(MAKE) slice-view-placed
+	$(MAKE) top-floorplan TOP_SLICE_VIEWS=build/blu_slice/views
+else
+# The slice's sign-off runs beside the top's stages, and the own checks beside
+# each other. Each keeps its own thread count, so the results do not change.
 signoff:
 	$(MAKE) slice-final
 	$(MAKE) slice-views
 	$(MAKE) slice-eco-views
+	$(MAKE) -j 2 signoff-top-stages signoff-slice-run
+	signoff run signoff/blu.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/blu
+	$(MAKE) -j 5 own-checks
+endif
+
+.PHONY: signoff-top-stages signoff-slice-run
+signoff-top-stages:
 	$(MAKE) top-final
 	$(MAKE) top-parasitics
 	$(MAKE) top-eco
+
+signoff-slice-run:
 	signoff run signoff/blu_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/blu_slice
-	signoff run signoff/blu.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/blu
-	$(MAKE) own-checks
 
 # Views for chip integration, from the sign-off runs of both levels: the top's own LEF and
 # Liberty at each corner (make top-views), and the slice's, which the top's netlist instantiates.

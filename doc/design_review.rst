@@ -227,3 +227,67 @@ specification only.
      - The pipeline model is brought to the four-buffer drain with its own
        planted faults.
      - ``make model``
+
+Review of the start hold (release 1.1)
+--------------------------------------
+
+The start hold of release 1.1 was reviewed before layout by one reviewer who
+had no part in it, with the requirements, the specification and the change.
+The reviewer ran the bench and the probes on a copy of the patched sources,
+with case generators and a signal monitor of its own. Faults 1 and 2 were
+found on the change's first form, which had a bit for the last block of a
+descriptor and a one-line bit for the block's own rows. The specification
+describes the form that fixes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 28 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A descriptor of two 48-byte blocks, the first with one-line rows and
+       the second with two-line rows, the first block's row 8 late. The
+       second block's partner read takes the ROB read port, the first block's
+       last line is written and drained, and with the short hold its first
+       write comes 18 cycles after its last line (14 in release 1.0). 69 of
+       1,471 blocks in 16 random latency runs came at 18, each in a
+       descriptor with a two-line block.
+     - serious
+     - The single bit covers the whole descriptor: the pitch is a multiple of
+       64 and no block's row crosses a line.
+     - bench run ``latency`` (the 48-byte case, and a descriptor of two
+       two-line blocks); the 16 random runs give 15 at worst
+   * - 2
+     - Streams that open with a descriptor of four 16-row blocks, with more
+       descriptors queued behind: the first block is not the last of its
+       descriptor, takes only the short hold, and the stream falls below 72.0
+       GB/s. The four-block T32 descriptor with four plain ones behind
+       reached it on 185 of 200 L1 seeds, and 5 of 38 seeds of the workload
+       generator failed.
+     - serious
+     - The long hold's bit is set for a descriptor's last block and for any
+       block that is commanded while the BLU holds another descriptor.
+     - probes ``four_transposes_then_plain`` and ``four_block_opening``; the
+       38 workload streams pass 10 L1 seeds each
+   * - 3
+     - The documents described the hold as applying to the first block of a
+       stream and within a descriptor of one-line rows, left the condition
+       out of the interface specification's partition ports, and did not
+       give the hold in the slice's output timing.
+     - minor (text)
+     - The specification and the interface specification state the two
+       bits, every block that starts after a pause, and the hold in the
+       slice's output timing.
+     - none (text)
+
+The reviewer found no fault in the hold count and its release, resets during
+a hold, clipped blocks, a pitch that is not a multiple of 64, error and
+configuration packets between descriptors, or the pins of release 1.0. Flow,
+timing, sign-off and gate-level simulation of the change were not part of the
+review. With the 15-cycle hold the ``reset`` run's own coverage goal (two
+one-cycle resets during register output) was missed at L1 seeds 15 and 27,
+where its data checks pass. The committed seed reaches it.

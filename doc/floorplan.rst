@@ -140,6 +140,9 @@ Every signal pin is on M5, on a track clear of the supply straps.
    * - ``cmd_*``, ``seg_*``
      - north
      - 20% to 80% of the width, commands first, in bus order
+   * - ``cmd_other``, ``cmd_single``
+     - north
+     - free tracks at 19% and 18.5% of the width, west of the commands
    * - ``lane_*``
      - south
      - 20% to 80% of the width, in bus order
@@ -152,6 +155,11 @@ Every signal pin is on M5, on a track clear of the supply straps.
 
 The flow writes each pin's position to ``pins.tsv`` among the slice's reports,
 and the abstract LEF carries the same positions for the top.
+
+Release 1.1 added ``cmd_other`` and ``cmd_single`` for the start hold. They are
+left out of the command group and placed on their own, so that every pin of
+release 1.0 keeps its track. The frozen check of sign-off compares the pins
+with release 1.0's floorplan.
 
 Power grid
 ~~~~~~~~~~

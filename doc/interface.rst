@@ -346,9 +346,23 @@ first write must follow the earlier blocks' writes, the count starts at the
 later of its last line and the cycle after the earlier blocks' last write,
 because the register-file port is then busy and the 15 cycles are allowed
 without contention. The latency is at most 15 cycles in every mode, for every
-block of a descriptor, for rows of one or two lines, and for clipped blocks. With lines that return in 32 to 40 cycles, a
-stream of descriptors of aligned 64-byte-wide blocks of 16 or more rows writes
-one register per cycle once the first write is out.
+block of a descriptor, for rows of one or two lines, and for clipped blocks.
+
+With lines that return in 32 to 40 cycles, a stream of descriptors of aligned
+64-byte-wide blocks of 16 or more rows writes one register per cycle once the
+first write is out. To build the lead that this needs over the L1, a block
+that starts after a pause (the first block of a stream, or one after a late
+line) waits after its last line when another block is behind it. It waits 15
+cycles more when another descriptor is in the BLU behind it, and 4 when its
+own descriptor is alone in the BLU and all of that descriptor's rows are one
+line (its first write then comes 15 cycles after its last line).
+
+A stream that opens with a descriptor of several blocks, with no other
+descriptor in the BLU when its first block is commanded, has only the lead of
+4 cycles. It pauses when a later block's first group comes more than 4 cycles
+later than the stream needs it. A 16-row T32 block, for example, needs all
+its rows and can follow the block before it only if its last line comes at
+most 20 cycles after that block's last line.
 
 Reset
 -----
@@ -468,6 +482,17 @@ ports are driven from registers and drive registers, on both sides.
      - in
      - 6
      - one past the last row that is sent; rows outside the range are zero
+   * - ``cmd_other``
+     - in
+     - 1
+     - another descriptor is behind the block: the block is the last of its
+       descriptor, or the top held another descriptor when it commanded the
+       block (release 1.1)
+   * - ``cmd_single``
+     - in
+     - 1
+     - the pitch is a multiple of 64 and no block of the descriptor has a row
+       that crosses a line (release 1.1)
    * - ``cmd_index``
      - in
      - 2
@@ -539,6 +564,9 @@ A register can be on ``lane_`` no sooner than four cycles after the last row
 of its group is on ``seg_``. A block's first register follows the previous
 block's last register without a gap when its first group allows it.
 Otherwise the block waits for all its rows, and its first register comes at
-the earliest four cycles after the last of them. All four copies see the
+the earliest four cycles after the last of them. When a block is commanded
+behind it, the start hold adds 15 cycles to that wait if ``cmd_other`` was
+set with the block, and 4 if not and ``cmd_single`` was (specification,
+Slice). All four copies see the
 same commands and rows in the same cycles, so they give the same register in
 the same cycle.

@@ -86,6 +86,17 @@ zero. For each inside row it issues the line of ``A + jlo`` and, when
 ``rot = A mod 64``, and each line is ``half`` 0 or 1 depending on whether it
 is the line of ``A`` or the one after it.
 
+Two bits of each block queue entry and command serve the start hold (see
+Throughput). A descriptor is single when ``pitch`` is a multiple of 64 and
+``(A0 + b * W) mod 64 + W <= 64`` for every block ``b``, with ``A0`` the
+first block's row address. Every row of every block then lies in one line.
+Clipping only narrows rows, so it is left out. A block is marked other when
+it is the last of its descriptor, or when at its command the block queue and
+the descriptor queue hold a second descriptor besides its own. Each queued
+last block from the commanded one on ends a descriptor, and the descriptor
+queue holds the rest, so the test is that the two counts add up to two or
+more.
+
 The generator issues one line request per cycle across rows, blocks and
 descriptors, without a gap, as long as a tag, a ROB slot (for a row's first
 line) and a block queue entry (for a block's first row) are free. The block
@@ -203,9 +214,9 @@ keep their settings per buffer. The sequencer has these registers:
      - one bit per sequence number, set at the command and cleared at the
        release
    * - ``cmd_*``
-     - 71
+     - 73
      - the command register: valid, sequence number, buffer and the block
-       settings
+       settings, with the other and single bits of the start hold
 
 A block stays in the drain mask until its last register has left the slices.
 All its rows have left the ROB by then, so the mask is correct without a
@@ -300,17 +311,21 @@ of its last row. The output starts a block under one of two rules:
 - a block that follows straight on from the previous one, whose last
   register was given in the cycle before, starts as soon as its first group
   is present, and a later group that is still missing holds the output back
-- a block that starts after a pause waits until it is complete, and 12
-  cycles more when the block commanded behind it is a T32 or T64 block with
-  more rows than its own
+- a block that starts after a pause waits until it is complete, and then,
+  when a block is commanded behind it, for a start hold of 15 cycles if
+  another descriptor is in the BLU behind this block, or of 4 cycles if not
+  and every row of this block's descriptor is one line
 
 The second rule makes the write stream build its margin over the L1 before the
 first write, so that the stream does not stop for a late line once it runs.
 The first rule keeps a running stream going while the tail of the next block
-is still arriving. The extra wait of the second rule (the start hold) is
-explained under Throughput. Its condition is registered a cycle ahead, from
-the next buffer's ``pending`` bit, mode and height, and a four-bit count of
-the cycles since the block became complete releases it.
+is still arriving. The start hold is explained under Throughput. The command
+carries two bits for it, ``cmd_other`` (another descriptor is behind the
+block) and ``cmd_single`` (every row of the block's descriptor is one line),
+and each buffer keeps them with its settings. The hold's condition is
+registered a cycle ahead, from the next buffer's ``pending`` bit and the two
+bits of the block, and a four-bit count of the cycles since the block became
+complete releases it.
 
 Pipeline and latency
 --------------------
@@ -361,7 +376,7 @@ needs. The edges from the cycle that line is on the ``l1_ret_`` ports:
 
 A row that spans two lines adds one edge for the partner read, so its first
 write comes 12 cycles after its last line when the ROB read port is idle.
-The testbench measures 14. Once one row waits behind the late line, the
+The testbench measures 14 for such rows. Once one row waits behind the late line, the
 completing line of each later row arrives just after a drain read, cannot
 take the partner bypass, and is written and read back. A drained row takes
 two cycles more than a bypassed one, because the drain registers its pick
@@ -371,7 +386,10 @@ about 17 cycles, so both are required.
 
 Every block of a descriptor has its own buffer, so the blocks of a
 four-block descriptor drain as their rows complete and each meets the
-single-block latency.
+single-block latency. The one exception is the start hold (see Throughput),
+which lets the first block of a descriptor of one-line rows write 15 cycles
+after its last line instead of 11. That is the worst case the testbench
+measures (``first_write_cycles`` 15).
 
 Throughput
 ----------
@@ -428,137 +446,176 @@ Measured with the testbench on the RTL:
      - 13
      - 0
 
-The sustained workload writes 1,832 registers. The worst first-write
-latency of 14 cycles belongs to the two-line rows, and every single-line case
-takes 11 or less.
+The sustained workload writes 1,832 registers. Without a start hold the worst
+first-write latency is 14 cycles and belongs to the two-line rows, and every
+single-line case takes 11 or less.
 
-A stream that opens with a short block and then a taller transpose needs more
-margin than the whole-block wait gives. The bench run ``opening`` starts with a
-16-row plain block and then a 32-row T32 block. Without the start hold (cycle
-numbers are the bench's):
+Start hold
+~~~~~~~~~~
 
-- the 16-row block was complete at cycle 75 and the slices gave its
-  registers in cycles 75 to 90 (written in cycles 80 to 95), so the T32 block
-  had to start at cycle 91 to follow on
-- the T32 block's first group was complete at cycle 93, two cycles late, so
-  the block waited for all 32 rows and started at cycle 108 (first write at
-  cycle 113, 17 idle cycles, 67.4 GB/s)
-- a start at cycle 93 would not have carried the stream either, because the
-  first register of the later group needs all 32 rows in and then five cycles
-  for the reader to fill a gather set from the staging buffer
+The L1 gives at most one line a cycle, the output gives one register a cycle,
+and every block of a promised stream (aligned, 64 bytes wide, 16 or more rows)
+takes one line a register. The lead of the write stream over the L1 is
+therefore set when the stream starts and does not grow while it runs, except
+where a T32 or T64 block's last group is short of rows. The lead that the first
+block's wait gives must cover two needs of every later block:
 
-The L1 delivers at most one line a cycle and the output gives one register a
-cycle, so the lead of the write stream over the L1 never grows once the
-stream runs. A T32 block of 32 rows needs its last row 16 registers into its
-output, where a plain block needs it at the end. Behind a block of 16 rows it
-can only follow on if the stream starts with a lead of that row's lateness
-plus the five-cycle read lead. The start hold gives that lead. It waits 12
-cycles after the block is complete, and only when a taller T32 or T64 block is
-commanded behind it. The blocks of one descriptor share their mode and
-height, so the hold never applies within a descriptor. Between descriptors it
-applies only when the next one is already commanded, which is not the quiet
-condition under which the latency is specified. The latency run prints the
-same figures with and without the hold.
+- its first group must be present when the block before it gives its last
+  register, so that it can follow straight on
+- each later group of a T32 or T64 block must be present five cycles before
+  its first register, the time the reader takes to fill a gather set
 
-We measured the hold with the bench run ``opening`` over the L1 seeds 1 to
-1,000 (``+seed=N``, from which the bench's L1 draws its round trips), on copies
-of the RTL that differ only in the hold length:
+Both come late when the L1's round trips and its one-line-a-cycle port spread
+the lines. In the long workload probe (the test plan, Throughput probes) the
+first group of a 24-row T32 block that follows four plain blocks completed up
+to 2 cycles after the stream reached it, from a stream whose first block had
+started on its last line. In the probe that opens with one descriptor of four
+16-row T32 blocks, a later block's last line came up to 7 cycles late.
+
+A block that starts after a pause therefore waits for a start hold once it is
+complete, whenever a block is commanded behind it:
+
+- 15 cycles when another descriptor is in the BLU behind this block. Its
+  latency is specified with no other traffic in the BLU, so the hold does not
+  count against the 15 cycles. We first built 12 cycles, as release 1.0 had.
+  Over the L1 seeds 1 to 1,000 of the ``opening`` run that paused for one
+  cycle on 3 seeds, before the 32-row T32 block in the middle of the run.
+  Holds of 15 cycles (the largest that the four-bit count gives) and of 24
+  paused on none.
+- 4 cycles when the BLU holds only this block's descriptor and every row of
+  the descriptor is one line. A one-line row reaches the register file 11
+  cycles after its line (Pipeline and latency), so the first write comes 15
+  cycles after the last line. A row of two lines can take 14 cycles, and its
+  partner read can refuse the bypass to a one-line row of another block of
+  the descriptor, so a descriptor with any two-line row gets no hold.
+- no hold when nothing is commanded behind, which includes the quiet case
+  under which the latency is specified when the block is the last one.
+
+The slice cannot tell these cases from the command of release 1.0, since the
+blocks of a descriptor and those of the next one can have the same settings,
+and a row's lines depend on its address. The top knows both. The address
+generator marks each block with the other and single bits (see Address
+generator), and the drain sequencer and the crossbar's command stations carry
+them to the slices on the ports ``cmd_other`` and ``cmd_single``, which
+release 1.1 adds (interface specification, Partition ports). The other bit is
+taken when the block is commanded. A stream whose packets come back to back
+has its second descriptor queued by then, and a descriptor that comes later
+finds its first block behind the last block of the one before, which is
+always marked. The hold applies to every block that starts after a pause, so a
+stream that stops for a late line starts again with a lead.
+
+Alternatives
+~~~~~~~~~~~~
+
+We ran each start rule on the RTL over the throughput probes (``make
+throughput-probes``, with the committed seeds and starts) and the latency run.
+The table gives the runs that reach 72.0 GB/s and the latency run's worst
+first write. The rules other than 1.0's and 1.1's were copies of the RTL that
+were not kept.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 10 10 10 10 10 10
 
-   * - start after a pause
-     - write_gbps, seed 1
-     - seeds at 72.0
+   * - start rule after a pause
+     - opening short transpose (200)
+     - opening four transposes (200)
+     - long workload (40)
+     - late transposes (1)
+     - short blocks (20)
      - first_write_cycles
-   * - whole block, no hold
-     - 67.381
-     - 2 of 1,000
+   * - 1.0: 12 cycles behind a taller T32 or T64 block
+     - 154
+     - 63
+     - 11
+     - 0
+     - 13
      - 14
-   * - hold of 6 cycles
-     - 72.000
-     - 665 of 1,000
-     - 14
-   * - hold of 10 cycles
-     - 72.000
-     - 989 of 1,000
-     - 14
-   * - hold of 11 cycles
-     - 72.000
-     - 998 of 1,000
-     - 14
-   * - hold of 12 cycles (built)
-     - 72.000
-     - 1,000 of 1,000
-     - 14
-
-With the hold built, the 16-row block starts at cycle 87 and writes from
-cycle 92, 23 cycles after its last line (11 without the hold). The T32 block
-follows on at cycle 103 and writes from cycle 108. Its later group is complete
-at cycle 108, and the first register of that group is given at cycle 119
-without a pause.
-
-The hold adds five flip-flops to the slice. The flow's synthesis stage,
-run on the RTL before and after the hold with the current settings, went from
-11,996 to 12,219 cells (4,870.7 to 4,883.7 um2), and a plain Yosys mapping
-onto the ASAP7 RVT cells from 9,844 to 9,924. Neither synthesis is a
-recorded run, and the slice has not been placed and routed with the hold for
-sign-off.
-
-The hold does not cover every stream that the interface specification
-promises at one register a cycle. We probed other openings with the bench and
-its L1 over the seeds 1 to 200, from case files that the case generator wrote
-into the build folder. The table gives the seeds that reach 72.0:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 52 16 16 16
-
-   * - opening
-     - no hold
-     - hold built
-     - wider hold
-   * - 16-row plain block, then a 16-row T32 block
-     - 109
-     - 109
+   * - 4 cycles whenever a block is commanded behind
      - 200
-   * - one descriptor of four 16-row T32 blocks
-     - 48
-     - 48
-     -
-   * - 16-row plain block, then a 32-row T64 block
-     - 194
-     - 200
-     -
-   * - 24-row V16 block, then a 32-row T32 block
-     - 192
-     - 200
-     -
-   * - one descriptor of two 32-row T32 blocks
+     - 189
+     - 36
+     - 1
+     - 20
+     - 18
+   * - 8 cycles whenever a block is commanded behind
      - 200
      - 200
-     -
+     - 40
+     - 1
+     - 20
+     - 22
+   * - 12 cycles when the block behind has other settings, else 1 (no new
+       ports)
+     - 200
+     - 106
+     - 40
+     - 0
+     - 16
+     - 15
+   * - 12 cycles behind the last block of a descriptor, 4 when the block's
+       own rows are one line
+     - 200
+     - 189
+     - 40
+     - 1
+     - 20
+     - 18
+   * - 1.1: 15 cycles when another descriptor is behind, 4 in a lone
+       descriptor of one-line rows
+     - 200
+     - 189
+     - 40
+     - 1
+     - 20
+     - 15
 
-Those case files were not kept. The first two openings are now committed
-as probe streams, written afresh from the same description (the test plan,
-Throughput probes), and on the built RTL they reach 72.0 on 154 and 63 of the
-200 seeds from the zero start.
+The latency figures are from the latency run of release 1.1. It has a
+descriptor of two blocks with two-line rows, and one whose first block has
+one-line rows and whose second has two-line rows. The run of release 1.0 had
+neither, and measured the rule of 4 cycles at 15. The rule of 8 cycles passes
+every probe only by breaking the latency. A rule within the slice alone,
+which can hold long only where the settings differ, leaves three probes open.
 
-The wider hold, which also applies when a transpose of any height follows a
-block that is not a transpose, was tried on a copy of the RTL and is not
-built. The four-block descriptor cannot be helped by a hold, because its first
-block is itself a latency case, so these two openings stay open.
+We first built the hold with a bit for the last block of a descriptor and a
+single bit for the block's own rows. The design review (design review,
+release 1.1) showed two faults in it, and both bits changed to what is
+described above:
 
-Two other fixes were weighed and not built. Reading each row of a transpose
-unit as soon as its quad of rows is in, rather than waiting for the whole
-group, cuts the read lead to two cycles when the last quad is the late one. On
-a copy of the RTL it needed a hold of 10 cycles for the same 1,000 seeds (a
-hold of 8 missed 2), but it changes the read schedule of every transpose
-block. Capturing the first unit of a transpose's later group as its rows
-arrive, as unit 0 is captured, would remove the read lead for about 2,000
-flip-flops a slice, and by the count above would still need a hold for the
-lateness of the last row. We did not build or measure it.
+- In a descriptor of a 48-byte block with one-line rows and a block with
+  two-line rows behind it, the first block's last line lost the ROB bypass to
+  the second block's partner read, and with the short hold its first write
+  came 18 cycles after its last line. The latency run now has this case.
+- A stream that opens with a descriptor of several 16-row blocks gave its
+  first block only the short hold, although other descriptors were queued
+  behind. Two probes of such streams were added. ``four_transposes_then_plain``
+  (the four-block T32 descriptor with four plain descriptors behind) reached
+  72.0 GB/s on 185 of 200 L1 seeds with that design, 58 with release 1.0's,
+  and 200 with release 1.1's. ``four_block_opening`` (the workload generator
+  with seed 7) reached it on 0, 0 and 20 of 20 runs.
+
+Reading a transpose row per quad and capturing the first unit of a later
+group as its rows arrive, both weighed for release 1.0, only shorten the read
+of a later group. They would not change the one probe that stays open, whose
+blocks have a single group, so we did not build them.
+
+The open case
+~~~~~~~~~~~~~
+
+The stream that opens with one descriptor of four 16-row T32 blocks and
+nothing behind it still pauses on 11 of the 200 seeds of its probe, and no
+start rule can close it while the first block keeps its latency. The first
+block may write no later than 15 cycles after its last line, so its last
+register comes at most 30 cycles after that line. A 16-row T32 block's first
+register needs all 16 rows, and comes 11 cycles after its last line at the
+earliest. The second block therefore follows straight on only if its last
+line comes at most 20 cycles after the first block's. At seed 88 the first
+block's last line is on the ``l1_ret_`` ports at cycle 67 and the second's at
+cycle 90, so the first block's last write is at cycle 97 at the latest, the
+second block's first write at cycle 101 at the earliest, and the stream
+pauses for at least 3 cycles. Closing it would need a shorter path from the
+L1 to the register file, or a first block that may wait longer than 15 cycles
+when its own descriptor has more blocks.
 
 Reset
 -----

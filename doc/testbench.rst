@@ -185,7 +185,9 @@ Runs
        lines held longer: a middle row last in plain, T32 (16 and 32 rows),
        T64, V16 and V8, a T32 block clipped at the bottom, plain and T32
        blocks whose rows span two lines, and three four-block descriptors
-       with every block measured. Two descriptors have blocks whose last
+       with every block measured, and a descriptor of two 64-byte-wide
+       blocks whose rows span two lines, where the first block may take no
+       start hold. Two descriptors have blocks whose last
        lines come close together: two 32-row plain blocks one cycle apart,
        and four T32 blocks in four consecutive cycles. Three unaligned
        five-row transposes (T32 with the upper or the lower line last, and
@@ -290,12 +292,17 @@ Runs
        between.
      - none
    * - ``stream``
-     - A second sustained stream like ``workload``, 28 descriptors from
-       another seed of the same generator, opening with a 32-row block.
+     - The stream of the probe ``long_workload`` (Throughput probes): 60
+       descriptors of the ``workload`` generator with another seed, opening
+       with a 16-row block, at L1 seed 19, where release 1.0 wrote 71.751
+       GB/s.
      - none
    * - ``opening``
-     - A short stream of aligned 64-byte-wide blocks that opens with one
-       16-row plain block, followed by a 32-row T32 block, a 32-row T64
+     - A short stream of aligned 64-byte-wide blocks that opens as the probe
+       ``opening_short_transpose``, with a 16-row plain block and a 16-row
+       T32 block, at L1 seed 100, where release 1.0 wrote 67.879 GB/s from
+       the zero start and 66.977 from all ones. Then
+       a 16-row plain block followed by a 32-row T32 block, a 32-row T64
        block, V16 and V8 blocks, and four 32-row plain blocks.
      - none
 
@@ -356,12 +363,17 @@ Commands
   bench check and runs every entry of the bench plusargs in ``design.json``
   from the repository root, with ``+period_ns`` of the first clock.
 - ``make xsim`` runs the four-state reset simulation.
+- ``make v1.1-sim``, ``make v1.1-xsim`` and ``make v1.1-throughput-probes``
+  run the same on release 1.1, in the copy of the sources that carries its
+  patch (``eco/blu-1.1.patch``), with the cases that its model writes.
 
 Results
 -------
 
-``make sim`` on the current RTL passes all twelve runs. The runs take about
-0.6 s of simulation together.
+The figures are those of release 1.1 (``make v1.1-sim``), which passes all
+twelve runs in about 0.7 s of simulation. On the same cases release 1.0's
+RTL fails the ``stream`` run (71.751 GB/s) and the ``opening`` run (67.879
+GB/s), and passes the other ten with ``first_write_cycles`` 14.
 
 .. list-table::
    :header-rows: 1
@@ -371,66 +383,58 @@ Results
      - cycles
      - result
    * - ``workload``
-     - 1,994
+     - 2,009
      - ``write_gbps`` 72.0
    * - ``latency``
-     - 1,951
-     - ``first_write_cycles`` 14, from the two-line rows. Later blocks take
-       0 to 12 cycles. The second of the two 32-row blocks writes 42 cycles
-       after its own last line, and 1 cycle after the first block's last
-       write.
+     - 2,897
+     - ``first_write_cycles`` 15, from the blocks of lone descriptors of
+       one-line rows that start after a pause with a block behind, which take
+       the short start hold. The two-line rows take 14, and the other later
+       blocks -2 to 13 cycles (a plain block that follows on can write before
+       its last line).
    * - ``edges``
-     - 2,837
+     - 2,843
      - pass
    * - ``errors``
-     - 631
+     - 617
      - pass
    * - ``config``
-     - 421
+     - 425
      - pass
    * - ``stalls``
      - 2,400
      - 367 one-cycle and 5 long stalls met a waiting request
    * - ``reset``
-     - 1,085
-     - 80 old lines returned after a reset, 3 writes from before reset came
+     - 1,115
+     - 75 old lines returned after a reset, 3 writes from before reset came
        out in the first cycle of reset, and both one-cycle resets began
        with a write on the port
    * - ``random``
-     - 1,450
+     - 1,521
      - pass
    * - ``fill``
-     - 1,841
+     - 1,873
      - at least 64 rows in the ROB at once, and 48 tags in flight before
        the reset, as it began and after ``l1_idle``
    * - ``turns``
-     - 5,247
-     - 28, 30, 28 and 29 blocks in buffers 0 to 3 had their rows in before
+     - 6,102
+     - 40, 39, 39 and 39 blocks in buffers 0 to 3 had their rows in before
        their buffer was free, and 11, 10, 10 and 10 followed the block four
        before with no line between
    * - ``stream``
-     - 1,986
+     - 4,190
      - ``write_gbps`` 72.0
    * - ``opening``
-     - 404
-     - ``write_gbps`` 72.000. The 16-row block waits 12 cycles after it is
-       complete, because a taller T32 block is commanded behind it, and
-       writes from cycle 92. The T32 block follows on at cycle 108.
+     - 440
+     - ``write_gbps`` 72.0
 
 In every run the RTL reuses a tag 4 cycles after its return at the
 earliest, so the 3-cycle bound is met with one cycle to spare and is never
-reached exactly. ``make xsim`` passes, with 4 writes after the one-cycle
-reset.
+reached exactly.
 
-Before the start hold the ``opening`` run failed with ``write_gbps``
-67.381, and the T32 block's first write came at cycle 113, after 17 idle
-cycles. The whole-block start of the 16-row first block gave the write stream
-no lead over the L1, the T32 block's first group came two cycles too late to
-follow on, and the block then waited for all its rows. The specification
-gives the cause and the hold under Throughput.
-
-Beyond ``make sim`` we ran the bench with other L1 seeds (``+seed=N``, from
-which the L1 draws its round trips). Every run passed:
+Beyond ``make sim`` we ran the bench of release 1.1 with other L1 seeds
+(``+seed=N``, from which the L1 draws its round trips), from the zero start.
+Every run passed:
 
 .. list-table::
    :header-rows: 1
@@ -447,21 +451,23 @@ which the L1 draws its round trips). Every run passed:
    * - ``latency``
      - 1 to 20
 
-The gate-level check of the sign-off command (``gatesim`` of ``blu_slice``)
-also passed all twelve runs from its three random starts and from all ones,
-on the slice netlist that the flow's synthesis made from the current RTL. The
-final netlist does not exist yet, because the slice has not been routed with
-the start hold.
+With a long start hold of 12 cycles instead of 15 the ``opening`` run paused
+for one cycle on the seeds 214, 638 and 757 (71.744 GB/s), before the first
+write of its 32-row T32 block. The specification gives the hold under
+Throughput.
 
 Throughput probes
 -----------------
 
-Five streams of aligned 64-byte-wide blocks fall below one register a cycle
-on some L1 seeds, although the interface specification promises that rate
-for them under Latency and throughput. They are listed misses and are not
-among the bench runs in ``design.json``, because the sign-off mutant check
-needs every bench run to pass. ``make throughput-probes`` runs them outside
-``make check``, CI and sign-off.
+Seven streams of aligned 64-byte-wide blocks, each run over many L1 seeds,
+check the rate that the interface specification promises under Latency and
+throughput. Release 1.0 fell below one register a cycle on some seeds of
+every one of them. The first five were committed with release 1.0, and
+release 1.1 added the last two, from the design review of its start hold. ``make throughput-probes`` runs them, and ``make check``
+runs them on release 1.1. They are not bench runs in ``design.json``, because
+the sign-off mutant check needs every bench run to pass on every seed it
+uses, and the ``stream`` and ``opening`` runs carry the hardest seeds of two
+of them instead.
 
 ``model/gen_cases.py`` writes each stream with the other cases, as
 ``tests/cases/probe_NAME_*.hex``. The target builds the bench with the
@@ -475,73 +481,89 @@ time (``PROBE_JOBS``). A run reaches the rate when the bench passes with
 figure or takes more than 300 s is reported as failed and counts among the
 runs below. For each probe the target prints the number of runs, the runs at
 72.0 GB/s, the runs that failed before the rate check and the worst figure,
-then a line ``PROBE NAME PASS|FAIL runs N below K worst X GB/s``. It exits
-non-zero if any run is below 72.0 GB/s.
+then a line ``PROBE NAME PASS|FAIL runs N below K worst X GB/s``.
+
+A probe in ``PROBE_MISSES`` (``mk/probes.mk``) is a listed miss. It prints
+``MISS`` and does not fail the target, as long as none of its runs failed
+before the rate check. A listed probe that passes fails the target, so that
+the list is kept up to date. The target exits non-zero for any other probe
+with a run below 72.0 GB/s. The one listed miss is
+``opening_four_transposes``, which no start rule can close while the first
+block keeps its latency (specification, Throughput).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 16 11 11
+   :widths: 22 34 14 10 10 10
 
    * - probe
      - stream
      - L1 seeds, starts
-     - runs at 72.0
-     - worst (GB/s)
+     - 1.0 runs at 72.0
+     - 1.1 runs at 72.0
+     - 1.1 worst (GB/s)
    * - ``opening_short_transpose``
      - a 16-row plain block, then a 16-row T32 block
      - 1 to 200, zero
      - 154 of 200
-     - 65.829
+     - 200 of 200
+     - 72.0
    * - ``opening_four_transposes``
      - one descriptor of four 16-row T32 blocks
      - 1 to 200, zero
      - 63 of 200
+     - 189 of 200
      - 64.901
    * - ``long_workload``
      - 60 descriptors of the workload generator with seed 2
      - 1 to 20, both
      - 11 of 40
-     - 71.715
+     - 40 of 40
+     - 72.0
    * - ``late_transposes``
      - 40 descriptors of one or four 16-row T32 blocks, the last 4 rows of
        every block at 40 cycles
      - 1, zero
      - 0 of 1
-     - 71.836
+     - 1 of 1
+     - 72.0
    * - ``short_blocks``
      - 60 descriptors of one to four 16-row blocks, in plain mode of every
        element size, T64, V16 and V8
      - 1 to 10, both
      - 13 of 20
-     - 71.934
+     - 20 of 20
+     - 72.0
+   * - ``four_transposes_then_plain``
+     - the descriptor of ``opening_four_transposes``, then four 16-row plain
+       descriptors
+     - 1 to 200, zero
+     - 58 of 200
+     - 200 of 200
+     - 72.0
+   * - ``four_block_opening``
+     - 60 descriptors of the workload generator with seed 7, which opens with
+       a descriptor of four 16-row blocks
+     - 1 to 10, both
+     - 0 of 20
+     - 20 of 20
+     - 72.0
 
-The figures are from ``make throughput-probes`` on the current RTL, which
-took 34 s from an empty build folder, about 19 s of it for the bench build.
-No run failed before the rate check, and two more runs gave the same figures.
+The figures are from ``make v1.1-throughput-probes`` on release 1.1, about
+30 s, and from ``make throughput-probes`` on release 1.0, with the case files
+of release 1.1 for the last two. No run failed
+before the rate check. In each of the 11 runs of ``opening_four_transposes``
+that stay below 72.0 the longest pause is 5 to 7 cycles, before the second or
+the third block. A block that starts after a pause takes the start hold
+again, so a pause is 4 cycles longer than the late line alone would make
+it.
 
-- In ``long_workload`` the worst run (seed 9, all-ones start) pauses 16
-  cycles before the first write of packet 5, four 24-row T32 blocks, in a
-  stream that opens with a 16-row block. Seed 2 from zero gives 71.769 with
-  a 13-cycle pause at the same write.
-- ``late_transposes`` loses three single cycles over 1,312 writes. From
-  all-ones registers the same seed gives 71.781, which we ran by hand and
-  which is not part of the target.
-- The specification's table under Throughput gives 109 and 48 of 200 seeds
-  at 72.0 for the first two streams. Those figures came from earlier case
-  files that are not in the repository, and the committed cases give 154 and
-  63.
-
-The target was also run on copies of case files in a scratch folder
-(``ROOT`` and ``PROBES`` set on the command line). It passed on the
-``opening`` run's cases over 50 seeds from both starts. It reported every
-run as failed and exited non-zero for a case with one expected dword changed
-(``data differs``), for missing case files, and with ``PROBE_SECONDS`` cut
-to 1 ms.
-
-The probes share the cause given for openings in the specification under
-Throughput. The lead of the write stream is set when it starts and never
-grows, so a later transpose whose group completes late still stalls the
-stream.
+The listed-miss rule was seen to work both ways: with ``late_transposes``
+added to ``PROBE_MISSES`` the target failed on its passing probe, and on
+release 1.0 it failed on the four other probes. In release 1.0 the target was
+also run on copies of case files in a scratch folder (``ROOT`` and
+``PROBES`` set on the command line). It reported every run as failed and
+exited non-zero for a case with one expected dword changed (``data
+differs``), for missing case files, and with ``PROBE_SECONDS`` cut to 1 ms.
 
 Mutants
 -------
@@ -778,6 +800,12 @@ kept in the build folder:
      - With the first descriptor of every stale-row pair cut to three
        blocks, so that no block follows four after it, ``turns`` counts
        0, 0, 0 and 0 such blocks and fails.
+   * - start hold
+     - In the latency run of release 1.1, a copy of the RTL whose short hold
+       ignores the single bit gives ``first_write_cycles`` 18, and the first
+       form of the change, with a single bit for the block's own rows, also
+       gives 18. In the ``opening`` run at L1 seed 100, a copy whose long hold
+       is 7 cycles falls to 71.237 GB/s from the all-ones start.
 
 Limits
 ------

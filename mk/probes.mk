@@ -1,8 +1,7 @@
 # THROUGHPUT PROBES
 # Streams that the interface specification promises at one register a cycle,
-# each run over many L1 seeds. They are listed misses, so they stay out of
-# make sim, the CI checks and sign-off's bench runs, which must all pass for
-# the mutant check.
+# each run over many L1 seeds. They stay out of make sim and sign-off's bench
+# runs, which must all pass for the mutant check.
 
 PROBE_DIR := build/probes
 PROBE_JOBS ?= 2
@@ -15,6 +14,13 @@ PROBES += opening_four_transposes:1:200:zeros
 PROBES += long_workload:1:20:both
 PROBES += late_transposes:1:1:zeros
 PROBES += short_blocks:1:10:both
+
+# Listed misses, which the target reports without failing. A listed probe that
+# passes fails the target until the list is brought up to date.
+# opening_four_transposes: the first block may write at most 15 cycles after
+# its last line, and on some seeds the second block's last line comes later
+# than that allows (specification, Throughput).
+PROBE_MISSES := opening_four_transposes
 
 .PHONY: throughput-probes
 
@@ -93,7 +99,14 @@ throughput-probes: $(PROBE_DIR)/obj/bench
 		echo "probe $$name: $$runs runs in $$seconds s, $$reached at 72.0 GB/s," \
 			"$$failed failed before the rate check, worst $$worst GB/s"; \
 		verdict=$$([ $$runs -gt 0 ] && [ $$reached -eq $$runs ] && echo PASS || echo FAIL); \
-		echo "PROBE $$name $$verdict runs $$runs below $$(( runs - reached )) worst $$worst GB/s"; \
-		[ $$verdict = PASS ] || status=1; \
+		listed=$$(echo " $(PROBE_MISSES) " | grep -q " $$name " && echo yes || echo no); \
+		if [ $$listed = yes ] && [ $$verdict = FAIL ] && [ $$failed -eq 0 ]; then \
+			echo "PROBE $$name MISS runs $$runs below $$(( runs - reached )) worst $$worst GB/s (listed miss)"; \
+		elif [ $$listed = yes ] && [ $$verdict = PASS ]; then \
+			echo "PROBE $$name PASS runs $$runs, but it is listed as a miss"; status=1; \
+		else \
+			echo "PROBE $$name $$verdict runs $$runs below $$(( runs - reached )) worst $$worst GB/s"; \
+			[ $$verdict = PASS ] || status=1; \
+		fi; \
 	done; \
 	exit $$status
