@@ -571,8 +571,10 @@ Mutants
 The sign-off mutant check needs every run to pass with no mutant on. It runs
 each mutant from a start of all ones when the run passes from there, and
 from all zeros otherwise. We ran the coverage and mutant checks of both
-levels on the current RTL with the bench and cases as they stand
-(``signoff run ... --only lock,design,bench,coverage,mutants``):
+levels of release 1.1 with the bench and cases as they stand (``make
+v1.1-check-function``, which runs ``signoff run ... --only
+lock,design,bench,coverage,mutants`` in the copy). The slice's design file
+has its own bench runs, with the same seeds as ``design.json``.
 
 .. list-table::
    :header-rows: 1
@@ -583,13 +585,25 @@ levels on the current RTL with the bench and cases as they stand
      - lines, branches
      - survivors
    * - ``blu``
-     - 28 of 30, control 20 of 20
-     - 749 of 749, 279 of 279
-     - the drain-order and ``halves_in[1]`` mutants below
+     - 27 of 30, control 20 of 20
+     - 773 of 773, 285 of 285
+     - the drain-order, ``halves_in[1]`` and other-bit window mutants below
    * - ``blu_slice``
-     - 29 of 30, control 20 of 20
-     - 185 of 185, 82 of 82
+     - 29 of 30 (1 more proved equivalent, 1 set aside), control 20 of 20
+       (2 more proved equivalent)
+     - 192 of 192, 84 of 84
      - the staging SRAM enable below
+
+Release 1.0 caught 28 of 30 at the top and 29 of 30 in the slice, with the
+same survivors but the other-bit window, which is new logic of release 1.1.
+Two mutants of the start hold survived the first runs of release 1.1 and are
+now caught. A wait count that restarts at 8, which shortens the long hold to
+7 cycles, survived while the ``opening`` run used L1 seed 138, and the run
+now uses seed 100, where it fails from the all-ones start (71.237 GB/s in a
+copy of the RTL with the mutant in every slice). A mutant that read the last
+bit of the buffer two above, in the first form of the change, survived until
+the latency run had blocks that start after a pause in the middle of a
+descriptor. It no longer exists in that form.
 
 Every bar is met. Before the stale-row part of ``turns`` the slice caught
 19 of 20 control mutants. ``row_valid`` stuck at 1 in the capture write of
@@ -612,31 +626,27 @@ return and write, in the build folder:
   which now differs in every dword. The mutant survived those, so the row
   bus does not follow these inputs between rows. The slice has no bench of
   its own that could drive its ``seg_`` ports directly.
-- Drain order (survives). The mutant changes only which row leaves the ROB
-  first. The interface specification asks for one register a cycle in a
-  stream of aligned 64-byte-wide blocks of 16 or more rows with lines back
-  in 32 to 40 cycles, and ``workload``, ``stream`` and ``opening`` already
-  fail below 72.0. ``stream`` falls to 71.686 with the mutant from the zero
-  start and gives 72.0 from the ones start. With the L1 seeds 1 to 40 it
-  failed in 2 of 40 runs from zero and in none from ones, and no other run
-  moved a single register write from either start. The mutant seems to need
-  one ROB slot holding the only ready row of one buffer while a later block
-  streams in, and we found no way to steer a row into a given slot from the
-  ports.
-
-  The committed probe ``long_workload`` (Throughput probes) does catch it.
-  We ran every probe over its seeds from both starts (``late_transposes``
-  over the L1 seeds 1 to 40), once on the RTL and once with the mutant in a copy of ``rtl/blu_rob.sv``, each with
-  ``make throughput-probes`` and ``PROBES`` and ``FILES`` set on the command
-  line. The mutant took every one of the 40 ``long_workload`` runs down to
-  67.403 to 68.146 GB/s, where the RTL gives 71.715 to 72.0. From the
-  all-ones start the L1 seeds 2, 4 and 8 reach 72.0 on the RTL and fall to
-  67.844, 68.035 and 68.019 with the mutant, and from the zero start seeds
-  1, 5, 10, 11 and 14 to 17 do the same. The other four probes gave the
-  same figure in every run with and without the mutant. No ``long_workload`` seed
-  reaches 72.0 from both starts on the RTL, and sign-off's gate-level check
-  runs every bench run from several starts, so no such run was added to the
-  bench, and the mutant stays a survivor of sign-off's check.
+- Other-bit window (survives, release 1.1). Bit 1 of one queue entry read
+  by the count of last blocks in ``blu_agen`` is inverted, that is the last
+  flag of the entry at one distance from the commanded block. A quiet
+  descriptor never has more than one block waiting when one is commanded,
+  since all four buffers are free, so only the entry at distance 0 is read
+  in the latency run, where a wrong other bit gives the long hold and fails.
+  At a greater distance the entry is read only while buffers are busy with
+  another descriptor, where both hold lengths are allowed, and a wrong bit
+  changes only the hold of a block that later starts after a pause, which
+  no passing stream does. No run was found that can show it.
+- Drain order (survives). The mutant is one term of the OR that tells the
+  drain which buffers have a row waiting: one ROB slot's row counts for no
+  buffer, so the drain can take a later block's row first while that slot
+  holds the oldest block's only ready row. In release 1.0 it failed 2 of 40
+  ``stream`` runs from zero and none from ones, and we found no way to steer
+  a row into a given slot from the ports. A copy of the RTL with every term
+  of that OR cut (every waiting row hidden, not one slot's) is far stronger:
+  in release 1.1 it fails ``workload`` (65.952 GB/s), ``stream`` (67.231) and
+  every run of ``long_workload`` (66.767 at worst), so the hardened ``stream``
+  run catches that form. Sign-off's single-slot mutant still passes all
+  twelve runs, and it stays a survivor.
 - Staging SRAM enable stuck at 1 on the low macro of pair 0 (survives). The
   macro then reads in every cycle without a write. A port could only see
   it if the slice used a read result one or more cycles after a cycle
