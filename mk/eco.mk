@@ -27,3 +27,17 @@ v1.1-source:
 
 v1.1-%: v1.1-source
 	$(MAKE) -C $(V11_SRC) $* RELEASE_COPY=1
+
+# MACROS AND GRID
+# Release 1.1's final layouts against release 1.0's floorplans, which
+# frozen-start builds: every macro's place and every supply shape, which the
+# frozen check of sign-off does not compare.
+.PHONY: floorplan-compare
+floorplan-compare:
+	status=0; \
+	for pair in "$(SLICE_RESULTS)/2_floorplan.odb $(V11_DIR)/$(ECO_RESULTS)/6_final.odb" \
+		"$(TOP_RESULTS)/2_floorplan.odb $(V11_DIR)/$(TOP_ECO_RESULTS)/6_final.odb"; do \
+		set -- $$pair; echo "$$1 against $$2"; \
+		openroad -python -no_init -exit scripts/floorplan_compare.py $$1 $$2 2>&1 \
+			| grep -E "^(FLOORPLAN|FIGURE)" || status=1; \
+	done; exit $$status
