@@ -100,9 +100,12 @@ Latency
 The first-write latency runs from the cycle in which a block's last line is
 on the ``l1_ret_`` ports to the cycle in which its first register write is on
 the ``rf_`` ports, with no other traffic. It must be 15 cycles or less. The
-testbench measures 14 cycles at worst over its latency cases
-(``bench_first_write_cycles`` in the bench check of signoff-top-8, on the
-RTL).
+testbench of release 1.1 measures 15 cycles at worst over its latency cases
+(``bench_first_write_cycles`` in the bench check of the sign-off runs of
+release 1.1, on the RTL), where release 1.0 measured 14. The 15 belong to the
+first block of a lone descriptor of one-line rows that starts with a block
+behind it, which waits 4 cycles to give the write stream its lead
+(specification, Throughput). Rows of two lines take 14.
 
 Clocking
 --------
@@ -483,10 +486,11 @@ From the sign-off list of the project (``signoff/pending``):
   register arrival (see Clocking and Clock arrival at the neighbours);
 - ``staging_two_descriptors``: each slice stages four blocks where the
   requirements describe two descriptors;
-- ``opening_short_transpose`` and ``stream_throughput``: in some streams that
-  the bench runs do not contain, the write rate falls below one register a
-  cycle (64.901 GB/s at worst at a stream's opening and 71.715 GB/s later in
-  a stream, against 72.0, in ``make throughput-probes``).
+- ``opening_four_transposes``: a stream that opens with one descriptor of
+  four 16-row T32 blocks and nothing else in the BLU falls below one
+  register a cycle on 11 of 200 L1 seeds (64.901 GB/s at worst), since its
+  first block may wait only 4 cycles within its latency; every other probe
+  stream reaches 72.0 GB/s in release 1.1 (``make v1.1-throughput-probes``).
 
 - ``scan_enable_budget``: ``scan_en`` reaches the SE pins of slice 3 6.7 ns
   after the port through a chain of 40 top buffers, so a change of

@@ -707,4 +707,58 @@ it would cost the sustained rate. The top's count lies within the locked
 ceiling of 36,000 times 1.5 that the synthesis check allows, and above the
 36,000 itself.
 
+Release 1.1 changes the counts as below (``make unit-cells`` in the build of
+run release-1.1, which synthesized release 1.0 too). Flops are counted by
+name and are exact. Combinational cells of the flat slice carry no unit in
+their names, so the script assigns them by their connections, and about 8%
+are shared between units. At the top, release 1.0 was synthesized over the
+placed slice's views and release 1.1 over the routed slice's, so the units
+that the patch leaves alone (the shuffle and the crossbar's datapath) moved by
+several hundred cells with the timing of the slice's ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - level or unit
+     - cells 1.0
+     - cells 1.1
+     - flops
+     - change of the patch
+   * - ``blu_slice``
+     - 12,219
+     - 12,209
+     - 4,525 to 4,536
+     - two input registers, two bits a buffer, two hold bits for one
+   * - ``blu_slice`` output sequencer
+     - 4,672
+     - 4,676
+     - 286 to 287
+     - the start hold
+   * - ``blu`` without the slices
+     - 43,487
+     - 44,854
+     - 8,206 to 8,218
+     -
+   * - address generator (``blu_agen``)
+     - 3,456
+     - 3,726
+     - 795 to 803
+     - single bit a queue entry, descriptor single and other logic
+   * - drain sequencer (``blu_seq``)
+     - 337
+     - 341
+     - 93 to 95
+     - two command bits
+   * - crossbar (``blu_xbar``)
+     - 6,168
+     - 6,748
+     - 1,360 to 1,362
+     - two station bits
+   * - shuffle (``blu_shuf``)
+     - 7,272
+     - 7,793
+     - 1,730
+     - none
+
 .. include:: floorplan.rst

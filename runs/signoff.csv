@@ -15,18 +15,18 @@ blu,setup_slack_ns,0.003182
 blu,synth_cells,43479
 blu,timed_endpoints,39206
 blu,wire_length_um,472058
-blu_slice,bench_cycles,1994
-blu_slice,bench_first_write_cycles,14
+blu_slice,bench_cycles,2009
+blu_slice,bench_first_write_cycles,15
 blu_slice,bench_write_gbps,72
-blu_slice,cell_area_um2,2839.4
+blu_slice,cell_area_um2,2830.84
 blu_slice,core_area_um2,10483.6
 blu_slice,die_area_um2,10682.4
 blu_slice,excepted_endpoints,0
 blu_slice,exceptions,4
-blu_slice,hold_slack_ns,0.004138
+blu_slice,hold_slack_ns,0.005316
 blu_slice,period_ns,0.889
-blu_slice,power_mw,30.5393
-blu_slice,setup_slack_ns,0.007643
-blu_slice,synth_cells,12215
-blu_slice,timed_endpoints,19026
-blu_slice,wire_length_um,139334
+blu_slice,power_mw,30.3923
+blu_slice,setup_slack_ns,0.005973
+blu_slice,synth_cells,12205
+blu_slice,timed_endpoints,19070
+blu_slice,wire_length_um,135050

@@ -120,13 +120,15 @@ against its share.
 
 | command | what it does |
 | --- | --- |
-| `make check` | the CI checks: function of both levels (lock, design, bench, coverage, mutants), the proofs, the slice through placement with its floorplan check and early sign-off, and the top's early sign-off |
-| `make signoff` | every level to GDS with the ECO stage of each, `signoff` on each level, then the own checks (hours, outside CI) |
-| `make own-checks` | flat timing, scan shift, SLVT share, IR sum and the four-state reset simulation, on the sign-off runs in `build/signoff` |
+| `make check` | the CI checks of release 1.1, in its copy: function of both levels (lock, design, bench, coverage, mutants), the proofs, the throughput probes, the slice through placement with its floorplan check and early sign-off, and the top's early sign-off |
+| `make signoff` | release 1.0's floorplans (`make frozen-start`), then release 1.1 at every level to GDS with the ECO stage of each, `signoff` on each level (the slice's beside the top's stages), and the own checks side by side (hours, outside CI) |
+| `make v1.1-NAME` | `make NAME` in the copy of the committed sources with release 1.1's patch (`eco/blu-1.1.patch`) and sign-off configurations (`eco/signoff`), in `build/v1.1/src`, which has its own build folder |
+| `make own-checks` | flat timing, scan shift, SLVT share, IR sum and the four-state reset simulation, on the sign-off runs in `build/signoff` (`make v1.1-own-checks` for release 1.1) |
 | `make handoff` | the hand-off views from the sign-off runs: GDS, netlist and SPEF of both levels, the top's own LEF and Liberty at SS and FF and the slice's, and each level's SDC for each mode with the budgets' reference pins resolved |
 | `make bus-plan` | the routed layers, crossings and longest wires of every long bus, and its flat setup and hold in both modes (fails on the scan enable, a listed miss) |
 | `make slice-budgets`, `make neighbour-clock` | the slice's port budgets measured in the flat run for each slice copy, and the top's port slacks if the L1 and register file are clocked later than the BLU |
-| `make throughput-probes` | the probe streams that fall below 72.0 GB/s on some L1 seeds (listed misses, outside CI) |
+| `make throughput-probes` | the probe streams over many L1 seeds, with the listed misses of `PROBE_MISSES` reported but not failing |
+| `make unit-cells`, `make floorplan-compare` | the synthesized cells and flops per unit of release 1.0 against 1.1, and release 1.1's final layouts against release 1.0's floorplans for every macro's place and every supply shape |
 | `make pictures` | the layout pictures of both levels from their routed databases |
 | `make proofs` | three k-induction proofs in SymbiYosys (`formal/`), each run with a self-test task that must fail |
 | `make sim`, `make xsim` | every bench run on the RTL with Verilator, and the four-state reset simulation in Icarus |
@@ -137,7 +139,9 @@ against its share.
 | `make slice-route`, `make top-place` and the other stage targets | the flow of each level, stage by stage; `make slice-eco`, `make top-eco` and the views and parasitics targets for the ECO stages |
 | `make detours`, `make top-ir-trial` | reports with no verdict: routed nets far longer than their pins span, and a grid trial on a routed top |
 
-The test command, which `.ci/run` calls, is `make check`.
+Targets without `v1.1-` act on release 1.0's sources, except `make check`,
+`make signoff` and the comparisons. The test command, which `.ci/run` calls,
+is `make check`.
 
 ## Documents
 
