@@ -28,6 +28,24 @@ index 88f632b..fa5d052 100644
      ]
    },
    "spec": "doc/spec.rst",
+diff --git a/flow/blu/config.mk b/flow/blu/config.mk
+index c9ca7d1..4ae9104 100644
+--- a/flow/blu/config.mk
++++ b/flow/blu/config.mk
+@@ -87,8 +87,11 @@ export PRE_CTS_TCL = $(TOP_FLOW)/cts.tcl
+ export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
+ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+ # Only the net from the clock pin gets a tree. The split gates and register groups below it
+-# drive their registers directly.
+-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -clk_nets clk
++# drive their registers directly. Clusters hold 10 sinks at most: with the default, the
++# builder hung 20 leaves of the west strip on one buffer 145 um east of them in release
++# 1.1's placement, and 1,637 registers came 75 ps late (553.9 ps against 457 at most).
++export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 10 -repair_clock_nets \
++	-buf_list {$(CTS_BUF_LIST)} -clk_nets clk
+ 
+ # ROUTING
+ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
 diff --git a/flow/blu_slice/pins.tcl b/flow/blu_slice/pins.tcl
 index c7f3d5e..1e6225d 100644
 --- a/flow/blu_slice/pins.tcl
