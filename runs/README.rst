@@ -459,3 +459,14 @@ Earlier flat timing on top-12 gave a clock skew of 155.2 ps at SS and
 127.5 ps at FF across both levels (top-12), against 100 ps. The slice's own
 sign-off runs are in the slice table above (signoff-slice-1, signoff-slice-2
 and slice-eco-2).
+
+Release 1.1
+-----------
+
+runs/release-1.1.rst records the clean build of release 1.1 so far: release
+1.0's floorplans, the 1.1 slice to its ECO and sign-off (signoff-slice-4,
+SIGNOFF PASS, recorded), and the 1.1 top, whose first clock tree failed its
+hold repair and which was resumed from the tree with clusters of 10 sinks.
+The slice of release 1.1 reached +5.973 ps of setup at SS and +5.316 ps of
+hold at FF in sign-off, on the outline of release 1.0 (91.584 x 116.64 um),
+with no routing violation.

@@ -11,95 +11,108 @@ staging SRAMs in each slice.
 ![The routed top: four slices in a row, the eight ROB banks and the tracker, ROB and crossbar cells in the north strip, the shuffle in the south strip, clk on the north edge](runs/blu-routed.png)
 
 The routed top (454.0 x 199.3 um) of run top-15 after its three-pass ECO,
-the layout of release 1.0, drawn by `make pictures` with the
-cells coloured by unit. The slice is drawn the same way in
-`runs/blu_slice-routed.png`.
+the layout of release 1.0, drawn by `make pictures` with the cells coloured
+by unit. The routed slice of release 1.1 (run release-1.1) is drawn the same
+way in `runs/blu_slice-routed.png`.
 
 ## Status
 
-Release 1.0 is commit d59b2a3 (tag `v1.0`). Both levels are **signed off**
-on it: `make signoff` from a clean clone of that commit into an empty build
-folder (run release-1.0) rebuilt the slice and the top with their ECOs,
-and the whole `signoff` run of each level ended in SIGNOFF PASS, the slice
-with 28 checks and the top with 29. Every own check passed on those runs
-(`make own-checks`): flat timing of both levels in both modes at SS and FF,
-the scan shift through every chain of both levels, the SLVT share, the IR
-sum and the four-state reset simulation. The release's databases equal
-those of signoff-top-9 and signoff-slice-3, and so do its figures, and
-`signoff run --release` passes at both levels on those layouts
-(runs/release-1.0.rst). `make handoff` in the release's build folder
-wrote the hand-off views that the integration notes describe.
+**Release 1.0** is commit d59b2a3, signed off at both levels: `make signoff`
+from a clean clone of that commit into an empty build folder (run
+release-1.0) ended in SIGNOFF PASS for the slice (28 checks) and the top
+(29), every own check passed, and `signoff run --release` passed at both
+levels (runs/release-1.0.rst). The tag `v1.0` named in earlier notes is not
+part of the repository as it travels, where only the branch main goes. To
+rebuild release 1.0, check out d59b2a3 and run `make signoff` in an empty
+build folder.
 
-The RTL is frozen. Function is complete, all twelve bench runs pass, and
-coverage is 100% of lines and branches at both levels. The design still has
-open items, listed below. They fail no sign-off check, but each needs the
-customer, the integrator or a later build.
+**Release 1.1** adds a start hold that gives the write stream its lead over
+the L1 (specification, Throughput). It is the patch `eco/blu-1.1.patch` on
+release 1.0's frozen sources, with its own sign-off configurations in
+`eco/signoff`, and `make signoff` now builds it. Its state:
+
+- Function: all twelve bench runs pass (`write_gbps` 72.0,
+  `first_write_cycles` 15), coverage is 100% of lines and branches at both
+  levels, mutants are caught 27 of 30 at the top and 29 of 30 in the slice
+  (bars met), and six of the seven throughput probes reach 72.0 GB/s on
+  every seed. CI passed on a clean clone of 9c1e02e in 11.1 min.
+- Slice: **signed off** in run release-1.1 (signoff-slice-4, SIGNOFF PASS,
+  28 checks, recorded), with the outline and pins of release 1.0 plus two
+  command pins.
+- Top: **not signed off yet**. Its first clock tree in run release-1.1 failed
+  its hold repair; the cause was found and fixed in the patch (clusters of
+  10 sinks), and the run was resumed from the top's tree stage. The top's
+  routing, ECO and sign-off, the own checks, the `--release` runs, the
+  hand-off and the analyses on the 1.1 layouts had not finished when this was
+  written (runs/release-1.1.rst).
 
 ## Targets and measured results
 
 Each figure comes from the run named. release-1.0 is the clean build of
 commit d59b2a3, whose layouts are those of run top-15 after its three-pass
-ECO and of run slice-eco-2. Every timing figure on a path through an
+ECO and of run slice-eco-2. release-1.1 is the clean build of release 1.1,
+whose slice is signed off and whose top is not finished, so the top's layout
+figures below are still release 1.0's. Every timing figure on a path through an
 SRAM is an estimate, because the SRAM macros have typical views only
 (derated by 10%), and so is the IR drop, which takes the SRAM power as the
 specification states it.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| write rate | at least 72.0 GB/s | 72.0 in the workload, stream and opening bench runs at both levels; probe streams fall below (open items) | release-1.0, top bench |
-| first-write latency | at most 15 cycles | 14 | release-1.0, top bench |
+| write rate | at least 72.0 GB/s | 72.0 in the workload, stream and opening bench runs (1.0: stream 71.751 and opening 67.879 on the hardened runs); six of seven probe streams on every seed, the four-block opening on 189 of 200 (open items) | release-1.1 bench, make v1.1-throughput-probes |
+| first-write latency | at most 15 cycles | 15 (1.0: 14), from the short start hold | release-1.1 bench |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | release-1.0, both levels |
-| mutants | 26 of 30, and 14 of 20 in control | top 28 of 30 and 20 of 20, slice 29 of 30 and 20 of 20 | release-1.0, both levels |
-| setup at SS, 889 ps, 5% OCV | at least 0 | slice +7.6 ps, top +3.2 ps (slices as views), flat +4.9 ps | release-1.0, both levels and make flat |
-| hold at FF | at least 0 | slice +4.1 ps, top +4.5 ps, flat +4.1 ps | release-1.0, both levels and make flat |
+| mutants | 26 of 30, and 14 of 20 in control | top 27 of 30 (1.0: 28) and 20 of 20, slice 29 of 30 and 20 of 20 | release-1.1 slice, make v1.1-check-function |
+| setup at SS, 889 ps, 5% OCV | at least 0 | slice +6.0 ps in 1.1 (1.0: +7.6, worse); top +3.2 ps (slices as views), flat +4.9 ps in 1.0 | release-1.1 slice; release-1.0 top and make flat |
+| hold at FF | at least 0 | slice +5.3 ps in 1.1 (1.0: +4.1); top +4.5 ps, flat +4.1 ps in 1.0 | release-1.1 slice; release-1.0 top and make flat |
 | scan shift at 100 MHz | setup and hold at least 0 | flat +403.1 ps at SS, +4.1 ps hold at FF; the scan enable's own transition misses its 5.0 ns budget (open items) | release-1.0, make flat, make bus-plan |
 | port budgets of the top | L1 return 355 ps, descriptors 480 ps in; L1 request 400 ps, register-file write 445 ps out | met at SS and FF in both sign-off modes; port-register skew 25.0 ps against 44.45 ps | release-1.0, top |
 | port budgets of the slice | 560 ps on `seg_`, `cmd_` and `lane_`, 250 ps on `rst_n` | latest input 448.8 ps, top's need after `lane_` 526.3 ps, at SS; the `lane_` hold and `scan_out` setup rows do not hold (open items) | make slice-budgets on signoff-top-9 and signoff-slice-3 |
 | clock insertion delay | at most 595 ps, every flop and SRAM clock pin of both levels | 374.0 to 452.8 ps at SS, 219.5 to 286.3 ps at FF | release-1.0, make flat |
 | clock skew | at most 100 ps | 78.7 ps at SS, 66.8 ps at FF | release-1.0, make flat |
 | slew, capacitance, fanout | Liberty and SDC limits | no violation at either level | release-1.0, both levels |
-| static IR drop | 3% per rail: 0.5% in a slice, 2.5% in the top | slice 0.28%, top 2.049% VDD and 2.189% VSS, sum 2.47% | release-1.0, slice, top and make ir-sum |
+| static IR drop | 3% per rail: 0.5% in a slice, 2.5% in the top | slice 0.23% in 1.1 (1.0: 0.28%); top 2.049% VDD and 2.189% VSS, sum 2.47% in 1.0 | release-1.1 slice; release-1.0 top and make ir-sum |
 | SLVT share | at most 28% of cells per level | slice 1.62%, top 0.76% | release-1.0, make vt-share |
-| utilization of the slice | 54% | 54.3% | release-1.0, slice |
+| utilization of the slice | 54% | 54.2% (1.0: 54.3%) | release-1.1, slice |
 | channels between slices | at most 12 um | 11.664 um | top floorplan |
 | outline | about 2.5 times as wide as tall; die at most 90,500 um2 (top) and 10,700 um2 (slice) | 454.032 x 199.26 um (90,470 um2, 2.28); slice 91.584 x 116.64 um (10,682 um2) | release-1.0, both levels |
 | routing layers | slice M1 to M5; top M1 to M7, M8 and M9 for power | slice signals M2 to M5; top signals M2 to M7, grid to M9 | release-1.0, both levels |
 | DRC, LVS, routing | no violation beyond a stock block's | pass at both levels | release-1.0, both levels |
 | full scan | every flop on a chain | slice 4 chains, all 4,525 flops; top 8 chains through the slices, all 26,304 flops | release-1.0, make scan-shift |
-| cells | estimates 22,000 a slice and 18,000 at the top | 12,215 a slice and 43,479 at the top after synthesis | release-1.0, both levels |
-| power | none stated | 214.4 mW at TT on the workload, 30.5 mW of it in each slice | release-1.0, top |
+| cells | estimates 22,000 a slice and 18,000 at the top | 12,205 a slice and 44,854 at the top after synthesis in 1.1 (1.0: 12,215 and 43,479); per unit in the specification, Sizes | release-1.1, make unit-cells |
+| power | none stated | 214.4 mW at TT on the workload in 1.0, 30.5 mW of it in each slice; 30.4 mW a slice in 1.1 | release-1.0 top, release-1.1 slice |
 
 ## Open items
 
 Each stands in `signoff/pending` with its figure and reason.
 
+- Release 1.1's top is not signed off yet: its run was resumed after the
+  clock-tree fix (runs/release-1.1.rst). Until it is, the signed-off top is
+  release 1.0's, which lacks the start hold and the two slice command pins.
+- `opening_four_transposes`: a stream that opens with one descriptor of four
+  16-row T32 blocks and nothing else in the BLU reaches 72.0 GB/s on 189 of
+  200 L1 seeds (1.0: 63). Its first block may write at most 15 cycles after
+  its last line, and at seed 88 the second block's last line comes 3 cycles
+  too late for that (specification, Throughput, The open case). It is a
+  listed miss of `make throughput-probes`. Closing it needs a shorter path
+  from the L1 to the register file, or the customer's leave for a later
+  first write in a descriptor of several blocks.
 - `staging_two_descriptors`: each slice stages four blocks, not two
   descriptors as the requirements describe, which needs the customer's
   agreement
 - `port_clock_arrival`: the top's port budgets count from the BLU's mean
-  register arrival (383.0 ps at SS), which the integrator must confirm for
-  the L1 and register file; at the 595 ps cap, `l1_ret_` setup falls to
-  -208.2 ps, and the chip would have to delay `clk` by 208.2 to 227.9 ps
-  (`make neighbour-clock`)
-- `opening_short_transpose` and `stream_throughput`: probe streams that the
-  bench runs do not contain write below 72.0 GB/s on some L1 seeds, at worst
-  64.901 GB/s at a stream's opening and 71.715 GB/s later in a stream
-  (`make throughput-probes`, which fails on them)
-- `mutant_survivors`: 28 of 30 mutants caught at the top and 29 of 30 in
-  the slice (sign-off's bars are met); the drain-order survivor fails the
-  `long_workload` probe but no bench run, and the other two are shown
-  equivalent at the ports by `make proofs`
-- `scan_enable_budget`: `scan_en` reaches slice 3's scan flops 6.7 ns after
-  the port through a chain of 40 buffers, and misses shift mode's 5.0 ns
-  budget by 1,988.6 ps at SS (`make bus-plan`, which fails on it); the
-  tester must give each change of `scan_en` a second shift cycle
-- `slice_lane_hold_budget` and `slice_scan_out_budget`: two rows of the
-  slice's port budgets do not hold in the flat run, the top's hold need
-  after `lane_` (89.5 ps at SS against 0 ps) and its setup need after
-  `scan_out` (643.5 ps against 444 ps); the paths themselves pass
-  (`make slice-budgets`, which fails on them)
+  register arrival (383.0 ps at SS in 1.0), which the integrator must confirm
+  for the L1 and register file (`make neighbour-clock`)
+- `mutant_survivors`: 27 of 30 caught at the top and 29 of 30 in the slice
+  (bars met); the drain-order survivor and the new other-bit window survivor
+  are explained in the test plan, and two more are shown equivalent at the
+  ports by `make proofs`
+- `scan_enable_budget`, `slice_lane_hold_budget` and `slice_scan_out_budget`:
+  the scan enable's buffer chain misses shift mode's 5.0 ns budget, and two
+  rows of the slice's port budgets do not hold, in release 1.0's layouts;
+  they are the next job and were not rerun on 1.1, whose top is not built
 - hold margins are small: +4.5 ps at FF in the top's sign-off and +4.1 ps in
-  flat timing
+  flat timing (1.0), +5.3 ps in the 1.1 slice
 
 ## Tools
 
