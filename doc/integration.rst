@@ -11,13 +11,16 @@ slice-eco-2, and the project's own scripts on both (``make flat``,
 ``make slice-budgets``, ``make neighbour-clock``, ``make scan-shift``,
 ``make ir-sum``).
 
-Both levels are signed off. Release 1.0 (commit d59b2a3, tag ``v1.0``) was
-built by ``make signoff`` from a clean clone, and its sign-off runs end in
-SIGNOFF PASS at both levels with every own check passing (run release-1.0).
-Its netlists, extraction and sign-off figures are identical to those of the
-runs named above, so every figure here holds for the release, and
-``make handoff`` in that build gave the views below. The items still open
-are listed at the end.
+Release 1.0 (commit d59b2a3) is signed off at both levels. It was built by
+``make signoff`` from a clean clone, and its sign-off runs end in SIGNOFF
+PASS at both levels with every own check passing (run release-1.0). Its
+netlists, extraction and sign-off figures are identical to those of the runs
+named above, so every figure here holds for release 1.0, and ``make
+handoff`` in that build gave the views below. Release 1.1 adds the start hold
+and two slice command pins (``cmd_other``, ``cmd_single``). Its slice is
+signed off (run release-1.1) and its top is not yet built to sign-off, so the
+top's figures here are still release 1.0's, and release 1.1's hand-off views
+have not been written. The items still open are listed at the end.
 
 Hand-off views
 --------------

@@ -1,7 +1,7 @@
 Release 1.0: make signoff from a clean clone
 ============================================
 
-Release 1.0 is commit d59b2a3, tagged ``v1.0``. It holds every change that
+Release 1.0 is commit d59b2a3 (a tag ``v1.0`` was set on it in the working repository, but tags do not travel with the branch). It holds every change that
 the release needs in the flow, the constraints, the sign-off configuration
 and the project's own checks. This record, the README's figures and the
 run names in the documents came in the commits after it, which change no
