@@ -126,6 +126,13 @@ command pins excepted).
      - 16.3 ps, 27.1 ps
      -
 
+``scripts/floorplan_compare.py`` (the slice's half of ``make
+floorplan-compare``), run by hand on release 1.0's slice floorplan and the
+1.1 slice's final database of this run, found the 4 SRAMs in their places
+and all 11,335 VDD and 11,434 VSS shapes unchanged::
+
+    FLOORPLAN PASS: macros and supply shapes as at the start
+
 The slice keeps 4 chains, now of 1,134 flops each (4,536, from 4,525), and
 51.1% utilization at placement against its 51.0% target (CI's floorplan
 check). The picture ``runs/blu_slice-routed.png`` is of this slice.
