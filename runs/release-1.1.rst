@@ -191,7 +191,22 @@ release 1.0.
 Not done yet
 ------------
 
-When this record was written the resumed run was in the top's global route.
+Global routing of the 1.1 top passed, with its repair ending at -19.3 ps on
+189 endpoints and 265 hold buffers, and the stage's closing estimate at
+-20.6 ps (release 1.0's top-15: +0.115 ps)::
+
+    final |  0 | 896 | 2 | 0 | 11 | +0.0% | -19.303 | -172.6 | -1548.3 | 189 | u_agen/g_queue\[1\].entry_q\[37\]$_DFF_P_/D
+    [INFO FLW-0009] Clock clk slack -20.613
+
+The worst endpoint is a block queue entry of the address generator, whose
+input now carries the descriptor's single bit, computed from the head
+descriptor's address and width in the same cycle as the push. Release 1.0's
+top reached sign-off from -25.0 ps before its ECO. If the ECO does not close
+this path, the single bit can be computed a stage earlier, in the descriptor
+queue, since it depends only on the descriptor.
+
+When this record was written the resumed run was in the top's detailed
+route.
 Still to come are the top's routing, finishing and three-pass ECO, its
 sign-off run (which will need ``--record`` for the top's rows of
 ``runs/signoff.csv``), the own checks, ``make floorplan-compare``, the
