@@ -198,12 +198,18 @@ Global routing of the 1.1 top passed, with its repair ending at -19.3 ps on
     final |  0 | 896 | 2 | 0 | 11 | +0.0% | -19.303 | -172.6 | -1548.3 | 189 | u_agen/g_queue\[1\].entry_q\[37\]$_DFF_P_/D
     [INFO FLW-0009] Clock clk slack -20.613
 
-The worst endpoint is a block queue entry of the address generator, whose
-input now carries the descriptor's single bit, computed from the head
-descriptor's address and width in the same cycle as the push. Release 1.0's
-top reached sign-off from -25.0 ps before its ECO. If the ECO does not close
-this path, the single bit can be computed a stage earlier, in the descriptor
-queue, since it depends only on the descriptor.
+The worst endpoint is bit 37 of a block queue entry of the address
+generator, which is ``row_lo[1]`` of the queued block: the path runs from the
+descriptor queue's read pointer through the head read, the ``jlo``/``jhi``
+clipping and the ``has_rows`` compare. That is release 1.0's logic; the patch
+does not change it (an earlier form of this record named the new single bit,
+which is bit 0 and is not on the path). The 72 worst of the 189 failing
+endpoints are bits 32 to 40 of the queue entries (``row_hi`` and
+``row_lo``), 71 are ROB output bytes and 28 descriptor queue entries. On the
+worst path the capturing register's clock arrives 70 ps before the launching
+one (354.2 ps against 424.1 ps at SS, read from the stage's database with the
+flow's own parasitic estimate). Release 1.0's top reached sign-off from
+-25.0 ps before its ECO.
 
 When this record was written the resumed run was in the top's detailed
 route.
