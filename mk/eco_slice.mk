@@ -16,7 +16,7 @@ ECO_MARGINS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MA
 # beside a slice flow without crowding it.
 ECO_CORES := 6
 
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ECO_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(SLICE_CONFIG) \
 	FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(CURDIR)/$(ECO_DIR) \

@@ -12,7 +12,7 @@ SLICE_VIEWS := $(SLICE_DIR)/views
 # '=', so it can only be replaced from the command line of the flow's make.
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
-SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+SLICE_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(SLICE_CONFIG) \
 	FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(CURDIR)/$(SLICE_DIR) \

@@ -23,7 +23,10 @@ TOP_SLICE_GDS ?= $(TOP_SLICE_VIEWS)/blu_slice.gds
 # be replaced from the command line of the flow's make.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's make runs its goals one at a time (-j 1): make signoff runs the top's stages
+# beside the slice's sign-off with -j 2, and the flow's do- goals, which name no order, would
+# then run side by side (the fill step started before detailed routing had written its database).
+TOP_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
 	FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(CURDIR)/$(TOP_DIR) \
