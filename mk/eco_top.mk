@@ -46,7 +46,7 @@ TOP_ECO_ORFS = $(TOP_ORFS) \
 # STAGE INPUTS
 $(TOP_ECO_DIR)/stamps/ECO.sha: FORCE
 	@mkdir -p $(@D)
-	@{ cat flow/lib/eco.tcl flow/blu/eco.tcl flow/blu/names.tcl flow/blu/clock_ports.tcl $(TOP_CONFIG) constraints/blu.sdc $(TOP_LIB_FILES) \
+	@{ cat flow/lib/eco.tcl flow/blu/eco.tcl $(TOP_ECO_EXTRA_INPUTS) flow/blu/names.tcl flow/blu/clock_ports.tcl $(TOP_CONFIG) constraints/blu.sdc $(TOP_LIB_FILES) \
 	     $(addprefix $(TOP_ECO_SLICE_VIEWS)/,blu_slice.lef blu_slice_slow.lib blu_slice_fast.lib blu_slice.gds); \
 	   echo "$(TOP_DONT_USE) $(TOP_ECO_VT) $(abspath $(TOP_ECO_INPUT)) $(TOP_ECO_MARGINS)"; \
 	   { cat $(TOP_ECO_INPUT); grep -hv '^\*DATE' $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef; } | sha256sum; } \
@@ -59,16 +59,21 @@ top-parasitics: build/blu/final.done
 	signoff run signoff/blu.toml -D layout=$(TOP_RESULTS) -D slice_views=$(TOP_SLICE_VIEWS) \
 		--only parasitics --out build/signoff/blu_routed
 
-# THREE PASSES
+# FOUR PASSES
 # An ECO that keeps the unchanged nets' wires sticks at violations in the ROB's crossing, and the
 # whole reroute loses about 30 ps of setup. The first pass therefore makes every change and
 # routes the whole top again. The second and third each repair on sign-off's extraction of the
 # pass before, setup by threshold swaps alone, which keep their wires, and hold and slew with
 # buffers and sizing, so that only a few nets are routed again. The third clears what the
-# second's rerouted nets leave.
+# second's rerouted nets leave. The fourth repairs in the same way with the port budgets
+# counted from the register that sign-off chooses at each corner (flow/blu/eco_ports.tcl),
+# since the ECO's session, with both corners loaded, chooses another.
 TOP_ECO_ROUTE_DIR := build/eco_top_route
 TOP_ECO_SWAP_DIR := build/eco_top_swap
+TOP_ECO_CLEAR_DIR := build/eco_top_clear
 TOP_ECO_IN_PLACE = TOP_ECO_REROUTE_ALL=0 TOP_ECO_SETUP_VT_ONLY=1
+TOP_ECO_LEVEL ?= flow/blu/eco.tcl
+TOP_ECO_EXTRA_INPUTS ?=
 .PHONY: top-eco-pass
 top-eco:
 	$(MAKE) top-eco-pass TOP_ECO_DIR=$(TOP_ECO_ROUTE_DIR) TOP_ECO_REROUTE_ALL=1
@@ -78,8 +83,13 @@ top-eco:
 		TOP_ECO_PARASITICS=build/signoff/blu_eco_route/parasitics $(TOP_ECO_IN_PLACE)
 	signoff run signoff/blu.toml -D layout=$(TOP_ECO_SWAP_DIR)/results --only parasitics \
 		--out build/signoff/blu_eco_swap
-	$(MAKE) top-eco-pass TOP_ECO_DIR=build/eco_top TOP_ECO_INPUT=$(TOP_ECO_SWAP_DIR)/results/6_final.odb \
+	$(MAKE) top-eco-pass TOP_ECO_DIR=$(TOP_ECO_CLEAR_DIR) TOP_ECO_INPUT=$(TOP_ECO_SWAP_DIR)/results/6_final.odb \
 		TOP_ECO_PARASITICS=build/signoff/blu_eco_swap/parasitics $(TOP_ECO_IN_PLACE)
+	signoff run signoff/blu.toml -D layout=$(TOP_ECO_CLEAR_DIR)/results --only parasitics \
+		--out build/signoff/blu_eco_clear
+	$(MAKE) top-eco-pass TOP_ECO_DIR=build/eco_top TOP_ECO_INPUT=$(TOP_ECO_CLEAR_DIR)/results/6_final.odb \
+		TOP_ECO_PARASITICS=build/signoff/blu_eco_clear/parasitics $(TOP_ECO_IN_PLACE) \
+		TOP_ECO_LEVEL=flow/blu/eco_ports.tcl TOP_ECO_EXTRA_INPUTS=flow/blu/eco_ports.tcl
 
 # ECO, GDS AND NETLIST
 top-eco-pass: $(TOP_ECO_DIR)/eco.done
@@ -88,7 +98,7 @@ $(TOP_ECO_DIR)/eco.done: $(TOP_ECO_DIR)/stamps/ECO.sha
 	rm -f $(TOP_ECO_RESULTS)/6_final.* $(TOP_ECO_RESULTS)/6_1_merged.gds
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
 		ECO_INPUT=$(abspath $(TOP_ECO_INPUT)) ECO_PARASITICS=$(abspath $(TOP_ECO_PARASITICS)) \
-		$(TOP_ECO_MARGINS) ECO_SDC=$(CURDIR)/constraints/blu.sdc ECO_LEVEL_TCL=$(CURDIR)/flow/blu/eco.tcl \
+		$(TOP_ECO_MARGINS) ECO_SDC=$(CURDIR)/constraints/blu.sdc ECO_LEVEL_TCL=$(CURDIR)/$(TOP_ECO_LEVEL) \
 		ECO_ROUTE_DRC=$(CURDIR)/$(TOP_DIR)/reports/asap7/blu/base/5_route_drc.rpt
 	test -s $(TOP_ECO_RESULTS)/6_final.odb -a -s $(TOP_ECO_RESULTS)/6_final.def -a -s $(TOP_ECO_RESULTS)/6_final.v
 	$(TOP_ECO_ORFS) do-gds
