@@ -4,23 +4,28 @@ Tambov-BLU integration notes
 What a chip that places the BLU needs to know about the hardened block. The
 functional interface, its protocols and reset behaviour are in the interface
 specification. This note covers the views, the outline, latency, clocking,
-the port budgets of both levels, test and power. Every figure names the run
-that made it: the top's sign-off run signoff-top-8 on run top-15 after its
-three-pass ECO (commit 07dc57c), the slice's sign-off run on run
-slice-eco-2, and the project's own scripts on both (``make flat``,
-``make slice-budgets``, ``make neighbour-clock``, ``make scan-shift``,
-``make ir-sum``).
+the port budgets of both levels, test and power. The figures are release
+1.1's unless they are marked as release 1.0's, and every figure names the
+run that made it.
 
-Release 1.0 (commit d59b2a3) is signed off at both levels. It was built by
-``make signoff`` from a clean clone, and its sign-off runs end in SIGNOFF
-PASS at both levels with every own check passing (run release-1.0). Its
-netlists, extraction and sign-off figures are identical to those of the runs
-named above, so every figure here holds for release 1.0, and ``make
-handoff`` in that build gave the views below. Release 1.1 adds the start hold
-and two slice command pins (``cmd_other``, ``cmd_single``). Its slice is
-signed off (run release-1.1) and its top is not yet built to sign-off, so the
-top's figures here are still release 1.0's, and release 1.1's hand-off views
-have not been written. The items still open are listed at the end.
+Release 1.1 adds the start hold and two slice command pins (``cmd_other``,
+``cmd_single``) to release 1.0 (commit d59b2a3). Both of its levels were
+built by ``make signoff`` from a clean clone and signed off in run
+release-1.1. The slice's release run passed all 29 of its checks. The top's
+sign-off passed every check but ``record``, which failed only on the figures
+that 1.1 changes by design (the first-write latency and the cell count at
+synthesis). Once those were recorded, its release run passed all 30 checks. The project's own scripts (``make
+flat``, ``make slice-budgets``, ``make neighbour-clock``, ``make
+scan-shift``, ``make ir-sum``) ran on the final 1.1 layouts of both levels
+in the same run. Two of the own checks fail on 1.1 (``make flat`` and
+``make xsim``), so release 1.1 is not complete. These and the other items
+still open are listed at the end.
+
+Figures marked as release 1.0's come from its top sign-off run
+signoff-top-8 on run top-15, its slice's sign-off run on run slice-eco-2 and
+the own scripts on both, which release 1.0's own build (run release-1.0)
+reproduced. Release 1.1's hand-off views below were written by ``make
+handoff`` in run release-1.1.
 
 Hand-off views
 --------------
@@ -65,7 +70,9 @@ estimate.
 Outline and pins
 ----------------
 
-The block is 454.032 x 199.26 um (90,470 um2). Its pins, from ``blu.lef``:
+The block is 454.032 x 199.26 um (90,470 um2) in run release-1.1, as in
+release 1.0, and the frozen check of that run found the outline and pins
+unchanged. Its pins, from ``blu.lef`` of run release-1.1:
 
 .. list-table::
    :header-rows: 1
@@ -94,8 +101,8 @@ The block uses every layer: its signals run on M2 to M7, and its grid on M1
 and M2 (the rails) and on M5 to M9 (straps at 5.4 and 10.8 um pitches,
 ``flow/blu/pdn.tcl``). The abstract obstructs M1 to M9, so the chip routes
 nothing over the block. Its supply pins are the M9 straps, which the chip's
-bumps or grid must feed along their length: sign-off's IR figures below take
-the M9 pin shapes as ideal supplies.
+bumps or grid must feed along their length. Sign-off's IR figures below take
+the 42 M9 pin shapes of each supply as ideal supplies (run release-1.1).
 
 Latency
 -------
@@ -104,9 +111,9 @@ The first-write latency runs from the cycle in which a block's last line is
 on the ``l1_ret_`` ports to the cycle in which its first register write is on
 the ``rf_`` ports, with no other traffic. It must be 15 cycles or less. The
 testbench of release 1.1 measures 15 cycles at worst over its latency cases
-(``bench_first_write_cycles`` in the bench check of the sign-off runs of
-release 1.1, on the RTL), where release 1.0 measured 14. The 15 belong to the
-first block of a lone descriptor of one-line rows that starts with a block
+(``bench_first_write_cycles`` in the bench check of both levels' sign-off in
+run release-1.1, on the RTL), where release 1.0 measured 14. The 15 belong to
+the first block of a lone descriptor of one-line rows that starts with a block
 behind it, which waits 4 cycles to give the write stream its lead
 (specification, Throughput). Rows of two lines take 14.
 
@@ -116,8 +123,8 @@ Clocking
 One clock, ``clk``: 889 ps (1.125 GHz) in function and 10 ns in scan shift.
 The SDC adds 27 ps of setup and 10 ps of hold uncertainty and derates cells
 by 5% either way. The block's own tree, through the slices' trees, gives
-these arrivals from the ``clk`` pin (``make flat`` on signoff-top-8, every
-flip-flop and SRAM clock pin of both levels, 26,338 in all):
+these arrivals from the ``clk`` pin (``make flat`` on run release-1.1,
+every flip-flop and SRAM clock pin of both levels, 26,394 in all):
 
 .. list-table::
    :header-rows: 1
@@ -128,20 +135,21 @@ flip-flop and SRAM clock pin of both levels, 26,338 in all):
      - skew (ps)
      - mean arrival of the port registers (ps)
    * - SS
-     - 374.0 to 452.8
-     - 78.7
-     - 383.0
+     - 374.7 to 472.2 (1.0: 374.0 to 452.8)
+     - 97.5 (1.0: 78.7)
+     - 386.4
    * - TT
      -
      -
-     - 285.7
+     - 288.9
    * - FF
-     - 219.5 to 286.3
-     - 66.8
-     - 230.2
+     - 220.7 to 287.3 (1.0: 219.5 to 286.3)
+     - 66.6
+     - 233.3
 
-The mean port-register arrivals come from sign-off's clock check, whose
-port skew is 25.0 ps at SS against 44.45 ps.
+The mean port-register arrivals come from the top's sign-off clock check in
+run release-1.1, whose port skew is 29.97 ps at SS (1.0: 25.0) against
+44.45 ps. Its clock skew over the top's 8,230 clock pins is 77.1 ps.
 
 Every port budget below is taken against the mean clock arrival of the
 BLU's own port registers. The L1 and the register file must therefore be
@@ -189,7 +197,7 @@ Slice port budgets
 
 Each ``blu_slice`` was signed off alone against budgets of its own, which
 the slice's SDC counts from its own reference: the slice register nearest
-the mean clock arrival of its 4,525 registers, each taken midway between its
+the mean clock arrival of its 4,536 registers, each taken midway between its
 early and late arrival. A maximum delay counts from that register's late
 arrival and a minimum delay from its early one. ``make slice-budgets`` finds
 the same register in each of the four placed slices of the flat design and
@@ -209,12 +217,12 @@ A slice pin has no timing point of its own, so it is read at the slice's
 own cells on its net: an input at its first loads, an output at its driver,
 with the slack of the outward paths carried back from the top's loads. The
 slice's short wire from the pin to those cells then counts as the top's,
-which errs toward failure for setup and away from it for hold. The slices'
-mean arrivals in the flat run lie at 378.4 to 384.6 ps at SS and 241.3 to
-245.8 ps at FF.
+which errs toward failure for setup and away from it for hold. The
+slices' mean arrivals in the flat design lie at 386.0 to 388.2 ps at SS and
+249.3 to 251.3 ps at FF.
 
 The worst slice of each group, with the budget as maximum and minimum delay
-(ps, run ``make slice-budgets`` on signoff-top-8 and slice-eco-2):
+(ps, ``make slice-budgets`` on run release-1.1):
 
 .. list-table::
    :header-rows: 1
@@ -228,40 +236,40 @@ The worst slice of each group, with the budget as maximum and minimum delay
      - FF, earliest or hold need
    * - ``seg_*`` in
      - 560 / 0
-     - 320.4 (slice 0)
-     - 53.7 (slice 2)
-     - 141.7 (slice 0)
-     - 9.9 (slice 2)
+     - 311.7 (slice 0)
+     - 53.4 (slice 2) (1.0: 53.7)
+     - 140.5 (slice 0)
+     - 9.1 (slice 2) (1.0: 9.9)
    * - ``cmd_*`` in
      - 560 / 0
-     - 448.8 (slice 3)
-     - 96.9 (slice 0)
-     - 287.3 (slice 3)
-     - 32.5 (slice 0)
+     - 416.4 (slice 3)
+     - 54.1 (slice 0) (1.0: 96.9)
+     - 286.5 (slice 3)
+     - 5.6 (slice 0) (1.0: 32.5)
    * - ``lane_*`` out
      - 560 / 0
-     - 526.3 (slice 0)
-     - **89.5** (slice 0)
-     - 338.6 (slice 0)
-     - **41.4** (slice 0)
+     - **596.6** (slice 0) (1.0: 526.3)
+     - **75.1** (slice 1)
+     - 380.6 (slice 0) (1.0: 338.6)
+     - **33.8** (slice 1)
    * - ``rst_n`` in
      - 250 / 0
-     - 90.1 (slice 1)
-     - 60.6 (slice 2)
-     - 34.2 (slice 0)
-     - 13.6 (slice 2)
+     - 134.3 (slice 3) (1.0: 90.1)
+     - 60.2 (slice 0) (1.0: 60.6)
+     - 48.6 (slice 3) (1.0: 34.2)
+     - 13.9 (slice 0)
    * - ``scan_in*`` in
      - 444 / 0
-     - 217.2 (slice 1)
-     - 90.2 (slice 1)
-     - 118.2 (slice 3)
-     - 34.5 (slice 1)
+     - 269.5 (slice 2) (1.0: 217.2)
+     - 94.9 (slice 1)
+     - 146.3 (slice 3) (1.0: 118.2)
+     - 34.2 (slice 1) (1.0: 34.5)
    * - ``scan_out*`` out
      - 444 / 0
-     - **643.5** (slice 3)
-     - -87.2 (slice 1)
-     - **608.1** (slice 3)
-     - -51.5 (slice 3)
+     - **647.0** (slice 3) (1.0: 643.5)
+     - -91.9 (slice 0)
+     - **608.8** (slice 3) (1.0: 608.1)
+     - -57.8 (slice 3)
    * - ``scan_en`` in
      - 444 / 0
      - held at 0
@@ -275,27 +283,36 @@ The worst slice of each group, with the budget as maximum and minimum delay
      - no load
      - no load
 
-Every boundary path has positive slack in the same run, at worst +116.3 ps
-for setup at SS (``scan_out`` of slice 3) and +11.4 ps for hold at FF
-(``seg_`` of slice 2). Two rows do not hold, and they stay open as misses of
-the budgets:
+Every boundary path has positive slack in the same run, at worst +88.8 ps
+for setup at SS (``lane_`` of slice 0) (1.0: +116.3, ``scan_out`` of
+slice 3) and +3.3 ps for hold at FF (``seg_`` of slice 2) (1.0: +11.4).
+Three rows do not hold, and they stay open as misses of the budgets:
 
+- ``lane_*`` setup. After ``lane_valid`` of slice 0 the top needs 596.6 ps
+  at SS against the budget's 560 ps (1.0: 526.3 ps). The path runs through
+  the top's AND gate into the enable of the shuffle's station clock gate
+  (``u_shuf/u_station_gate/u_icg_split30/ENA``) through a chain of eight
+  enable buffers, and that gate's clock arrives early (below, under
+  ``make flat``). The path's own slack is +88.8 ps. This is new in release
+  1.1.
 - ``lane_*`` hold. The top's shuffle registers sit late in the top's tree,
-  so it needs a lane held up to 89.5 ps at SS (41.4 ps at FF) after the
+  so it needs a lane held up to 75.1 ps at SS (33.8 ps at FF) after the
   slice's reference edge, where the budget's minimum delay of 0 ps promises
-  nothing beyond that edge. On slice 0, ``lane_dwen[0]`` is captured by
-  ``u_shuf/lane[524]``, whose early clock arrives at 441.6 ps against the
-  reference's 351.2 ps. The hold slack of these paths is positive (+47.4 ps
-  at SS, +23.5 ps at FF), because the slice's output register and buffer are
-  slower than the need, so the margin rests on the slice's own delays rather
-  than on its budget. A minimum output delay of about -90 ps on ``lane_*``
-  would describe the top's need.
+  nothing beyond that edge. In release 1.0's run, ``lane_dwen[0]`` of slice 0
+  was captured by ``u_shuf/lane[524]``, whose early clock arrived at
+  441.6 ps against the reference's 351.2 ps. The hold slack of these paths
+  is positive (+34.2 ps at SS (1.0: +47.4), +20.1 ps at FF (1.0: +23.5)),
+  because the slice's output register and buffer are slower than the need,
+  so the margin rests on the slice's own delays rather than on its budget.
+  A minimum output delay of about -80 ps on ``lane_*`` would describe the
+  top's need.
 - ``scan_out*`` setup. The last chain of a slice can end at a top
   ``scan_out`` port, so the top's share after the slice pin holds the top's
-  own 444 ps port budget as well as the buffer and wire across the die. On
-  slice 0, ``scan_out[3]`` reaches the top's ``scan_out[1]`` through one
-  buffer of 156 ps at SS. The slice drives these pins straight from a flop,
-  so the paths keep +116.3 ps at SS.
+  own 444 ps port budget as well as the buffer and wire across the die. In
+  release 1.0's run, ``scan_out[3]`` of slice 0 reached the top's
+  ``scan_out[1]`` through one buffer of 156 ps at SS. The slice drives these
+  pins straight from a flop, so the paths keep +100.4 ps at SS
+  (1.0: +116.3).
 
 The scan enable is held at 0 by case analysis at the top's port in
 functional mode and never switches there, and ``test_mode`` has no load
@@ -306,27 +323,31 @@ to 3 has no load in the top. The shift mode's budgets of
 
 ``make flat`` gives one figure for each direction, against the mean late
 arrival of every clock sink of both levels and with the uncertainty counted
-in: inputs 449.6 ps and outputs 556.7 ps at SS on the same runs. The table
-above counts from each slice's own reference, as the slice's SDC does.
+in: inputs 418.0 ps and outputs 623.2 ps at SS on run release-1.1
+(1.0: 556.7). The output figure exceeds the budget of 560 ps, so ``make
+flat`` fails on 1.1 (see Open items). Its worst path is the ``lane_valid``
+path of slice 0 above, whose station gate clock arrives at 322.7 ps, about
+64 ps before the mean. The table above counts from each slice's own
+reference, as the slice's SDC does.
 
 Clock arrival at the neighbours
 -------------------------------
 
 The top's port budgets count from the BLU's reference register. In the flat
 run the SDC picks it from every register of both levels, and its arrival,
-midway between early and late, is 381.9 ps at SS and 239.2 ps at FF.
-Sign-off's mean for the top's own registers is 383.0 ps and 230.2 ps. If
+midway between early and late, is 386.8 ps at SS and 244.9 ps at FF.
+Sign-off's mean for the top's own registers is 386.4 ps and 233.3 ps. If
 the L1 and register file are clocked later than the reference, their launch
 and capture move by the difference. Inputs then lose setup slack and gain
 hold slack, and outputs gain setup slack and lose hold slack.
 
 ``make neighbour-clock`` shows this for the requirements' cap. At SS the L1
-and register file are clocked at 595 ps, 213.1 ps after the reference. At FF
+and register file are clocked at 595 ps, 208.2 ps after the reference. At FF
 we take their tree to scale like the BLU's own, so the cap becomes
-595 x 230.2 / 383.0 = 357.6 ps, 118.4 ps after the reference. The neighbour
+595 x 233.3 / 386.4 = 359.3 ps, 114.4 ps after the reference. The neighbour
 keeps the reference register's spread between early and late arrival. Slack
-in ps, setup / hold, in the flat run and with the neighbour at the cap (run
-``make neighbour-clock`` on signoff-top-8 and slice-eco-2):
+in ps, setup / hold, in the flat run and with the neighbour at the cap
+(``make neighbour-clock`` on run release-1.1):
 
 .. list-table::
    :header-rows: 1
@@ -337,61 +358,61 @@ in ps, setup / hold, in the flat run and with the neighbour at the cap (run
      - SS, flat
      - SS, at 595 ps
      - FF, flat
-     - FF, at 357.6 ps
+     - FF, at 359.3 ps
    * - ``l1_req_*`` out
      - L1
-     - 193.6 / 86.8
-     - 406.7 / **-126.3**
-     - 305.6 / 25.1
-     - 423.9 / **-93.3**
+     - 166.5 (1.0: 193.6) / 86.2 (1.0: 86.8)
+     - 374.8 (1.0: 406.7) / **-122.0**
+     - 286.6 (1.0: 305.6) / 22.1 (1.0: 25.1)
+     - 401.0 (1.0: 423.9) / **-92.3**
    * - ``l1_req_ready`` in
      - L1
-     - 59.8 / 112.1
-     - **-153.4** / 325.3
-     - 251.5 / 49.3
-     - 133.1 / 167.7
+     - 75.6 / 38.6 (1.0: 112.1)
+     - **-132.6** / 246.8 (1.0: 325.3)
+     - 257.3 / 23.0 (1.0: 49.3)
+     - 142.9 / 137.5 (1.0: 167.7)
    * - ``l1_ret_*`` in
      - L1
-     - 4.9 / 45.2
-     - **-208.2** / 258.3
-     - 218.9 / 18.6
-     - 100.6 / 137.0
+     - 26.6 / 20.9 (1.0: 45.2)
+     - **-181.6** / 229.2 (1.0: 258.3)
+     - 208.1 (1.0: 218.9) / 15.6 (1.0: 18.6)
+     - 93.6 (1.0: 100.6) / 130.1 (1.0: 137.0)
    * - ``l1_idle`` in
      - L1
-     - 264.6 / 87.5
-     - 51.4 / 300.6
-     - 372.1 / 40.6
-     - 253.7 / 159.0
+     - 288.6 / 55.4 (1.0: 87.5)
+     - 80.4 / 263.7 (1.0: 300.6)
+     - 385.6 / 23.8 (1.0: 40.6)
+     - 271.2 / 138.2 (1.0: 159.0)
    * - ``rf_wr_*`` out
      - register file
-     - 136.8 / 76.5
-     - 350.0 / **-136.7**
-     - 305.2 / 19.9
-     - 423.6 / **-98.5**
+     - 86.0 (1.0: 136.8) / 100.6
+     - 294.2 (1.0: 350.0) / **-107.6**
+     - 275.7 (1.0: 305.2) / 35.9
+     - 390.2 (1.0: 423.6) / **-78.6**
    * - ``desc_valid``, ``desc_data`` in
      - engine
-     - 16.6 / 71.9
-     - **-196.5** / 285.1
-     - 202.6 / 29.5
-     - 84.2 / 147.9
+     - 29.7 / 78.1
+     - **-178.6** / 286.3
+     - 208.7 / 28.6 (1.0: 29.5)
+     - 94.3 / 143.0 (1.0: 147.9)
    * - ``desc_ready``, ``desc_err_*`` out
      - engine
-     - 158.6 / 81.6
-     - 371.8 / **-131.5**
-     - 267.0 / 26.9
-     - 385.3 / **-91.5**
+     - 152.2 (1.0: 158.6) / 83.8
+     - 360.4 (1.0: 371.8) / **-124.5**
+     - 252.1 (1.0: 267.0) / 29.4
+     - 366.5 (1.0: 385.3) / **-85.1**
    * - ``scan_in`` in
      - tester
-     - 106.2 / 93.3
-     - **-106.9** / 306.4
-     - 196.4 / 62.9
-     - 78.0 / 181.3
+     - 118.2 / 46.8 (1.0: 93.3)
+     - **-90.1** / 255.0 (1.0: 306.4)
+     - 203.9 / 54.0 (1.0: 62.9)
+     - 89.4 / 168.4 (1.0: 181.3)
    * - ``scan_out`` out
      - tester
-     - 116.3 / 162.7
-     - 329.5 / **-50.4**
-     - 204.6 / 97.7
-     - 322.9 / **-20.6**
+     - 100.4 (1.0: 116.3) / 194.0
+     - 308.7 (1.0: 329.5) / **-14.2**
+     - 196.5 (1.0: 204.6) / 118.1
+     - 311.0 (1.0: 322.9) / 3.7
 
 The requirements name only the L1 and the register file, so the ``desc_``
 and test rows apply if the engine's send port and the tester are clocked at
@@ -399,19 +420,20 @@ the cap as well. ``scan_en`` and ``test_mode`` are held in functional mode,
 and ``rst_n`` is bounded without clock latency, so none of them moves.
 
 With the neighbours at the cap, the budgets hold only if the chip delays the
-BLU's ``clk`` pin by the same difference, 213.1 ps at SS (212.0 ps on
-sign-off's mean of 383.0 ps). Each slack above bounds that insertion from
-one side. Every clocked port group holds for an insertion of 208.2 to 258.3 ps at SS
-(``l1_ret_`` setup and hold) and 98.5 to 137.0 ps at FF (``rf_`` hold and
-``l1_ret_`` hold). A delay that scales from SS to FF like the BLU's own tree
-(by 0.601) fits both corners from 208.2 to 227.9 ps at SS. The margin at the
-low end is the 4.9 ps of setup on ``l1_ret_``.
+BLU's ``clk`` pin by the same difference, 208.2 ps at SS (208.6 ps on
+sign-off's mean of 386.4 ps). Each slack above bounds that insertion from
+one side. Every clocked port group holds for an insertion of 181.6 to
+229.2 ps at SS (``l1_ret_`` setup and hold) (1.0: 208.2 to 258.3) and 92.3 to
+130.1 ps at FF (``l1_req_`` hold and ``l1_ret_`` hold) (1.0: 98.5 to 137.0).
+A delay that scales from SS to FF like the BLU's own tree (by 0.604) fits
+both corners from 181.6 to 215.5 ps at SS, which we derived from these
+windows. The margin at the low end is the 26.6 ps of setup on ``l1_ret_``.
 
 Note that the requirements also ask that the clock arrive at the BLU no
-later than at the L1 and register file. With 213.1 ps added, the BLU's mean
-arrival equals theirs, and its latest sinks (452.8 ps at SS in ``make flat``)
-come 70.9 ps after them. This is an analysis for the integrator, not a
-sign-off check, and it changes no limit. The open item
+later than at the L1 and register file. With 208.2 ps added, the BLU's mean
+arrival equals theirs, and its latest sinks (472.2 ps at SS in ``make flat``)
+come 85.4 ps after them (1.0: 70.9). This is an analysis for the
+integrator, not a sign-off check, and it changes no limit. The open item
 ``port_clock_arrival`` stands until the chip's clock plan is agreed.
 
 Test
@@ -420,8 +442,8 @@ Test
 Every flip-flop but the reset synchronizer's is a scan flop, with no reset
 pin. ``scan_en`` high shifts; ``test_mode`` high holds the synchronized
 reset inactive, whatever ``rst_n`` does. The top has eight chains, from
-``scan_in[n]`` to ``scan_out[n]``, each through 1,025 or 1,026 top flops and
-two chains of one slice:
+``scan_in[n]`` to ``scan_out[n]``, each through 1,027 top flops and two
+chains of 1,134 flops of one slice (run release-1.1):
 
 .. list-table::
    :header-rows: 1
@@ -431,26 +453,27 @@ two chains of one slice:
      - flops
      - through
    * - 0, 2, 4, 6
-     - 3,287
+     - 3,295
      - slice n/2, its chains 0 and 1
    * - 1, 3, 5, 7
-     - 3,289
+     - 3,295
      - slice (n-1)/2, its chains 2 and 3
 
 ASAP7's scan flop has only an inverting output, so every top chain inverts
 from ``scan_in`` to ``scan_out``. ``make scan-shift`` traced these chains in
-the final netlists and shifted a random stream through all 26,304 scan
-flops in Icarus (on signoff-top-8). The SDCs' shift mode times the shift at
+the final netlists and shifted a random stream through all 26,360 scan
+flops in Icarus (on run release-1.1). The SDCs' shift mode times the shift at
 100 MHz. No ATPG has been run.
 
 Power
 -----
 
-Sign-off's power check on signoff-top-8, at TT with the activity of the
-bench's sustained workload: 214.4 mW in all, of which 183.6 mW in macros
-(the four slices at 30.54 mW each from their own run, and the reorder
-buffer's SRAMs as their views give it), 7.1 mW in the top's clock network
-and 1.08 mW of leakage, as the check itemizes it.
+Sign-off's power check on run release-1.1, at TT with the activity of the
+bench's sustained workload: 212.7 mW in all, of which 183.1 mW in macros
+(the four slices at 30.39 mW each from their own run, and the reorder
+buffer's SRAMs as their views give it), 5.93 mW in the top's clock network
+and 1.07 mW of leakage, as the check itemizes it. The routed top has
+474,380 um of wire (1.0: 472,058 um).
 
 The requirements allow a static IR drop of 3% of the supply on each rail.
 Because the drops of the two levels add, the limit is shared out: 0.5% in
@@ -465,28 +488,52 @@ each slice and 2.5% in the top.
      - drop in sign-off's model
    * - ``blu_slice``
      - 0.5%
-     - 0.26% on VDD, 0.28% on VSS (its sign-off run on slice-eco-2)
+     - 0.20% on VDD, 0.23% on VSS (its sign-off in run release-1.1)
    * - ``blu``
      - 2.5%
-     - 2.049% on VDD, 2.189% on VSS (signoff-top-8)
+     - 2.039% on VDD, 2.178% on VSS (run release-1.1)
    * - sum
      - 3%
-     - 2.47% (``make ir-sum``)
+     - 2.41% (``make ir-sum`` on run release-1.1)
 
 Sign-off's model puts each slice's whole current at the middle of its supply
 straps, so the top's worst drop lies at the slices' middle.
 ``make ir-spread``, a design aid outside the own checks, spreads each
-macro's current along its supply pins instead and gives 1.20% and 1.08% on
-the same run. Every figure takes the M9 straps as ideal supplies, so the
+macro's current along its supply pins instead and gave 1.20% and 1.08% on
+release 1.0's top (signoff-top-8). It has not been run on release 1.1.
+Every figure takes the M9 straps as ideal supplies, so the
 chip's own grid drop to the straps comes on top.
 
 Open items for the integrator
 -----------------------------
 
+Two of the project's own checks fail on the 1.1 layouts of run
+release-1.1, and both are rows of ``signoff/pending``:
+
+- ``slice_lane_setup_budget``: ``make flat`` fails in function at SS on the
+  slice's output budget. After a slice output the top needs 623.2 ps against
+  the slice's 560 ps budget (1.0: 526.3). The worst path runs from
+  ``lane_valid`` of ``u_slice0`` through the top's AND gate into the enable of
+  the shuffle's station clock gate
+  (``u_shuf/u_station_gate/u_icg_split30/ENA``) through a chain of eight
+  enable buffers. The gate's clock arrives at 322.7 ps, about 64 ps before the
+  mean. Flat setup still holds (+88.8 ps on that path, +5.4 ps worst), and
+  ``make slice-budgets`` shows the same path (``lane_`` of slice 0, a setup
+  need of 596.6 ps against 560 ps).
+- ``reset_xsim_release_1_1``: ``make xsim`` fails, so the four-state reset
+  simulation did not run on 1.1. Icarus Verilog stops with an internal
+  assertion (``elab_expr.cc``, ``base_index.size()+1 ==
+  net->packed_dimensions()``) while it compiles the address generator's new
+  last-flag window in ``blu_agen.sv``, the select of ``queue[...].last`` at a
+  computed index.
+
 From the sign-off list of the project (``signoff/pending``):
 
 - ``port_clock_arrival``: the L1 and register file clocks at the BLU's mean
-  register arrival (see Clocking and Clock arrival at the neighbours);
+  register arrival (see Clocking and Clock arrival at the neighbours). On
+  run release-1.1 the neighbours at the cap need an insertion of 181.6 to
+  229.2 ps at SS (1.0: 208.2 to 258.3) and 92.3 to 130.1 ps at FF
+  (1.0: 98.5 to 137.0);
 - ``staging_two_descriptors``: each slice stages four blocks where the
   requirements describe two descriptors;
 - ``opening_four_transposes``: a stream that opens with one descriptor of
@@ -495,18 +542,21 @@ From the sign-off list of the project (``signoff/pending``):
   first block may wait only 4 cycles within its latency; every other probe
   stream reaches 72.0 GB/s in release 1.1 (``make v1.1-throughput-probes``).
 
-- ``scan_enable_budget``: ``scan_en`` reaches the SE pins of slice 3 6.7 ns
-  after the port through a chain of 40 top buffers, so a change of
-  ``scan_en`` misses shift mode's 5,000 ps port budget by 1,988.6 ps at SS
-  (the bus plan, Scan enable). Until the distribution is rebuilt as a tree,
-  the tester must give each change of ``scan_en`` a second shift cycle.
+- ``scan_enable_budget``: ``scan_en`` reaches the SE pins of slice 3 7.0 ns
+  after the port through a chain of 44 top buffers, so a change of
+  ``scan_en`` misses shift mode's 5,000 ps port budget by 2,233.3 ps at SS
+  (1.0: 1,988.6) in ``make bus-plan`` on run release-1.1 (the bus plan, Scan
+  enable). Until the distribution is rebuilt as a tree, the tester must give
+  each change of ``scan_en`` a second shift cycle.
 
-Found by ``make slice-budgets`` (see Slice port budgets):
+Found by ``make slice-budgets`` on run release-1.1 (see Slice port budgets):
 
 - ``slice_lane_hold_budget``: the top's hold need after ``lane_*``, up to
-  89.5 ps at SS against the slice's minimum output delay of 0 ps;
+  75.1 ps at SS (1.0: 89.5) against the slice's minimum output delay of
+  0 ps;
 - ``slice_scan_out_budget``: the top's setup need after ``scan_out*``, up to
-  643.5 ps at SS against the slice's 444 ps.
+  647.0 ps at SS (slice 3) (1.0: 643.5) against the slice's 444 ps.
 
-Hold margins are also small: +4.5 ps at FF in sign-off and +4.1 ps at FF in
-flat timing across both levels.
+Hold margins are also small: +3.8 ps at TT and +4.1 ps at FF in the top's
+sign-off (1.0: +4.5 at FF), and +3.3 ps at FF in flat timing across both
+levels (1.0: +4.1).

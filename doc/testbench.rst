@@ -355,6 +355,18 @@ write came out, or if the writes after the one-cycle reset are not exactly
 the four of the last descriptor. The last line is ``XSIM PASS`` or
 ``XSIM FAIL`` with the reason.
 
+On release 1.1 the simulation does not run. Icarus Verilog stops with an
+internal assertion (``elab_expr.cc``, ``base_index.size()+1 ==
+net->packed_dimensions()``) at line 254 of the patched address generator,
+where the last-flag window selects the ``last`` member of a queue entry at a
+computed index, so ``make v1.1-xsim`` fails at compile time (run
+release-1.1). Release 1.0's RTL simulates and passes. Icarus also stops with
+the index in a variable of its own, and on a constant index. With the entry
+first copied whole into a ``block_t`` variable and ``last`` read from that,
+a scratch copy of the 1.1 sources compiled and gave ``XSIM PASS`` (955
+checks, 17 register writes, 4 after the one-cycle reset). That form is the
+fix, and it changes the top's synthesis input.
+
 Commands
 --------
 

@@ -463,10 +463,17 @@ and slice-eco-2).
 Release 1.1
 -----------
 
-runs/release-1.1.rst records the clean build of release 1.1 so far: release
-1.0's floorplans, the 1.1 slice to its ECO and sign-off (signoff-slice-4,
-SIGNOFF PASS, recorded), and the 1.1 top, whose first clock tree failed its
-hold repair and which was resumed from the tree with clusters of 10 sinks.
-The slice of release 1.1 reached +5.973 ps of setup at SS and +5.316 ps of
-hold at FF in sign-off, on the outline of release 1.0 (91.584 x 116.64 um),
-with no routing violation.
+runs/release-1.1.rst records the clean build of release 1.1: release 1.0's
+floorplans, the 1.1 slice to its ECO and sign-off (signoff-slice-4, SIGNOFF
+PASS, recorded), and the 1.1 top, whose first clock tree failed its hold
+repair and which was resumed from the tree with clusters of 10 sinks. The
+slice reached +5.973 ps of setup at SS and +5.316 ps of hold at FF in
+sign-off, on the outline of release 1.0 (91.584 x 116.64 um), with no
+routing violation. The top's sign-off on its third ECO pass failed hold by
+1.5 ps on 34 L1 inputs, since the ECO's two-corner session counted the port
+budgets from another register than sign-off does at FF; a fourth pass with
+sign-off's registers (6da9f94) repaired them, and the top then passed every
+sign-off check but the record (+5.351 ps of setup at SS, +3.836 ps of hold
+at TT). Two own checks fail on it: flat timing on the slice's ``lane_``
+output budget (623.2 ps against 560) and the four-state reset simulation,
+which Icarus Verilog cannot compile on the patched RTL.

@@ -1,20 +1,20 @@
 name,figure,value
-blu,bench_cycles,1994
-blu,bench_first_write_cycles,14
+blu,bench_cycles,2009
+blu,bench_first_write_cycles,15
 blu,bench_write_gbps,72
-blu,cell_area_um2,7422.3
+blu,cell_area_um2,7459.64
 blu,core_area_um2,89064
 blu,die_area_um2,90470.4
 blu,excepted_endpoints,4
 blu,exceptions,6
-blu,hold_slack_ns,0.004538
+blu,hold_slack_ns,0.003836
 blu,max_delays_ns,0.444
 blu,period_ns,0.889
-blu,power_mw,214.402
-blu,setup_slack_ns,0.003182
-blu,synth_cells,43479
-blu,timed_endpoints,39206
-blu,wire_length_um,472058
+blu,power_mw,212.716
+blu,setup_slack_ns,0.005351
+blu,synth_cells,44846
+blu,timed_endpoints,39316
+blu,wire_length_um,474379
 blu_slice,bench_cycles,2009
 blu_slice,bench_first_write_cycles,15
 blu_slice,bench_write_gbps,72
