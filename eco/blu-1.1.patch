@@ -46,6 +46,64 @@ index c9ca7d1..4ae9104 100644
  
  # ROUTING
  export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
+diff --git a/flow/blu/cts_repair.tcl b/flow/blu/cts_repair.tcl
+index e0a53f4..7e20dbc 100644
+--- a/flow/blu/cts_repair.tcl
++++ b/flow/blu/cts_repair.tcl
+@@ -79,6 +79,8 @@ unset_clock_latency [get_pins u_slice*/clk]
+ set ::clock_tree_built 1
+ source $::env(BLU_SDC)
+ set_propagated_clock [all_clocks]
++source [file join [file dirname [info script]] slice_budget.tcl]
++::blu::slice_output_budget 560.0 15.0
+ estimate_parasitics -placement
+ 
+ # PORT REGISTERS
+diff --git a/flow/blu/eco.tcl b/flow/blu/eco.tcl
+index 3d49c22..2e4b403 100644
+--- a/flow/blu/eco.tcl
++++ b/flow/blu/eco.tcl
+@@ -1,6 +1,11 @@
+ # NET NAMES
+ source [file join [file dirname [info script]] names.tcl]
+ 
++# SLICE OUTPUT BUDGET
++# As after the tree (slice_budget.tcl), on sign-off's extraction.
++source [file join [file dirname [info script]] slice_budget.tcl]
++::blu::slice_output_budget 560.0 15.0
++
+ # RESET SYNCHRONIZER CLOCK
+ # The synchronizer's output gates desc_ready and l1_req_valid, so its flops are port registers
+ # and must stay within 44 ps of the mean arrival. Where they come more than 35 ps early at SS,
+diff --git a/flow/blu/slice_budget.tcl b/flow/blu/slice_budget.tcl
+new file mode 100644
+index 0000000..e4d7245
+--- /dev/null
++++ b/flow/blu/slice_budget.tcl
+@@ -0,0 +1,23 @@
++# SLICE OUTPUT BUDGET (flow only)
++# The slice's SDC gives its lane_ outputs 560 ps of the period before the next edge for the
++# top's part of each path, counted from the mean clock arrival. Sign-off times the top on the
++# slice's views, where that budget does not show, and make flat judges it after layout. In
++# release 1.1's first layout a path from u_slice0/lane_valid into a station clock gate of the
++# shuffle, whose clock comes about 64 ps before the mean, needed 623.2 ps there while keeping
++# +88.8 ps of slack, so repair never saw it. Repair now sees the budget as an input delay on
++# the slices' lane_ pins, counted from the register nearest the mean like the top's port
++# budgets; the pins become extra start points, and the paths through them from the slices'
++# registers stay timed as before. The margin allows for the gap between the flow's mean
++# (top registers) and the flat check's (every register of the die).
++# Sourced after the SDC, once the tree is built.
++proc ::blu::slice_output_budget {budget margin} {
++    set pins [get_pins u_slice*/lane_*]
++    if {[llength $pins] == 0} {
++        utl::error FLW 430 "no slice lane_ pin found for the slice output budget"
++    }
++    set period [get_property [get_clocks clk] period]
++    set delay [expr {$period - $budget + $margin}]
++    set_input_delay {*}[at_mean_arrival clk] -max $delay $pins
++    utl::info FLW 431 [format "slice output budget: %d lane_ pins start %.1f ps after the mean arrival" \
++        [llength $pins] $delay]
++}
 diff --git a/flow/blu_slice/pins.tcl b/flow/blu_slice/pins.tcl
 index c7f3d5e..1e6225d 100644
 --- a/flow/blu_slice/pins.tcl
@@ -64,19 +122,45 @@ index c7f3d5e..1e6225d 100644
  
  # SOUTH EDGE
  pins_place_group lane_* south M5 0.2 0.8
+diff --git a/mk/eco_top.mk b/mk/eco_top.mk
+index 822350b..f883350 100644
+--- a/mk/eco_top.mk
++++ b/mk/eco_top.mk
+@@ -46,7 +46,7 @@ TOP_ECO_ORFS = $(TOP_ORFS) \
+ # STAGE INPUTS
+ $(TOP_ECO_DIR)/stamps/ECO.sha: FORCE
+ 	@mkdir -p $(@D)
+-	@{ cat flow/lib/eco.tcl flow/blu/eco.tcl $(TOP_ECO_EXTRA_INPUTS) flow/blu/names.tcl flow/blu/clock_ports.tcl $(TOP_CONFIG) constraints/blu.sdc $(TOP_LIB_FILES) \
++	@{ cat flow/lib/eco.tcl flow/blu/eco.tcl $(TOP_ECO_EXTRA_INPUTS) flow/blu/names.tcl flow/blu/clock_ports.tcl flow/blu/slice_budget.tcl $(TOP_CONFIG) constraints/blu.sdc $(TOP_LIB_FILES) \
+ 	     $(addprefix $(TOP_ECO_SLICE_VIEWS)/,blu_slice.lef blu_slice_slow.lib blu_slice_fast.lib blu_slice.gds); \
+ 	   echo "$(TOP_DONT_USE) $(TOP_ECO_VT) $(abspath $(TOP_ECO_INPUT)) $(TOP_ECO_MARGINS)"; \
+ 	   { cat $(TOP_ECO_INPUT); grep -hv '^\*DATE' $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef; } | sha256sum; } \
+diff --git a/mk/flow_top.mk b/mk/flow_top.mk
+index 7552846..c9cb1b7 100644
+--- a/mk/flow_top.mk
++++ b/mk/flow_top.mk
+@@ -50,7 +50,7 @@ TOP_SYNTH_INPUTS = $(TOP_RTL_FILES) constraints/blu.sdc $(TOP_SLICE_LEF) $(TOP_S
+ TOP_FLOORPLAN_INPUTS = $(TOP_LIB_FILES) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_FAST) \
+ 	$(addprefix flow/blu/,setup.tcl floorplan.tcl macros.tcl pdn.tcl pins.tcl)
+ TOP_PLACE_INPUTS = flow/blu/place.tcl flow/blu/place_repair.tcl
+-TOP_CTS_INPUTS = flow/blu/cts.tcl flow/blu/cts_repair.tcl flow/blu/clock_ports.tcl
++TOP_CTS_INPUTS = flow/blu/cts.tcl flow/blu/cts_repair.tcl flow/blu/clock_ports.tcl flow/blu/slice_budget.tcl
+ TOP_ROUTE_INPUTS = flow/blu/route.tcl
+ TOP_FINAL_INPUTS = flow/blu/final.tcl
+ 
 diff --git a/mk/probes.mk b/mk/probes.mk
-index 322a252..a999a69 100644
+index c1e25ff..90c684b 100644
 --- a/mk/probes.mk
 +++ b/mk/probes.mk
-@@ -15,6 +15,8 @@ PROBES += opening_four_transposes:1:200:zeros
+@@ -14,6 +14,8 @@ PROBES += opening_four_transposes:1:200:zeros
  PROBES += long_workload:1:20:both
  PROBES += late_transposes:1:1:zeros
  PROBES += short_blocks:1:10:both
 +PROBES += four_transposes_then_plain:1:200:zeros
 +PROBES += four_block_opening:1:10:both
  
- .PHONY: throughput-probes
- 
+ # Listed misses, which the target reports without failing. A listed probe that
+ # passes fails the target until the list is brought up to date.
 diff --git a/model/gen_cases.py b/model/gen_cases.py
 index 8706d03..259bfa7 100644
 --- a/model/gen_cases.py
@@ -318,7 +402,7 @@ index 4ba3bd0..c2db76e 100644
      .seg_valid  (seg_valid[3]),
      .seg_buf    (seg_buf[3]),
 diff --git a/rtl/blu_agen.sv b/rtl/blu_agen.sv
-index 23c643f..c5c6ec9 100644
+index 23c643f..894ab1e 100644
 --- a/rtl/blu_agen.sv
 +++ b/rtl/blu_agen.sv
 @@ -5,6 +5,7 @@ module blu_agen (
@@ -387,7 +471,7 @@ index 23c643f..c5c6ec9 100644
    end
  
    for (genvar index = 0; index < 8; index++) begin : g_queue
-@@ -215,6 +237,30 @@ module blu_agen (
+@@ -215,6 +237,35 @@ module blu_agen (
    assign command_first_reg = command_block.first_reg;
    assign command_last = command_block.last;
  
@@ -399,13 +483,18 @@ index 23c643f..c5c6ec9 100644
 +  // another descriptor behind it.
 +  logic [3:0] waiting;
 +  logic [1:0] lasts;
++  // Each entry is read whole and then its flag, since Icarus Verilog stops
++  // on a member select of an array element at a computed index.
++  block_t later;
 +
 +  assign waiting = tail_q - command_index;
 +
 +  always_comb begin
 +    lasts = 2'd0;
++    later = '0;
 +    for (int distance = 0; distance < 8; distance++) begin
-+      if ((4'(distance) < waiting) && queue[3'(command_index[2:0] + 3'(distance))].last && (lasts != 2'd2)) begin
++      later = queue[3'(command_index[2:0] + 3'(distance))];
++      if ((4'(distance) < waiting) && later.last && (lasts != 2'd2)) begin
 +        lasts = lasts + 2'd1;
 +      end
 +    end
