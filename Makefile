@@ -170,12 +170,14 @@ frozen-start:
 	$(MAKE) slice-view-placed
 	$(MAKE) top-floorplan TOP_SLICE_VIEWS=build/blu_slice/views
 else
-# The slice's sign-off runs beside the top's stages, and the own checks beside
+# The top's stages up to its final database run beside the slice's ECO (they
+# read the views of the routed slice, which the ECO does not change at its
+# pins), the slice's sign-off beside the top's ECO, and the own checks beside
 # each other. Each keeps its own thread count, so the results do not change.
 signoff:
 	$(MAKE) slice-final
 	$(MAKE) slice-views
-	$(MAKE) slice-eco-views
+	$(MAKE) -j 2 slice-eco-views top-final
 	$(MAKE) -j 2 signoff-top-stages signoff-slice-run
 	signoff run signoff/blu.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/blu
 	$(MAKE) -j 5 own-checks
