@@ -28,6 +28,94 @@ index 88f632b..fa5d052 100644
      ]
    },
    "spec": "doc/spec.rst",
+diff --git a/flow/blu/clock_leaves.tcl b/flow/blu/clock_leaves.tcl
+new file mode 100644
+index 0000000..d98e337
+--- /dev/null
++++ b/flow/blu/clock_leaves.tcl
+@@ -0,0 +1,82 @@
++# LEAF BALANCE
++# The tree builder balances its branches by their depth, not by the wire below them. A leaf
++# buffer far from its branch buffer sees the clock late: in release 1.1's second layout the
++# south strip's leaves hang on branch buffers in the north strip, up to 180 um away behind a
++# repeater that the clock net repair added, and their registers came 465 to 494 ps at SS
++# against 401 to 447 ps in the north. Each leaf buffer whose registers come, on average,
++# more than `window` ps before the latest leaf's gets a buffer in front of its input, one a
++# round, until no leaf is that early or `rounds` rounds are done. A register belongs to the
++# leaf that drives the clock input of its gate or group buffer. Needs propagated clocks, the
++# sign-off's arrival procedures and a placement to estimate from.
++proc clock_balance_leaves {leaf_pattern master_name window rounds} {
++  set block [ord::get_db_block]
++  set units [$block getDbUnitsPerMicron]
++  set total 0
++  for {set round 1} {$round <= $rounds} {incr round} {
++    estimate_parasitics -placement
++    set all [::clock_arrival::latencies [::clock_arrival::macros]]
++    set leaves {}
++    dict for {clock pins} $all {
++      dict for {pin corners} $pins {
++        if {![dict exists $corners slow]} {
++          continue
++        }
++        if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
++          continue
++        }
++        set group [scan_net_driver [$iterm getNet]]
++        if {$group eq "NULL"} {
++          continue
++        }
++        set input NULL
++        foreach candidate [$group getITerms] {
++          if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL" && [[$candidate getNet] getSigType] eq "CLOCK"} {
++            set input $candidate
++            break
++          }
++        }
++        if {$input eq "NULL"} {
++          continue
++        }
++        set leaf [scan_net_driver [$input getNet]]
++        if {$leaf eq "NULL" || ![string match $leaf_pattern [$leaf getName]]} {
++          continue
++        }
++        dict lappend leaves [$leaf getName] [expr {[dict get $corners slow] * 1e12}]
++      }
++    }
++    if {[dict size $leaves] == 0} {
++      utl::error FLW 452 "no register hangs on a leaf buffer named $leaf_pattern"
++    }
++    set means {}
++    dict for {name values} $leaves {
++      dict set means $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
++    }
++    set latest [tcl::mathfunc::max {*}[dict values $means]]
++    set early {}
++    dict for {name mean} $means {
++      if {$mean < $latest - $window} {
++        lappend early $name
++      }
++    }
++    utl::info FLW 453 [format "leaf balance round %d: %d leaves, means %.1f to %.1f ps at SS, %d more than %.1f ps early" \
++      $round [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] $latest [llength $early] $window]
++    if {[llength $early] == 0} {
++      break
++    }
++    foreach name $early {
++      set leaf [$block findInst $name]
++      set input [$leaf findITerm A]
++      lassign [$leaf getLocation] x y
++      set index $total
++      while {[$block findInst blu_leaf_delay_$index] ne "NULL" || [$block findNet blu_leaf_delay_${index}_net] ne "NULL"} {
++        incr index
++      }
++      clock_insert_stage [list $input] $master_name blu_leaf_delay_$index \
++        [expr {double($x) / $units}] [expr {double($y) / $units}]
++      incr total
++    }
++  }
++  utl::info FLW 454 "leaf balance: $total buffers in front of early leaves"
++  return $total
++}
 diff --git a/flow/blu/config.mk b/flow/blu/config.mk
 index c9ca7d1..4ae9104 100644
 --- a/flow/blu/config.mk
@@ -47,15 +135,45 @@ index c9ca7d1..4ae9104 100644
  # ROUTING
  export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
 diff --git a/flow/blu/cts_repair.tcl b/flow/blu/cts_repair.tcl
-index e0a53f4..7e20dbc 100644
+index e0a53f4..8452954 100644
 --- a/flow/blu/cts_repair.tcl
 +++ b/flow/blu/cts_repair.tcl
-@@ -79,6 +79,8 @@ unset_clock_latency [get_pins u_slice*/clk]
+@@ -79,6 +79,38 @@ unset_clock_latency [get_pins u_slice*/clk]
  set ::clock_tree_built 1
  source $::env(BLU_SDC)
  set_propagated_clock [all_clocks]
 +source [file join [file dirname [info script]] slice_budget.tcl]
 +::blu::slice_output_budget 560.0 15.0
++estimate_parasitics -placement
++
++# LEAVES
++# Leaves that the builder left early get buffers in front (clock_balance_leaves), so that the
++# leaves' means come within 20 ps of the latest at SS before the port registers and the
++# slices are set to the mean. On release 1.1's second placement the leaves' means spread from
++# 404.7 to 492.2 ps; in a trial with a 25 ps window four rounds of 176 buffers brought them to
++# 466.9 to 491.5 ps, and the registers to 449 to 513 ps but for the synchronizer.
++source [file join [file dirname [info script]] clock_leaves.tcl]
++clock_balance_leaves clkbuf_leaf_* BUFx4_ASAP7_75t_L 20.0 8
++
++# The synchronizer hangs one level up (above), and the leaves' buffers bring the mean later.
++# Where its flops then come more than 35 ps before the mean at SS, BUFx12 stages in front of
++# its register group bring them back, one at a time and at most three, by the ECO's rule.
++set sync_group [scan_net_driver [[[$block findInst {u_reset_sync/second_stage$_DFF_P_}] findITerm CLK] getNet]]
++set units [$block getDbUnitsPerMicron]
++for {set stage 0} {$stage < 3} {incr stage} {
++    estimate_parasitics -placement
++    set sync_vertex [lindex [[get_pins {u_reset_sync/second_stage$_DFF_P_/CLK}] vertices] 0]
++    set sync_ps [expr {[dict get [::clock_arrival::at_vertex $sync_vertex rise] clk slow] * 1e12}]
++    set mean_ps [mean_clock_arrival clk slow]
++    utl::info FLW 455 [format "reset synchronizer clock at %.1f ps, mean %.1f ps" $sync_ps $mean_ps]
++    if {$mean_ps - $sync_ps <= 35.0} {
++        break
++    }
++    lassign [$sync_group getLocation] x y
++    clock_insert_stage [list [$sync_group findITerm A]] BUFx12_ASAP7_75t_L blu_reset_sync_clock_$stage \
++        [expr {double($x) / $units}] [expr {double($y) / $units}]
++}
++detailed_placement
  estimate_parasitics -placement
  
  # PORT REGISTERS
@@ -77,7 +195,7 @@ index 3d49c22..2e4b403 100644
  # and must stay within 44 ps of the mean arrival. Where they come more than 35 ps early at SS,
 diff --git a/flow/blu/slice_budget.tcl b/flow/blu/slice_budget.tcl
 new file mode 100644
-index 0000000..e4d7245
+index 0000000..c04c72a
 --- /dev/null
 +++ b/flow/blu/slice_budget.tcl
 @@ -0,0 +1,23 @@
@@ -96,12 +214,12 @@ index 0000000..e4d7245
 +proc ::blu::slice_output_budget {budget margin} {
 +    set pins [get_pins u_slice*/lane_*]
 +    if {[llength $pins] == 0} {
-+        utl::error FLW 430 "no slice lane_ pin found for the slice output budget"
++        utl::error FLW 450 "no slice lane_ pin found for the slice output budget"
 +    }
 +    set period [get_property [get_clocks clk] period]
 +    set delay [expr {$period - $budget + $margin}]
 +    set_input_delay {*}[at_mean_arrival clk] -max $delay $pins
-+    utl::info FLW 431 [format "slice output budget: %d lane_ pins start %.1f ps after the mean arrival" \
++    utl::info FLW 451 [format "slice output budget: %d lane_ pins start %.1f ps after the mean arrival" \
 +        [llength $pins] $delay]
 +}
 diff --git a/flow/blu_slice/pins.tcl b/flow/blu_slice/pins.tcl
@@ -136,15 +254,16 @@ index 822350b..f883350 100644
  	   echo "$(TOP_DONT_USE) $(TOP_ECO_VT) $(abspath $(TOP_ECO_INPUT)) $(TOP_ECO_MARGINS)"; \
  	   { cat $(TOP_ECO_INPUT); grep -hv '^\*DATE' $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef; } | sha256sum; } \
 diff --git a/mk/flow_top.mk b/mk/flow_top.mk
-index 7552846..c9cb1b7 100644
+index 7552846..653ee99 100644
 --- a/mk/flow_top.mk
 +++ b/mk/flow_top.mk
-@@ -50,7 +50,7 @@ TOP_SYNTH_INPUTS = $(TOP_RTL_FILES) constraints/blu.sdc $(TOP_SLICE_LEF) $(TOP_S
+@@ -50,7 +50,8 @@ TOP_SYNTH_INPUTS = $(TOP_RTL_FILES) constraints/blu.sdc $(TOP_SLICE_LEF) $(TOP_S
  TOP_FLOORPLAN_INPUTS = $(TOP_LIB_FILES) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_FAST) \
  	$(addprefix flow/blu/,setup.tcl floorplan.tcl macros.tcl pdn.tcl pins.tcl)
  TOP_PLACE_INPUTS = flow/blu/place.tcl flow/blu/place_repair.tcl
 -TOP_CTS_INPUTS = flow/blu/cts.tcl flow/blu/cts_repair.tcl flow/blu/clock_ports.tcl
-+TOP_CTS_INPUTS = flow/blu/cts.tcl flow/blu/cts_repair.tcl flow/blu/clock_ports.tcl flow/blu/slice_budget.tcl
++TOP_CTS_INPUTS = flow/blu/cts.tcl flow/blu/cts_repair.tcl flow/blu/clock_ports.tcl flow/blu/slice_budget.tcl \
++	flow/blu/clock_leaves.tcl
  TOP_ROUTE_INPUTS = flow/blu/route.tcl
  TOP_FINAL_INPUTS = flow/blu/final.tcl
  
