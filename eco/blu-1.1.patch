@@ -30,18 +30,18 @@ index 88f632b..fa5d052 100644
    "spec": "doc/spec.rst",
 diff --git a/flow/blu/clock_leaves.tcl b/flow/blu/clock_leaves.tcl
 new file mode 100644
-index 0000000..d98e337
+index 0000000..fcc9fd6
 --- /dev/null
 +++ b/flow/blu/clock_leaves.tcl
-@@ -0,0 +1,82 @@
+@@ -0,0 +1,87 @@
 +# LEAF BALANCE
 +# The tree builder balances its branches by their depth, not by the wire below them. A leaf
 +# buffer far from its branch buffer sees the clock late: in release 1.1's second layout the
 +# south strip's leaves hang on branch buffers in the north strip, up to 180 um away behind a
 +# repeater that the clock net repair added, and their registers came 465 to 494 ps at SS
 +# against 401 to 447 ps in the north. Each leaf buffer whose registers come, on average,
-+# more than `window` ps before the latest leaf's gets a buffer in front of its input, one a
-+# round, until no leaf is that early or `rounds` rounds are done. A register belongs to the
++# more than `window` ps before the latest leaf's at the start gets a buffer in front of its
++# input, one a round, until no leaf is that early or `rounds` rounds are done. A register belongs to the
 +# leaf that drives the clock input of its gate or group buffer. Needs propagated clocks, the
 +# sign-off's arrival procedures and a placement to estimate from.
 +proc clock_balance_leaves {leaf_pattern master_name window rounds} {
@@ -88,15 +88,20 @@ index 0000000..d98e337
 +    dict for {name values} $leaves {
 +      dict set means $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 +    }
-+    set latest [tcl::mathfunc::max {*}[dict values $means]]
++    # The latest leaf of the first round is the target: a stage can take a leaf past it, and a
++    # target taken again each round would then run ahead of the stages.
++    if {$round == 1} {
++      set latest [tcl::mathfunc::max {*}[dict values $means]]
++    }
 +    set early {}
 +    dict for {name mean} $means {
 +      if {$mean < $latest - $window} {
 +        lappend early $name
 +      }
 +    }
-+    utl::info FLW 453 [format "leaf balance round %d: %d leaves, means %.1f to %.1f ps at SS, %d more than %.1f ps early" \
-+      $round [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] $latest [llength $early] $window]
++    utl::info FLW 453 [format "leaf balance round %d: %d leaves, means %.1f to %.1f ps at SS, %d more than %.1f ps before %.1f ps" \
++      $round [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
++      [llength $early] $window $latest]
 +    if {[llength $early] == 0} {
 +      break
 +    }
@@ -135,10 +140,10 @@ index c9ca7d1..4ae9104 100644
  # ROUTING
  export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
 diff --git a/flow/blu/cts_repair.tcl b/flow/blu/cts_repair.tcl
-index e0a53f4..8452954 100644
+index e0a53f4..02c012c 100644
 --- a/flow/blu/cts_repair.tcl
 +++ b/flow/blu/cts_repair.tcl
-@@ -79,6 +79,38 @@ unset_clock_latency [get_pins u_slice*/clk]
+@@ -79,6 +79,63 @@ unset_clock_latency [get_pins u_slice*/clk]
  set ::clock_tree_built 1
  source $::env(BLU_SDC)
  set_propagated_clock [all_clocks]
@@ -162,9 +167,10 @@ index e0a53f4..8452954 100644
 +set units [$block getDbUnitsPerMicron]
 +for {set stage 0} {$stage < 3} {incr stage} {
 +    estimate_parasitics -placement
++    # The mean first: it brings the timing up to date, which at_vertex does not.
++    set mean_ps [mean_clock_arrival clk slow]
 +    set sync_vertex [lindex [[get_pins {u_reset_sync/second_stage$_DFF_P_/CLK}] vertices] 0]
 +    set sync_ps [expr {[dict get [::clock_arrival::at_vertex $sync_vertex rise] clk slow] * 1e12}]
-+    set mean_ps [mean_clock_arrival clk slow]
 +    utl::info FLW 455 [format "reset synchronizer clock at %.1f ps, mean %.1f ps" $sync_ps $mean_ps]
 +    if {$mean_ps - $sync_ps <= 35.0} {
 +        break
@@ -173,6 +179,30 @@ index e0a53f4..8452954 100644
 +    clock_insert_stage [list [$sync_group findITerm A]] BUFx12_ASAP7_75t_L blu_reset_sync_clock_$stage \
 +        [expr {double($x) / $units}] [expr {double($y) / $units}]
 +}
++
++# The ROB banks hang on copies of register group buffers, a level below the leaves, and in the
++# trial above their clock pins came 506 to 536 ps at SS, the latest sinks of the die. A copy
++# whose bank comes more than 30 ps after the mean hangs one level up, on its leaf's input.
++estimate_parasitics -placement
++set mean_ps [mean_clock_arrival clk slow]
++set raised 0
++foreach inst $::blu::robs {
++    set vertex [lindex [[get_pins [$inst getName]/wclk] vertices] 0]
++    set arrival [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk slow] * 1e12}]
++    if {$arrival - $mean_ps <= 30.0} {
++        continue
++    }
++    set copy [scan_net_driver [[$inst findITerm wclk] getNet]]
++    set leaf [scan_net_driver [[$copy findITerm A] getNet]]
++    if {$leaf eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]]} {
++        continue
++    }
++    set up [[$leaf findITerm A] getNet]
++    [$copy findITerm A] disconnect
++    [$copy findITerm A] connect $up
++    incr raised
++}
++utl::info FLW 456 "$raised ROB clock copies more than 30 ps after the mean hang one level up"
 +detailed_placement
  estimate_parasitics -placement
  
