@@ -251,6 +251,41 @@ the lower edge of the north strip, and the top's sinks lie in the strips.
   of the top's tree, and with the two levels matched they took 9,363 hold
   buffers (run top-10).
 
+Release 1.1 adds three steps after the tree, before the port registers and
+the slices are set to the mean (``flow/blu/cts_repair.tcl``):
+
+- Leaf balance (``flow/blu/clock_leaves.tcl``). The builder balances its
+  branches by depth, not by the wire below them. On release 1.1's second
+  placement it hung the south strip's leaves on branch buffers in the north
+  strip, up to 180 um away behind a repeater of the clock net repair, and the
+  south's registers came 465 to 494 ps at SS against 401 to 447 ps in the
+  north, with 80 port registers outside the 44.5 ps window. Each leaf buffer
+  whose registers come, on average, more than 20 ps before the latest leaf
+  of the first round gets a ``BUFx4`` in front, one a round. In the tree
+  stage alone (stopped before the repair, on the placement of run
+  release-1.1) four rounds of 191 buffers brought the leaves' means from
+  404.7 to 492.2 ps to 472.9 to 496.2 ps, and the registers to 449.2 to
+  515.8 ps (mean 484.5 ps) with one port register outside the window.
+- The reset synchronizer, which hangs one level up, gets ``BUFx12`` stages
+  while it comes more than 35 ps before the mean (the ECO's rule): two, in
+  that trial, from 425.2 to 450.6 ps.
+- A ROB bank's clock copy whose bank comes more than 30 ps after the mean
+  hangs one level up, on its leaf's input: six of eight in that trial, which
+  brought the banks from 506 to 536 ps to 475 to 509 ps.
+
+The tree's mean thus comes about 100 ps later than release 1.0's (383.0 ps
+in run release-1.0). The port budgets count from the mean, so they are
+unchanged; the neighbours' clock cap of 595 ps is closer, which the clock
+arrival analysis of the integration notes gives.
+
+The top's repair after the tree and in the ECO also sees the slice's
+``lane_`` output budget (``flow/blu/slice_budget.tcl``): an input delay of
+the period less 560 ps, plus a 15 ps margin, on the slices' ``lane_`` pins,
+counted from the register nearest the mean. Sign-off times the top on the
+slice's views, where that budget does not show, and in release 1.1's first
+layout a path from ``u_slice0/lane_valid`` into a station clock gate of the
+shuffle needed 623.2 ps in ``make flat`` while keeping +88.8 ps of slack.
+
 Until the tree is built, the flow gives the slice clock pins a latency of
 ``-W`` (``BLU_SLICE_WINDOW``), so that placement and its repair see the
 boundary paths as the trunk will make them. Sign-off never reads this, since

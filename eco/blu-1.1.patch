@@ -223,6 +223,53 @@ index 3d49c22..2e4b403 100644
  # RESET SYNCHRONIZER CLOCK
  # The synchronizer's output gates desc_ready and l1_req_valid, so its flops are port registers
  # and must stay within 44 ps of the mean arrival. Where they come more than 35 ps early at SS,
+diff --git a/flow/blu/eco_in_place.tcl b/flow/blu/eco_in_place.tcl
+new file mode 100644
+index 0000000..acbbcc2
+--- /dev/null
++++ b/flow/blu/eco_in_place.tcl
+@@ -0,0 +1,24 @@
++# IN-PLACE PASSES (the ECO's second to fourth)
++# A pass on the routed database of the pass before finds that pass's buffers under the names
++# that eco.tcl gives them. The reset synchronizer's clock stage (eco.tcl, RESET SYNCHRONIZER
++# CLOCK) is renamed first, with a number, so that eco.tcl can insert another under its name
++# where the synchronizer still comes more than 35 ps early. In release 1.1's second build the
++# first pass put one stage in front of the synchronizer (365.0 ps against a mean of 432.0 ps),
++# the second found it at 387.7 ps against 433.7 ps, and eco.tcl's insert then stopped on the
++# name in use.
++set block [ord::get_db_block]
++set stage [$block findInst eco_reset_sync_clock]
++if {$stage ne "NULL"} {
++  set index 1
++  while {[$block findInst eco_reset_sync_clock_$index] ne "NULL"
++         || [$block findNet eco_reset_sync_clock_${index}_net] ne "NULL"} {
++    incr index
++  }
++  $stage rename eco_reset_sync_clock_$index
++  set net [$block findNet eco_reset_sync_clock_net]
++  if {$net ne "NULL"} {
++    $net rename eco_reset_sync_clock_${index}_net
++  }
++  utl::info FLW 457 "the reset synchronizer's clock stage of an earlier pass is now eco_reset_sync_clock_$index"
++}
++source [file join [file dirname [info script]] eco.tcl]
+diff --git a/flow/blu/eco_ports.tcl b/flow/blu/eco_ports.tcl
+index 3209648..365a204 100644
+--- a/flow/blu/eco_ports.tcl
++++ b/flow/blu/eco_ports.tcl
+@@ -6,10 +6,10 @@
+ # register arrives about 6 ps before the ECO's, so its inputs hold 6 ps less, and 34 inputs
+ # from the L1 missed hold by up to 1.5 ps at sign-off after the ECO saw them at +4 ps.
+ #
+-# This pass first does what every pass does (eco.tcl), and then gives every port delay
++# This pass first does what every in-place pass does (eco_in_place.tcl), and then gives every port delay
+ # that has a reference pin a copy for the register that sign-off chooses at each corner,
+ # with -add_delay, so that each port is judged against the worst of the references.
+-source [file join [file dirname [info script]] eco.tcl]
++source [file join [file dirname [info script]] eco_in_place.tcl]
+ 
+ # The register nearest the mean at one corner: at_mean_arrival's ranking, with one corner.
+ proc ::blu::corner_reference {clock corner} {
 diff --git a/flow/blu/slice_budget.tcl b/flow/blu/slice_budget.tcl
 new file mode 100644
 index 0000000..c04c72a
@@ -271,7 +318,7 @@ index c7f3d5e..1e6225d 100644
  # SOUTH EDGE
  pins_place_group lane_* south M5 0.2 0.8
 diff --git a/mk/eco_top.mk b/mk/eco_top.mk
-index 822350b..f883350 100644
+index 822350b..1d4f496 100644
 --- a/mk/eco_top.mk
 +++ b/mk/eco_top.mk
 @@ -46,7 +46,7 @@ TOP_ECO_ORFS = $(TOP_ORFS) \
@@ -283,6 +330,28 @@ index 822350b..f883350 100644
  	     $(addprefix $(TOP_ECO_SLICE_VIEWS)/,blu_slice.lef blu_slice_slow.lib blu_slice_fast.lib blu_slice.gds); \
  	   echo "$(TOP_DONT_USE) $(TOP_ECO_VT) $(abspath $(TOP_ECO_INPUT)) $(TOP_ECO_MARGINS)"; \
  	   { cat $(TOP_ECO_INPUT); grep -hv '^\*DATE' $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef; } | sha256sum; } \
+@@ -71,7 +71,10 @@ top-parasitics: build/blu/final.done
+ TOP_ECO_ROUTE_DIR := build/eco_top_route
+ TOP_ECO_SWAP_DIR := build/eco_top_swap
+ TOP_ECO_CLEAR_DIR := build/eco_top_clear
+-TOP_ECO_IN_PLACE = TOP_ECO_REROUTE_ALL=0 TOP_ECO_SETUP_VT_ONLY=1
++# The in-place passes first rename the earlier passes' buffers that eco.tcl would add again
++# under the same name (flow/blu/eco_in_place.tcl).
++TOP_ECO_IN_PLACE = TOP_ECO_REROUTE_ALL=0 TOP_ECO_SETUP_VT_ONLY=1 \
++	TOP_ECO_LEVEL=flow/blu/eco_in_place.tcl TOP_ECO_EXTRA_INPUTS=flow/blu/eco_in_place.tcl
+ TOP_ECO_LEVEL ?= flow/blu/eco.tcl
+ TOP_ECO_EXTRA_INPUTS ?=
+ .PHONY: top-eco-pass
+@@ -89,7 +92,8 @@ top-eco:
+ 		--out build/signoff/blu_eco_clear
+ 	$(MAKE) top-eco-pass TOP_ECO_DIR=build/eco_top TOP_ECO_INPUT=$(TOP_ECO_CLEAR_DIR)/results/6_final.odb \
+ 		TOP_ECO_PARASITICS=build/signoff/blu_eco_clear/parasitics $(TOP_ECO_IN_PLACE) \
+-		TOP_ECO_LEVEL=flow/blu/eco_ports.tcl TOP_ECO_EXTRA_INPUTS=flow/blu/eco_ports.tcl
++		TOP_ECO_LEVEL=flow/blu/eco_ports.tcl \
++		TOP_ECO_EXTRA_INPUTS="flow/blu/eco_ports.tcl flow/blu/eco_in_place.tcl"
+ 
+ # ECO, GDS AND NETLIST
+ top-eco-pass: $(TOP_ECO_DIR)/eco.done
 diff --git a/mk/flow_top.mk b/mk/flow_top.mk
 index 7552846..653ee99 100644
 --- a/mk/flow_top.mk
