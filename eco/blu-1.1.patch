@@ -225,10 +225,10 @@ index 3d49c22..2e4b403 100644
  # and must stay within 44 ps of the mean arrival. Where they come more than 35 ps early at SS,
 diff --git a/flow/blu/eco_in_place.tcl b/flow/blu/eco_in_place.tcl
 new file mode 100644
-index 0000000..acbbcc2
+index 0000000..3c63058
 --- /dev/null
 +++ b/flow/blu/eco_in_place.tcl
-@@ -0,0 +1,24 @@
+@@ -0,0 +1,74 @@
 +# IN-PLACE PASSES (the ECO's second to fourth)
 +# A pass on the routed database of the pass before finds that pass's buffers under the names
 +# that eco.tcl gives them. The reset synchronizer's clock stage (eco.tcl, RESET SYNCHRONIZER
@@ -252,6 +252,56 @@ index 0000000..acbbcc2
 +  }
 +  utl::info FLW 457 "the reset synchronizer's clock stage of an earlier pass is now eco_reset_sync_clock_$index"
 +}
++
++# A further stage would have to be legalized among cells that an in-place pass keeps locked,
++# and in the second 1.1 build it could not be (DPL-0033 beside the synchronizer's group in
++# the die's south-west corner). Where the synchronizer still comes more than 35 ps before the
++# mean, its chain of stages hangs one level down instead, on the output of the nearest leaf
++# buffer, which moves no cell. The timing is brought up to date after the change, so that
++# eco.tcl's rule reads the synchronizer where it now is.
++set mean_ps [mean_clock_arrival clk slow]
++set sync_vertex [lindex [[get_pins {u_reset_sync/second_stage$_DFF_P_/CLK}] vertices] 0]
++set sync_ps [expr {[dict get [::clock_arrival::at_vertex $sync_vertex rise] clk slow] * 1e12}]
++if {$mean_ps - $sync_ps > 35.0} {
++  set head [scan_net_driver [[[$block findInst {u_reset_sync/second_stage$_DFF_P_}] findITerm CLK] getNet]]
++  while {1} {
++    set driver [scan_net_driver [[$head findITerm A] getNet]]
++    if {$driver eq "NULL" || ![regexp {^(blu|eco)_reset_sync_clock} [$driver getName]]} {
++      break
++    }
++    set head $driver
++  }
++  lassign [$head getLocation] head_x head_y
++  set nearest NULL
++  set best 1e18
++  foreach inst [$block getInsts] {
++    if {![string match clkbuf_leaf_* [$inst getName]]} {
++      continue
++    }
++    set out [$inst findITerm Y]
++    if {[$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} {
++      continue
++    }
++    lassign [$inst getLocation] x y
++    set distance [expr {abs($x - $head_x) + abs($y - $head_y)}]
++    if {$distance < $best} {
++      set best $distance
++      set nearest $inst
++    }
++  }
++  if {$nearest eq "NULL"} {
++    utl::error FLW 458 "no leaf buffer found to hang the reset synchronizer's clock on"
++  }
++  set input [$head findITerm A]
++  set from [[$input getNet] getName]
++  $input disconnect
++  $input connect [[$nearest findITerm Y] getNet]
++  set mean_after [mean_clock_arrival clk slow]
++  set sync_after [expr {[dict get [::clock_arrival::at_vertex $sync_vertex rise] clk slow] * 1e12}]
++  utl::info FLW 459 [format "reset synchronizer at %.1f ps against a mean of %.1f ps: [$head getName] moved from %s to [[[$nearest findITerm Y] getNet] getName], now %.1f ps against %.1f ps" \
++    $sync_ps $mean_ps $from $sync_after $mean_after]
++}
++
 +source [file join [file dirname [info script]] eco.tcl]
 diff --git a/flow/blu/eco_ports.tcl b/flow/blu/eco_ports.tcl
 index 3209648..365a204 100644
