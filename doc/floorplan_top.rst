@@ -255,28 +255,33 @@ Release 1.1 adds three steps after the tree, before the port registers and
 the slices are set to the mean (``flow/blu/cts_repair.tcl``):
 
 - Leaf balance (``flow/blu/clock_leaves.tcl``). The builder balances its
-  branches by depth, not by the wire below them. On release 1.1's second
-  placement it hung the south strip's leaves on branch buffers in the north
+  branches by depth, not by the wire below them. On the placement of run
+  release-1.1 it hung the south strip's leaves on branch buffers in the north
   strip, up to 180 um away behind a repeater of the clock net repair, and the
   south's registers came 465 to 494 ps at SS against 401 to 447 ps in the
   north, with 80 port registers outside the 44.5 ps window. Each leaf buffer
   whose registers come, on average, more than 20 ps before the latest leaf
-  of the first round gets a ``BUFx4`` in front, one a round. In the tree
-  stage alone (stopped before the repair, on the placement of run
-  release-1.1) four rounds of 191 buffers brought the leaves' means from
+  of the first round gets a ``BUFx4`` in front, one a round. In that run's
+  tree stage four rounds of 191 buffers brought the leaves' means from
   404.7 to 492.2 ps to 472.9 to 496.2 ps, and the registers to 449.2 to
   515.8 ps (mean 484.5 ps) with one port register outside the window.
 - The reset synchronizer, which hangs one level up, gets ``BUFx12`` stages
   while it comes more than 35 ps before the mean (the ECO's rule): two, in
-  that trial, from 425.2 to 450.6 ps.
+  that run, from 425.2 to 450.6 ps. On sign-off's extraction it came
+  earlier again (365.0 ps against a mean of 432.0 ps); the ECO's first pass
+  adds a stage, and an in-place pass, whose locked cells leave no room for
+  another, hangs the chain one level down on the nearest leaf's output
+  (``flow/blu/eco_in_place.tcl``; in run release-1.1 from 387.7 ps to
+  442.0 ps against a mean of 433.8 ps).
 - A ROB bank's clock copy whose bank comes more than 30 ps after the mean
-  hangs one level up, on its leaf's input: six of eight in that trial, which
+  hangs one level up, on its leaf's input: six of eight in that run, which
   brought the banks from 506 to 536 ps to 475 to 509 ps.
 
-The tree's mean thus comes about 100 ps later than release 1.0's (383.0 ps
-in run release-1.0). The port budgets count from the mean, so they are
-unchanged; the neighbours' clock cap of 595 ps is closer, which the clock
-arrival analysis of the integration notes gives.
+The tree's mean thus comes later: 433.8 ps at SS on sign-off's extraction in
+run release-1.1's ECO, against 383.0 ps in run release-1.0 (the flow's
+placement estimate gives 484.5 ps). The port budgets count from the mean, so
+they are unchanged; the neighbours' clock cap of 595 ps is closer, which the
+clock arrival analysis of the integration notes gives.
 
 The top's repair after the tree and in the ECO also sees the slice's
 ``lane_`` output budget (``flow/blu/slice_budget.tcl``): an input delay of

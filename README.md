@@ -26,6 +26,16 @@ part of the repository as it travels, where only the branch main goes. To
 rebuild release 1.0, check out d59b2a3 and run `make signoff` in an empty
 build folder.
 
+**Release 1.1, second build (in progress).** The fixes of the two failing
+own checks below are in the patch: the address generator's form that Icarus
+Verilog elaborates (`make v1.1-xsim`: XSIM PASS, 955 checks), and the slice's
+`lane_` budget seen by the top's repair. A balance of the top's clock tree
+was added after the tree of the second build came out 66 ps wider than the
+first's (Top floorplan, Clock arrival budget). The second clean build runs
+on a new host from commit 5758b9e, resumed up to 0b764f9; at the time of
+this note its slice has passed sign-off with the recorded figures and the
+top is in its ECO. The figures below are still those of the first build.
+
 **Release 1.1** adds a start hold that gives the write stream its lead over
 the L1 (specification, Throughput). It is the patch `eco/blu-1.1.patch` on
 release 1.0's frozen sources, with its own sign-off configurations in
