@@ -30,8 +30,9 @@ build folder.
 own checks below are in the patch: the address generator's form that Icarus
 Verilog elaborates (`make v1.1-xsim`: XSIM PASS, 955 checks), and the slice's
 `lane_` budget seen by the top's repair. A balance of the top's clock tree
-was added after the tree of the second build came out 66 ps wider than the
-first's (Top floorplan, Clock arrival budget). The second clean build runs
+was added after the tree of the second build left the south strip's
+registers about 50 ps after the north's (Top floorplan, Clock arrival
+budget). The second clean build runs
 on a new host from commit 5758b9e, resumed up to 0b764f9; at the time of
 this note its slice has passed sign-off with the recorded figures and the
 top is in its ECO. The figures below are still those of the first build.
