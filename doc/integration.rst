@@ -507,25 +507,14 @@ chip's own grid drop to the straps comes on top.
 Open items for the integrator
 -----------------------------
 
-Two of the project's own checks fail on the 1.1 layouts of run
-release-1.1, and both are rows of ``signoff/pending``:
-
-- ``slice_lane_setup_budget``: ``make flat`` fails in function at SS on the
-  slice's output budget. After a slice output the top needs 623.2 ps against
-  the slice's 560 ps budget (1.0: 526.3). The worst path runs from
-  ``lane_valid`` of ``u_slice0`` through the top's AND gate into the enable of
-  the shuffle's station clock gate
-  (``u_shuf/u_station_gate/u_icg_split30/ENA``) through a chain of eight
-  enable buffers. The gate's clock arrives at 322.7 ps, about 64 ps before the
-  mean. Flat setup still holds (+88.8 ps on that path, +5.4 ps worst), and
-  ``make slice-budgets`` shows the same path (``lane_`` of slice 0, a setup
-  need of 596.6 ps against 560 ps).
-- ``reset_xsim_release_1_1``: ``make xsim`` fails, so the four-state reset
-  simulation did not run on 1.1. Icarus Verilog stops with an internal
-  assertion (``elab_expr.cc``, ``base_index.size()+1 ==
-  net->packed_dimensions()``) while it compiles the address generator's new
-  last-flag window in ``blu_agen.sv``, the select of ``queue[...].last`` at a
-  computed index.
+The figures of this document come from release 1.1's first build (commit
+8a00de3). On that build two own checks failed, the slice's ``lane_`` output
+budget in ``make flat`` (623.2 ps against 560) and the four-state reset
+simulation. Both are fixed in the second build (runs/release-1.1.rst), where
+every own check passes: the top's need after ``lane_`` is 532.3 ps at SS,
+flat skew 91.7 ps at SS and insertion 425.4 to 517.1 ps. The analyses of
+this document were not yet rerun on the second build, whose clock tree is
+balanced differently and whose mean arrival is later (about 434 ps at SS).
 
 From the sign-off list of the project (``signoff/pending``):
 

@@ -10,8 +10,8 @@ staging SRAMs in each slice.
 
 ![The routed top: four slices in a row, the eight ROB banks and the tracker, ROB and crossbar cells in the north strip, the shuffle in the south strip, clk on the north edge](runs/blu-routed.png)
 
-The routed top (454.0 x 199.3 um) of release 1.1 after its four-pass ECO
-(run release-1.1), drawn by `make pictures` with the cells coloured by unit.
+The routed top (454.0 x 199.3 um) of release 1.1's first build after its
+four-pass ECO (commit 8a00de3), drawn by `make pictures` with the cells coloured by unit.
 The routed slice of the same run is drawn the same way in
 `runs/blu_slice-routed.png`.
 
@@ -26,38 +26,33 @@ part of the repository as it travels, where only the branch main goes. To
 rebuild release 1.0, check out d59b2a3 and run `make signoff` in an empty
 build folder.
 
-**Release 1.1, second build (in progress).** The fixes of the two failing
-own checks below are in the patch: the address generator's form that Icarus
-Verilog elaborates (`make v1.1-xsim`: XSIM PASS, 955 checks), and the slice's
-`lane_` budget seen by the top's repair. A balance of the top's clock tree
-was added after the tree of the second build left the south strip's
-registers about 50 ps after the north's (Top floorplan, Clock arrival
-budget). The second clean build runs
-on a new host from commit 5758b9e, resumed up to 0b764f9; at the time of
-this note its slice has passed sign-off with the recorded figures and the
-top is in its ECO. The figures below are still those of the first build.
-
 **Release 1.1** adds a start hold that gives the write stream its lead over
 the L1 (specification, Throughput). It is the patch `eco/blu-1.1.patch` on
 release 1.0's frozen sources, with its own sign-off configurations in
-`eco/signoff`, and `make signoff` now builds it. It was built by `make
-signoff` from a clean clone (run release-1.1, runs/release-1.1.rst, last
-resumed at commit 6da9f94), and it is **not complete**:
+`eco/signoff`, and `make signoff` builds it. Its second clean build (run
+release-1.1, runs/release-1.1.rst), on a new host from commit 5758b9e,
+resumed up to commit 0b764f9, passed:
 
 - Function: all twelve bench runs pass (`write_gbps` 72.0,
   `first_write_cycles` 15), coverage is 100% of lines and branches at both
   levels, mutants are caught 27 of 30 at the top and 29 of 30 in the slice
   (bars met), and six of the seven throughput probes reach 72.0 GB/s on
   every seed.
-- Sign-off: both levels pass. The slice's `--release` run gave SIGNOFF PASS
-  (29 checks). The top passed every check but `record`, whose figures 1.1
-  changes by design (first write 15 cycles, 44,846 cells); after a
-  `--record` run, its `--release` run gave SIGNOFF PASS (30 checks).
-- Own checks: scan shift, SLVT share and the IR sum pass. Flat timing meets
-  setup, hold, insertion and skew, but fails the slice's `lane_` output
-  budget (623.2 ps against 560), and the four-state reset simulation does not
-  run, since Icarus Verilog crashes on the patched address generator. Both
-  need a rebuild of the top (open items).
+- Sign-off: SIGNOFF PASS at both levels in `make signoff`, `record`
+  included (slice 29 checks, top 30).
+- Own checks: all pass, flat timing included (the top's need after the
+  slice's `lane_` pins 532.3 ps against 560, skew 91.7 ps against 100) and
+  the four-state reset simulation (XSIM PASS).
+- Not yet run on this build: `signoff run --release` at both levels, the
+  hand-off views, the pictures, `make floorplan-compare` and the analyses
+  (`make bus-plan`, `make slice-budgets`, `make neighbour-clock`); their
+  figures below and in the documents are the first build's (commit
+  8a00de3), where release 1.1 passed `--release` at both levels.
+
+The patch's changes since the first build: the address generator reads a
+queue entry whole (Icarus Verilog stopped on the member select), the top's
+repair sees the slice's `lane_` budget, and three clock tree steps balance
+the top's tree (Top floorplan, Clock arrival budget).
 
 ## Targets and measured results
 
@@ -74,36 +69,29 @@ takes the SRAM power as the specification states it.
 | first-write latency | at most 15 cycles | 15 (1.0: 14), from the short start hold | release-1.1 bench |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | release-1.1, both levels |
 | mutants | 26 of 30, and 14 of 20 in control | top 27 of 30 (1.0: 28) and 20 of 20, slice 29 of 30 and 20 of 20 | release-1.1, both levels |
-| setup at SS, 889 ps, 5% OCV | at least 0 | slice +6.0 ps (1.0: +7.6, worse); top +5.4 ps with the slices as views (1.0: +3.2); flat +5.4 ps (1.0: +4.9) | release-1.1, make flat |
-| hold | at least 0 | slice +5.3 ps at FF (1.0: +4.1); top +3.8 ps at TT and +4.1 ps at FF (1.0: +4.5, worse); flat +3.3 ps at FF (1.0: +4.1, worse) | release-1.1, make flat |
+| setup at SS, 889 ps, 5% OCV | at least 0 | slice +6.0 ps (1.0: +7.6, worse); top +5.2 ps with the slices as views (1.0: +3.2); flat +5.0 ps (1.0: +4.9) | release-1.1, make flat |
+| hold | at least 0 | slice +5.3 ps at FF (1.0: +4.1); top +3.8 ps (1.0: +4.5, worse); flat +1.8 ps at FF (1.0: +4.1, worse) | release-1.1, make flat |
 | scan shift at 100 MHz | setup and hold at least 0 | flat +403.2 ps at SS, +3.3 ps hold at FF; the scan enable's own transition misses its 5.0 ns budget by 2,233 ps (1.0: 1,989, worse; open items) | release-1.1, make flat, make bus-plan |
 | port budgets of the top | L1 return 355 ps, descriptors 480 ps in; L1 request 400 ps, register-file write 445 ps out | met at SS, TT and FF in both sign-off modes; port-register skew 30.0 ps (1.0: 25.0, worse) against 44.45 ps | release-1.1, top |
-| port budgets of the slice | 560 ps on `seg_`, `cmd_` and `lane_`, 250 ps on `rst_n` | latest input 418.0 ps; the top's need after `lane_` 623.2 ps at SS (1.0: 526.3), over the budget; the `lane_` hold and `scan_out` setup rows do not hold either (open items) | release-1.1, make flat and make slice-budgets |
-| clock insertion delay | at most 595 ps, every flop and SRAM clock pin of both levels | 374.7 to 472.2 ps at SS (1.0: 374.0 to 452.8), 220.7 to 287.3 ps at FF | release-1.1, make flat |
-| clock skew | at most 100 ps | 97.5 ps at SS (1.0: 78.7, worse), 66.6 ps at FF | release-1.1, make flat |
+| port budgets of the slice | 560 ps on `seg_`, `cmd_` and `lane_`, 250 ps on `rst_n` | latest input 414.1 ps; the top's need after `lane_` 532.3 ps at SS (1.0: 526.3, first 1.1 build 623.2); the `lane_` hold and `scan_out` setup rows do not hold (open items, first build's figures) | release-1.1, make flat; make slice-budgets on the first build |
+| clock insertion delay | at most 595 ps, every flop and SRAM clock pin of both levels | 425.4 to 517.1 ps at SS (1.0: 374.0 to 452.8), 249.6 to 312.9 ps at FF | release-1.1, make flat |
+| clock skew | at most 100 ps | 91.7 ps at SS (1.0: 78.7, worse), 63.3 ps at FF | release-1.1, make flat |
 | slew, capacitance, fanout | Liberty and SDC limits | no violation at either level | release-1.1, both levels |
-| static IR drop | 3% per rail: 0.5% in a slice, 2.5% in the top | slice 0.23% (1.0: 0.28%); top 2.039% VDD and 2.178% VSS (1.0: 2.049%, 2.189%); sum 2.409% (1.0: 2.47%) | release-1.1, make ir-sum |
-| SLVT share | at most 28% of cells per level | slice 0.55%, top 0.18% (1.0: 1.62%, 0.76%) | release-1.1, make vt-share |
+| static IR drop | 3% per rail: 0.5% in a slice, 2.5% in the top | sum 2.409% (1.0: 2.47%); per rail, the first 1.1 build: slice 0.23%, top 2.039% VDD and 2.178% VSS | release-1.1, make ir-sum |
+| SLVT share | at most 28% of cells per level | slice 0.55%, top 0.13% (1.0: 1.62%, 0.76%) | release-1.1, make vt-share |
 | utilization of the slice | 54% | 54.2% (1.0: 54.3%) | release-1.1, slice |
 | channels between slices | at most 12 um | 11.664 um | top floorplan |
 | outline | about 2.5 times as wide as tall; die at most 90,500 um2 (top) and 10,700 um2 (slice) | 454.032 x 199.26 um (90,470 um2, 2.28); slice 91.584 x 116.64 um (10,682 um2), both as in 1.0 | release-1.1, frozen check and make floorplan-compare |
 | routing layers | slice M1 to M5; top M1 to M7, M8 and M9 for power | slice signals M2 to M5; top signals M2 to M7, grid to M9 | release-1.1, both levels |
 | DRC, LVS, routing | no violation beyond a stock block's | pass at both levels | release-1.1, both levels |
 | full scan | every flop on a chain | slice 4 chains, all 4,536 flops; top 8 chains through the slices, all 26,360 flops | release-1.1, make scan-shift |
-| cells | estimates 22,000 a slice and 18,000 at the top | 12,205 a slice and 44,846 at the top after synthesis (1.0: 12,215 and 43,479); per unit in the specification, Sizes | release-1.1, make unit-cells |
-| power | none stated | 212.7 mW at TT on the workload (1.0: 214.4), 30.4 mW of it in each slice | release-1.1, both levels |
+| cells | estimates 22,000 a slice and 18,000 at the top | 12,205 a slice and 44,324 at the top after synthesis (1.0: 12,215 and 43,479) | release-1.1 |
+| power | none stated | 213.3 mW at TT on the workload (1.0: 214.4), 30.4 mW of it in each slice | release-1.1, both levels |
 
 ## Open items
 
 Each stands in `signoff/pending` with its figure and reason.
 
-- Two own checks fail on release 1.1, and both need a rebuild of the top:
-  - `slice_lane_setup_budget`: after `u_slice0/lane_valid` the top needs
-    623.2 ps of the period against the slice's 560 ps `lane_` budget (1.0:
-    526.3). The path into the shuffle's station clock gate still has +88.8
-    ps of slack, and its cause in the 1.1 tree is not traced yet.
-  - `reset_xsim_release_1_1`: Icarus Verilog crashes on the patched address
-    generator, so the four-state reset simulation does not run on 1.1.
 - `opening_four_transposes`: a stream that opens with one descriptor of four
   16-row T32 blocks and nothing else in the BLU reaches 72.0 GB/s on 189 of
   200 L1 seeds (1.0: 63). Its first block may write at most 15 cycles after
@@ -127,8 +115,13 @@ Each stands in `signoff/pending` with its figure and reason.
   than in 1.0, and two rows of the slice's port budgets do not hold (the
   `lane_` hold need fell to 75.1 ps from 89.5, the `scan_out` need rose to
   647.0 ps from 643.5)
-- hold margins are small: +3.8 ps at TT and +4.1 ps at FF in the top's
-  sign-off, +3.3 ps at FF in flat timing, +5.3 ps in the slice
+- hold margins are small: +3.8 ps in the top's sign-off, +1.8 ps at FF in
+  flat timing, +5.3 ps in the slice
+- release 1.1's second build has not had its `--release` runs, hand-off,
+  pictures, floorplan comparison or analyses; the analyses' rows here
+  (`port_clock_arrival`, `scan_enable_budget`, the slice budget rows) give
+  the first build's figures, and the tree's mean arrival is later in the
+  second build (about 434 ps at SS against 386.4)
 
 ## Tools
 
