@@ -353,6 +353,12 @@ the documents are still the first build's (commit 8a00de3):
 - ``signoff run --release`` at both levels (started at the end of the
   session; its result is not recorded here);
 - ``make bus-plan``, ``make slice-budgets``, ``make neighbour-clock``,
-  ``make handoff``, ``make pictures``, ``make floorplan-compare`` and
-  ``make ir-spread``. The frozen check of sign-off passed (outline and pins),
-  but the comparison of macro places and supply shapes was not rerun.
+  ``make handoff``, ``make pictures`` and ``make ir-spread``.
+
+``make floorplan-compare`` ran at the end, in the release clone: the 4 SRAMs
+of the slice and the 12 macros of the top, and all 11,335 VDD and 11,434 VSS
+shapes of the slice and 73,071 VDD and 73,901 VSS shapes of the top, stand
+in release 1.0's places::
+
+    FLOORPLAN PASS: macros and supply shapes as at the start
+    FLOORPLAN PASS: macros and supply shapes as at the start

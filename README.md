@@ -44,10 +44,12 @@ resumed up to commit 0b764f9, passed:
   slice's `lane_` pins 532.3 ps against 560, skew 91.7 ps against 100) and
   the four-state reset simulation (XSIM PASS).
 - Not yet run on this build: `signoff run --release` at both levels, the
-  hand-off views, the pictures, `make floorplan-compare` and the analyses
+  hand-off views, the pictures and the analyses
   (`make bus-plan`, `make slice-budgets`, `make neighbour-clock`); their
   figures below and in the documents are the first build's (commit
-  8a00de3), where release 1.1 passed `--release` at both levels.
+  8a00de3), where release 1.1 passed `--release` at both levels. `make
+  floorplan-compare` passed on this build (every macro and supply shape in
+  release 1.0's place).
 
 The patch's changes since the first build: the address generator reads a
 queue entry whole (Icarus Verilog stopped on the member select), the top's
@@ -118,7 +120,7 @@ Each stands in `signoff/pending` with its figure and reason.
 - hold margins are small: +3.8 ps in the top's sign-off, +1.8 ps at FF in
   flat timing, +5.3 ps in the slice
 - release 1.1's second build has not had its `--release` runs, hand-off,
-  pictures, floorplan comparison or analyses; the analyses' rows here
+  pictures or analyses; the analyses' rows here
   (`port_clock_arrival`, `scan_enable_budget`, the slice budget rows) give
   the first build's figures, and the tree's mean arrival is later in the
   second build (about 434 ps at SS against 386.4)
