@@ -350,8 +350,12 @@ Not run on this build
 The session ended before these ran on this build's layouts; their figures in
 the documents are still the first build's (commit 8a00de3):
 
-- ``signoff run --release`` at both levels (started at the end of the
-  session; its result is not recorded here);
+- the slice's ``signoff run --release`` (started at the end; its result is
+  not recorded here). The top's ``--release`` run, in the copy into
+  ``build/signoff/blu_release``, passed::
+
+      SIGNOFF PASS blu: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
 - ``make bus-plan``, ``make slice-budgets``, ``make neighbour-clock``,
   ``make handoff``, ``make pictures`` and ``make ir-spread``.
 

@@ -43,7 +43,8 @@ resumed up to commit 0b764f9, passed:
 - Own checks: all pass, flat timing included (the top's need after the
   slice's `lane_` pins 532.3 ps against 560, skew 91.7 ps against 100) and
   the four-state reset simulation (XSIM PASS).
-- Not yet run on this build: `signoff run --release` at both levels, the
+- The top's `signoff run --release` passed (30 checks). Not yet run on this
+  build: the slice's `--release` run, the
   hand-off views, the pictures and the analyses
   (`make bus-plan`, `make slice-budgets`, `make neighbour-clock`); their
   figures below and in the documents are the first build's (commit
@@ -119,7 +120,7 @@ Each stands in `signoff/pending` with its figure and reason.
   647.0 ps from 643.5)
 - hold margins are small: +3.8 ps in the top's sign-off, +1.8 ps at FF in
   flat timing, +5.3 ps in the slice
-- release 1.1's second build has not had its `--release` runs, hand-off,
+- release 1.1's second build has not had the slice's `--release` run, hand-off,
   pictures or analyses; the analyses' rows here
   (`port_clock_arrival`, `scan_enable_budget`, the slice budget rows) give
   the first build's figures, and the tree's mean arrival is later in the
