@@ -109,13 +109,24 @@ Latency
 
 The first-write latency runs from the cycle in which a block's last line is
 on the ``l1_ret_`` ports to the cycle in which its first register write is on
-the ``rf_`` ports, with no other traffic. It must be 15 cycles or less. The
-testbench of release 1.1 measures 15 cycles at worst over its latency cases
-(``bench_first_write_cycles`` in the bench check of both levels' sign-off in
-run release-1.1, on the RTL), where release 1.0 measured 14. The 15 belong to
-the first block of a lone descriptor of one-line rows that starts with a block
-behind it, which waits 4 cycles to give the write stream its lead
-(specification, Throughput). Rows of two lines take 14.
+the ``rf_`` ports. The requirements allow at most 15 cycles without
+contention. Configuration packets, rejected packets and descriptors waiting
+behind the block are not traffic here (interface specification, Latency and
+throughput).
+
+The limit holds only when no other descriptor is in the BLU. Over the latency
+run's lone descriptors the testbench of release 1.1 measures 15 cycles at
+worst (release 1.0: 14). The 15 belong to the first block of a lone
+descriptor whose pitch is a multiple of 64 and whose rows each lie in one
+line, which starts with a block behind it and waits 4 cycles to give the
+write stream its lead (specification, Throughput). Rows of two lines take 14.
+A block that starts after a pause with another descriptor behind it waits 15
+cycles more, and its first write comes 26 cycles after its last line with
+rows of one line and 29 with rows of two. The latency run has such cases and
+fails with ``first_write_cycles`` 29 (``make v1.1-sim``), a listed miss
+(``first_write_queued``). An engine that needs the 15 cycles for a descriptor
+must send the next one only after the descriptor's last write
+(``rf_wr_last``).
 
 Clocking
 --------
@@ -518,6 +529,11 @@ balanced differently and whose mean arrival is later (about 434 ps at SS).
 
 From the sign-off list of the project (``signoff/pending``):
 
+- ``first_write_queued``: a block that starts after a pause with another
+  descriptor behind it writes first 29 cycles after its last line, against
+  the 15 cycles of the requirements (see Latency). The latency run fails on
+  it, so the sign-off's bench check is open at both levels, and its coverage
+  and mutant checks, which need every run to pass, stop with an error;
 - ``port_clock_arrival``: the L1 and register file clocks at the BLU's mean
   register arrival (see Clocking and Clock arrival at the neighbours). On
   run release-1.1 the neighbours at the cap need an insertion of 181.6 to

@@ -120,7 +120,8 @@ When a valid output is low, the ports that it qualifies (``desc_err_id``,
 ``l1_req_addr``, ``l1_req_tag``, and ``rf_wr_reg``, ``rf_wr_dwen``,
 ``rf_wr_data``, ``rf_wr_last``) are zero. The one exception is the cycle in
 which reset begins, where ``l1_req_addr`` and ``l1_req_tag`` may still hold the
-request that reset withdrew.
+request on the port, if the L1 did not take it at that edge, or else the next
+one.
 
 Packets
 -------
@@ -197,8 +198,9 @@ The other bits of a configuration packet are ignored. Reset sets
 Packet acceptance
 -----------------
 
-``desc_ready`` is high whenever the descriptor queue has room and the BLU is
-not in reset. A packet is accepted at the edge where ``desc_valid`` and
+``desc_ready`` is high in every cycle out of reset in which at most two
+accepted descriptors have not made their last write, and may be low
+otherwise. A packet is accepted at the edge where ``desc_valid`` and
 ``desc_ready`` are both high. After reset, ``desc_ready`` rises in the first
 cycle and the first packet can be accepted at the next edge. The engine must
 keep ``desc_data`` stable while ``desc_valid`` is high and ``desc_ready`` is
@@ -294,7 +296,7 @@ In the tables below, ``e(i, c)`` is element ``c`` of row ``i`` of the block:
 the ``E`` bytes at row bytes ``c * E`` to ``c * E + E - 1``, the lowest byte
 first, each byte as given under Geometry and clipping. ``e(i, c)`` is zero for
 ``i >= height``. Register bytes beyond those listed, within an enabled dword,
-are zero. ``ceil`` rounds up.
+are zero, and dwords whose enable is low are zero. ``ceil`` rounds up.
 
 .. list-table::
    :header-rows: 1
@@ -341,25 +343,40 @@ Latency and throughput
 
 The first-write latency of a block is counted from the cycle in which its last
 line is on the ``l1_ret_`` ports to the cycle in which its first register write
-is on the ``rf_`` ports, with no other traffic in the BLU. For a later block of a descriptor, whose
-first write must follow the earlier blocks' writes, the count starts at the
-later of its last line and the cycle after the earlier blocks' last write,
-because the register-file port is then busy and the 15 cycles are allowed
-without contention. The latency is at most 15 cycles in every mode, for every
-block of a descriptor, for rows of one or two lines, and for clipped blocks.
+is on the ``rf_`` ports. It must be at most 15 cycles without contention, in
+every mode, for every block of a descriptor, for rows of one or two lines, and
+for clipped blocks. For a later block of a descriptor, whose first write must
+follow the earlier blocks' writes, the count starts at the later of its last
+line and the cycle after the earlier blocks' last write, because the
+register-file port is busy until then. For a block with no inside byte, the
+count starts at the cycle in which its descriptor is accepted, or for a later
+block at the cycle after the earlier blocks' last write. Configuration packets,
+rejected packets and descriptors waiting behind the block are not traffic
+here.
+
+The BLU meets the 15 cycles only when no other descriptor is in the BLU. A
+block that starts after a pause with another descriptor behind it takes the
+long start hold below, and its first write comes 26 cycles after its last line
+with rows of one line and up to 29 with rows of two. This misses the
+requirement, and the project lists it as open.
 
 With lines that return in 32 to 40 cycles, a stream of descriptors of aligned
 64-byte-wide blocks of 16 or more rows writes one register per cycle once the
 first write is out. To build the lead that this needs over the L1, a block
 that starts after a pause (the first block of a stream, or one after a late
-line) waits after its last line when another block is behind it. It waits 15
-cycles more when another descriptor is in the BLU behind it, and 4 when its
-own descriptor is alone in the BLU and all of that descriptor's rows are one
-line (its first write then comes 15 cycles after its last line).
+line) waits after its last line when another block is behind it:
 
-A stream that opens with a descriptor of several blocks, with no other
-descriptor in the BLU when its first block is commanded, has only the lead of
-4 cycles. It pauses when a later block's first group comes more than 4 cycles
+- 15 cycles more when another descriptor is in the BLU behind it. A
+  descriptor that finds the BLU idle gives its first block this long hold
+  when its next descriptor is accepted at the edge after it.
+- 4 cycles when its own descriptor is alone in the BLU, its pitch is a
+  multiple of 64 and no row of its blocks crosses a line before clipping. Its
+  first write then comes 15 cycles after its last line.
+- no hold in every other case.
+
+A stream that opens with a descriptor of several blocks, whose next
+descriptor is not accepted at the edge after it, has only the lead of 4
+cycles. It pauses when a later block's first group comes more than 4 cycles
 later than the stream needs it. A 16-row T32 block, for example, needs all
 its rows and can follow the block before it only if its last line comes at
 most 20 cycles after that block's last line.
@@ -381,8 +398,9 @@ gives one cycle of reset. ``clk`` must run during reset. In reset:
 - the ports that the valids qualify are zero whenever their valid is low (with
   the exception given under Top-level ports)
 - every return on ``l1_ret_`` is ignored
-- the descriptor queue, every request in flight, every line held and every
-  write still to be made are discarded
+- the descriptor queue, every request in flight, every line held, every
+  write still to be made and every error response not yet given are
+  discarded
 - the surface registers return to their reset values
 
 A transfer at the edge at which reset begins is taken, because both sides see
@@ -390,12 +408,14 @@ the port high before that edge, and is then discarded with the rest.
 
 The L1 is not reset with the BLU, so lines for requests made before the reset
 can still return after it. Once out of reset, the BLU sends no request, and
-ignores every return, until the first cycle in which it samples ``l1_idle``
-high. Packets are accepted from the first cycle after reset and wait in the
-queue.
+ignores every return, until the cycle after the first edge at which it samples
+``l1_idle`` high. Packets are accepted from the first cycle after reset and
+wait in the queue.
 
 ``test_mode`` high holds the BLU out of reset whatever ``rst_n`` does. It is
-for scan test, where the reset synchronizer is not in a chain.
+for scan test, where the reset synchronizer is not in a chain. When
+``test_mode`` falls while ``rst_n`` is held low, reset begins at once and ends
+as above.
 
 Requests that meet
 ------------------
@@ -407,7 +427,7 @@ Requests that meet
    * - case
      - outcome
    * - a tag returns and is reused
-     - a new request can carry the tag on the port from the third cycle after
+     - a new request can carry the tag on the port from the fourth cycle after
        its return
    * - two lines of one row return in either order, or in consecutive cycles
      - the row is complete when both are in, and its data is the same in every
@@ -426,9 +446,8 @@ Requests that meet
      - ignored until ``l1_idle`` has been sampled high
    * - a return arrives in the same cycle as ``l1_idle`` is first sampled high
      - cannot happen, since the L1 holds nothing then
-   * - the register file port and a write to the same register twice in one
-       descriptor (register numbers wrap at 256)
-     - both writes are made, in order
+   * - two descriptors write the same register (register numbers wrap at 256)
+     - both writes are made, in the order of acceptance
 
 Partition ports
 ---------------

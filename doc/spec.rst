@@ -109,7 +109,8 @@ Tracker and L1 port
 
 A tag's entry is freed at the end of the lookup cycle, the second edge after
 its line is on the port, so a new request can carry the tag on the port no
-sooner than three cycles after the return. Each entry holds the row's
+sooner than four cycles after the return, since the next free tag is
+registered before the port. Each entry holds the row's
 ROB slot, ``rot`` and ``half``. The ``l1_req_`` port register holds its request
 while ``l1_req_ready`` is low; ``l1_req_ready`` drives that register's hold
 enable directly, and a skid register behind it takes the request that was in
@@ -313,16 +314,17 @@ of its last row. The output starts a block under one of two rules:
   is present, and a later group that is still missing holds the output back
 - a block that starts after a pause waits until it is complete, and then,
   when a block is commanded behind it, for a start hold of 15 cycles if
-  another descriptor is in the BLU behind this block, or of 4 cycles if not
-  and every row of this block's descriptor is one line
+  another descriptor is in the BLU behind this block, or of 4 cycles if its
+  descriptor is alone in the BLU, its pitch is a multiple of 64 and no row of
+  its blocks crosses a line before clipping
 
 The second rule makes the write stream build its margin over the L1 before the
 first write, so that the stream does not stop for a late line once it runs.
 The first rule keeps a running stream going while the tail of the next block
 is still arriving. The start hold is explained under Throughput. The command
 carries two bits for it, ``cmd_other`` (another descriptor is behind the
-block) and ``cmd_single`` (every row of the block's descriptor is one line),
-and each buffer keeps them with its settings. The hold's condition is
+block) and ``cmd_single`` (the descriptor's pitch is a multiple of 64 and no
+row of its blocks crosses a line before clipping), and each buffer keeps them with its settings. The hold's condition is
 registered a cycle ahead, from the next buffer's ``pending`` bit and the two
 bits of the block, and a four-bit count of the cycles since the block became
 complete releases it.
@@ -386,10 +388,13 @@ about 17 cycles, so both are required.
 
 Every block of a descriptor has its own buffer, so the blocks of a
 four-block descriptor drain as their rows complete and each meets the
-single-block latency. The one exception is the start hold (see Throughput),
-which lets the first block of a descriptor of one-line rows write 15 cycles
-after its last line instead of 11. That is the worst case the testbench
-measures (``first_write_cycles`` 15).
+single-block latency. The exception is the start hold (see Throughput). Its
+short hold lets the first block of a lone descriptor whose rows lie in one
+line write 15 cycles after its last line instead of 11. Its long hold, for a
+block with another descriptor behind it, puts the first write 26 cycles after
+the last line with rows of one line and 29 with rows of two, above the 15
+cycles. That is the worst case that the testbench's latency run measures, and
+a listed miss.
 
 Throughput
 ----------
@@ -475,21 +480,25 @@ started on its last line. In the probe that opens with one descriptor of four
 A block that starts after a pause therefore waits for a start hold once it is
 complete, whenever a block is commanded behind it:
 
-- 15 cycles when another descriptor is in the BLU behind this block. Its
-  latency is specified with no other traffic in the BLU, so the hold does not
-  count against the 15 cycles. We first built 12 cycles, as release 1.0 had.
+- 15 cycles when another descriptor is in the BLU behind this block. A
+  descriptor that waits behind contends for nothing on the block's path, so
+  the hold counts against the 15 cycles of the first-write latency, and the
+  first write comes 26 to 29 cycles after the last line. This misses the
+  requirement and is listed as open. We first built 12 cycles, as release 1.0 had.
   Over the L1 seeds 1 to 1,000 of the ``opening`` run that paused for one
   cycle on 3 seeds, before the 32-row T32 block in the middle of the run.
   Holds of 15 cycles (the largest that the four-bit count gives) and of 24
   paused on none.
-- 4 cycles when the BLU holds only this block's descriptor and every row of
-  the descriptor is one line. A one-line row reaches the register file 11
-  cycles after its line (Pipeline and latency), so the first write comes 15
-  cycles after the last line. A row of two lines can take 14 cycles, and its
-  partner read can refuse the bypass to a one-line row of another block of
-  the descriptor, so a descriptor with any two-line row gets no hold.
-- no hold when nothing is commanded behind, which includes the quiet case
-  under which the latency is specified when the block is the last one.
+- 4 cycles when the BLU holds only this block's descriptor, its pitch is a
+  multiple of 64 and no row of its blocks crosses a line before clipping. A
+  one-line row reaches the register file 11 cycles after its line (Pipeline
+  and latency), so the first write comes 15 cycles after the last line. A
+  row of two lines can take 14 cycles, and its partner read can refuse the
+  bypass to a one-line row of another block of the descriptor, so a
+  descriptor whose rows can cross a line gets no hold. Rows that lie in one
+  line only through a pitch that is not a multiple of 64, or through
+  clipping, get no hold either, and write 11 cycles after their last line.
+- no hold when nothing is commanded behind, which includes a lone block.
 
 The slice cannot tell these cases from the command of release 1.0, since the
 blocks of a descriptor and those of the next one can have the same settings,
@@ -510,7 +519,8 @@ Alternatives
 We ran each start rule on the RTL over the throughput probes (``make
 throughput-probes``, with the committed seeds and starts) and the latency run.
 The table gives the runs that reach 72.0 GB/s and the latency run's worst
-first write. The rules other than 1.0's and 1.1's were copies of the RTL that
+first write over the run's cases of lone descriptors, which leave out its
+cases of a descriptor queued behind (see Start hold). The rules other than 1.0's and 1.1's were copies of the RTL that
 were not kept.
 
 .. list-table::
@@ -702,7 +712,7 @@ its datapath is 128 bits wide. The top is well over its estimate, because the
 row-slot ROB rotates every line and merges bytes, and the crossbar and
 shuffle keep settings for four staging buffers. ``OUTSTANDING`` stays at 48:
 the smallest accepted value, 32, saves about 1,500 cells of the tracker but
-cannot cover the 43-cycle tag turn of a 40-cycle L1 at one line a cycle, so
+cannot cover the 44-cycle tag turn of a 40-cycle L1 at one line a cycle, so
 it would cost the sustained rate. The top's count lies within the locked
 ceiling of 36,000 times 1.5 that the synthesis check allows, and above the
 36,000 itself.

@@ -129,7 +129,9 @@ Checks
        pause between two writes is printed with the write that ended it.
    * - first-write latency
      - In the ``latency`` run, ``first_write_cycles`` is at most 15, by the
-       same section.
+       same section, which allows the 15 cycles without contention. A
+       descriptor behind the block that adds no line contends for nothing,
+       so the limit stands with it in the BLU.
    * - quiet ports
      - While a valid is low, the ports it qualifies are zero.
    * - reset
@@ -181,18 +183,21 @@ Runs
        V8, of one or four blocks, L1 always ready. Prints the write rate.
      - first review 2
    * - ``latency``
-     - Each case alone, with every round trip forced to 32 cycles and chosen
-       lines held longer: a middle row last in plain, T32 (16 and 32 rows),
-       T64, V16 and V8, a T32 block clipped at the bottom, plain and T32
-       blocks whose rows span two lines, and three four-block descriptors
-       with every block measured, and a descriptor of two 64-byte-wide
-       blocks whose rows span two lines, where the first block may take no
-       start hold. Two descriptors have blocks whose last
-       lines come close together: two 32-row plain blocks one cycle apart,
+     - Each case waits for quiet, with every round trip forced to 32 cycles
+       and chosen lines held longer: a middle row last in plain, T32 (16 and
+       32 rows), T64, V16 and V8, a T32 block clipped at the bottom, plain
+       and T32 blocks whose rows span two lines, and three four-block
+       descriptors with every block measured, and a descriptor of two
+       64-byte-wide blocks whose rows span two lines, where the first block
+       may take no start hold. Two descriptors have blocks whose last lines
+       come close together: two 32-row plain blocks one cycle apart,
        and four T32 blocks in four consecutive cycles. Three unaligned
        five-row transposes (T32 with the upper or the lower line last, and
        T64) have every row on two lines, and the completing lines of the
-       five rows come in consecutive cycles. Fails unless some later block
+       five rows come in consecutive cycles. Two 64-byte-wide two-row plain
+       descriptors, one of one-line rows and one of two-line rows, are each
+       followed at the next edge by a second descriptor wholly above the
+       surface, which adds no line. Fails unless some later block
        whose last line came within 2 cycles of the earlier block's was
        counted from the earlier block's last write. Prints the largest
        first-write latency.
@@ -382,10 +387,11 @@ Commands
 Results
 -------
 
-The figures are those of release 1.1 (``make v1.1-sim``), which passes all
-twelve runs in about 0.7 s of simulation. On the same cases release 1.0's
-RTL fails the ``stream`` run (71.751 GB/s) and the ``opening`` run (67.879
-GB/s), and passes the other ten with ``first_write_cycles`` 14.
+The figures are those of release 1.1 (``make v1.1-sim``), which passes
+eleven of the twelve runs and fails the latency run, in about 0.9 s of
+simulation. On the same cases release 1.0's RTL fails the ``stream`` run
+(71.751 GB/s) and the ``opening`` run (67.879 GB/s), and passes the other ten
+with ``first_write_cycles`` 14.
 
 .. list-table::
    :header-rows: 1
@@ -398,12 +404,18 @@ GB/s), and passes the other ten with ``first_write_cycles`` 14.
      - 2,009
      - ``write_gbps`` 72.0
    * - ``latency``
-     - 2,897
-     - ``first_write_cycles`` 15, from the blocks of lone descriptors of
-       one-line rows that start after a pause with a block behind, which take
-       the short start hold. The two-line rows take 14, and the other later
-       blocks -2 to 13 cycles (a plain block that follows on can write before
-       its last line).
+     - 3,064
+     - Fails with ``first_write_cycles`` 29, a listed miss
+       (``first_write_queued`` in the sign-off pending list). A descriptor
+       with a second one behind that adds no line writes 29 cycles after its
+       last line with two-line rows and 26 with one-line rows. That is the
+       long start hold of 15 cycles over release 1.0's RTL, which gives 14
+       and 11 on the same cases. The same figure comes at L1 seeds 1 to 20
+       (``+seed=N``), since every round trip of the run is forced. The lone
+       descriptors of one-line rows whose blocks start after a pause with a
+       block behind take the short start hold and 15 cycles, the other
+       two-line rows 14, and the other later blocks -2 to 13 cycles (a plain
+       block that follows on can write before its last line).
    * - ``edges``
      - 2,843
      - pass
@@ -441,12 +453,12 @@ GB/s), and passes the other ten with ``first_write_cycles`` 14.
      - ``write_gbps`` 72.0
 
 In every run the RTL reuses a tag 4 cycles after its return at the
-earliest, so the 3-cycle bound is met with one cycle to spare and is never
-reached exactly.
+earliest, the bound that the interface specification gives under Requests
+that meet.
 
 Beyond ``make sim`` we ran the bench of release 1.1 with other L1 seeds
 (``+seed=N``, from which the L1 draws its round trips), from the zero start.
-Every run passed:
+Every run passed but the latency run, which fails on every seed as above:
 
 .. list-table::
    :header-rows: 1
@@ -582,11 +594,14 @@ Mutants
 
 The sign-off mutant check needs every run to pass with no mutant on. It runs
 each mutant from a start of all ones when the run passes from there, and
-from all zeros otherwise. We ran the coverage and mutant checks of both
-levels of release 1.1 with the bench and cases as they stand (``make
-v1.1-check-function``, which runs ``signoff run ... --only
-lock,design,bench,coverage,mutants`` in the copy). The slice's design file
-has its own bench runs, with the same seeds as ``design.json``.
+from all zeros otherwise. The coverage check needs the same. Since the
+latency run fails on release 1.1 (``first_write_queued``), both checks now
+stop with an error at both levels (``make v1.1-check-function``, which runs
+``signoff run ... --only lock,design,bench,coverage,mutants`` in the copy),
+and stand in the pending list. The figures below are from the sign-off of
+both levels in run release-1.1 (commit 0b764f9), whose latency run did not
+yet have the cases of a descriptor queued behind. The slice's design file has its own bench runs, with the same
+seeds as ``design.json``.
 
 .. list-table::
    :header-rows: 1
@@ -834,8 +849,8 @@ Limits
 
 - Address arithmetic that wraps at 2^40 inside a row is not tested, because
   the order of the two lines of such a row is not specified.
-- Data in disabled dwords is not compared in plain, V16 and V8 modes, where
-  the specification does not define it.
+- Data in disabled dwords is not compared in plain, V16 and V8 modes,
+  although the interface specification (Register writes) gives it as zero.
 - Scan shift and ``test_mode`` are held at 0 here. They are left to the scan
   shift simulation.
 - The port timing check covers the four valid and ready outputs only.

@@ -430,7 +430,7 @@ index c1e25ff..90c684b 100644
  # Listed misses, which the target reports without failing. A listed probe that
  # passes fails the target until the list is brought up to date.
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 8706d03..259bfa7 100644
+index 8706d03..3bc23fc 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -142,16 +142,23 @@ def workload():
@@ -470,6 +470,17 @@ index 8706d03..259bfa7 100644
          entries.append(packet(descriptor(base + 0x10_0000 * n, pitch, 0, 0, reg=40 * n, ident=n,
                                           **shape)))
      return entries
+@@ -176,8 +182,8 @@ def latency():
+     cases = []
+ 
+     # delays gives forced round trips by (block, row, half), and every other line takes 32
+-    def case(value, delays, config=None):
+-        cases.append((value, delays, config))
++    def case(value, delays, config=None, behind=None):
++        cases.append((value, delays, config, behind))
+ 
+     case(descriptor(base, pitch, 0, 0, 64, 16), {(0, 8, 0): 40})
+     case(descriptor(base, pitch, 0, 0, 16, 16, esize=2, transpose=1), {(0, 8, 0): 40})
 @@ -193,6 +199,25 @@ def latency():
      case(descriptor(base, pitch, 4, 0, 16, 8, blocks=4, esize=0, vnni=1), {(1, 3, 0): 40})
      case(descriptor(base, pitch, 0, 0, 64, 8, blocks=4), {(3, 2, 0): 40})
@@ -496,7 +507,37 @@ index 8706d03..259bfa7 100644
      # Requests go out one a cycle, so row 20 of block 0 held for 75 cycles falls
      # due with row 31 of block 1, and the L1 returns the older request first.
      case(descriptor(base, pitch, 0, 0, 64, 32, blocks=2), {(0, 20, 0): 75})
-@@ -673,6 +698,22 @@ def long_workload():
+@@ -209,15 +234,28 @@ def latency():
+     case(descriptor(base + 8, pitch, 0, 0, 8, 5, esize=3, transpose=1),
+          {(0, i, 1): 44 - i for i in range(5)})
+ 
++    # A descriptor with a second one taken at the next edge, wholly above the
++    # surface. The second adds no line and writes its zero registers after the
++    # first block's, so nothing contends for the first block's path, yet another
++    # descriptor is in the BLU behind it. Rows of one line, then of two. Row 0
++    # completes one cycle after row 1, the order that gave the two-line pair its
++    # latest first write.
++    for offset, delays in ((0, {(0, 0, 0): 34}), (32, {(0, 0, 1): 35})):
++        case(descriptor(base + offset, pitch, 0, 0, 64, 2), delays,
++             behind=descriptor(base + offset, pitch, 0, -100, 64, 2, reg=8))
++
+     entries = []
+     forced = {}
+-    for value, delays, config in cases:
++    for value, delays, config, behind in cases:
+         if config is not None:
+             entries.append(packet(config, quiet=True))
+             entries.append(packet(value))
+         else:
+             entries.append(packet(value, quiet=True))
+         forced[len(entries)] = (delays, 32)
++        if behind is not None:
++            entries.append(packet(behind))
++            forced[len(entries)] = ({}, 32)
+     return entries, forced_delays(forced)
+ 
+ 
+@@ -673,6 +711,22 @@ def long_workload():
      return aligned_stream(random.Random(2), 60)
  
  
@@ -519,7 +560,7 @@ index 8706d03..259bfa7 100644
  # The last late_rows rows of every block take 40 cycles, the other lines a
  # random round trip.
  def block_stream(count, choose, late_rows=0):
-@@ -736,6 +777,8 @@ def main():
+@@ -736,6 +790,8 @@ def main():
          ("opening_short_transpose", opening_short_transpose(), None),
          ("opening_four_transposes", opening_four_transposes(), None),
          ("long_workload", long_workload(), None),

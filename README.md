@@ -52,6 +52,16 @@ resumed up to commit 0b764f9, passed:
   floorplan-compare` passed on this build (every macro and supply shape in
   release 1.0's place).
 
+Since run release-1.1 the latency run has two more cases, in which a
+descriptor is followed at the next edge by a second one that adds no line.
+There the long start hold puts the first block's first write 26 and 29
+cycles after its last line, against the 15 cycles that the requirements
+allow without contention, so the latency run fails on release 1.1, a listed
+miss (`first_write_queued`). With it the sign-off's bench check is open at
+both levels, and its coverage and mutant checks, which need every run to
+pass, stop with an error and are open too. Release 1.1 is therefore not
+signed off as it stands. Its RTL and layouts are those of run release-1.1.
+
 The patch's changes since the first build: the address generator reads a
 queue entry whole (Icarus Verilog stopped on the member select), the top's
 repair sees the slice's `lane_` budget, and three clock tree steps balance
@@ -69,9 +79,9 @@ takes the SRAM power as the specification states it.
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | write rate | at least 72.0 GB/s | 72.0 in the workload, stream and opening bench runs (1.0: stream 71.751 and opening 67.879 on the hardened runs); six of seven probe streams on every seed, the four-block opening on 189 of 200 (open items) | release-1.1 bench, make v1.1-throughput-probes |
-| first-write latency | at most 15 cycles | 15 (1.0: 14), from the short start hold | release-1.1 bench |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | release-1.1, both levels |
-| mutants | 26 of 30, and 14 of 20 in control | top 27 of 30 (1.0: 28) and 20 of 20, slice 29 of 30 and 20 of 20 | release-1.1, both levels |
+| first-write latency | at most 15 cycles without contention | 15 with no other descriptor in the BLU (1.0: 14), from the short start hold; 29 with a descriptor queued behind (26 with rows of one line; 1.0: 14), a listed miss | release-1.1 bench; latency run with its queued cases, make v1.1-sim |
+| coverage | 90% of lines and branches | 100% and 100% at both levels; the check now stops on the failing latency run (open items) | release-1.1, both levels |
+| mutants | 26 of 30, and 14 of 20 in control | top 27 of 30 (1.0: 28) and 20 of 20, slice 29 of 30 and 20 of 20; the check now stops on the failing latency run (open items) | release-1.1, both levels |
 | setup at SS, 889 ps, 5% OCV | at least 0 | slice +6.0 ps (1.0: +7.6, worse); top +5.2 ps with the slices as views (1.0: +3.2); flat +5.0 ps (1.0: +4.9) | release-1.1, make flat |
 | hold | at least 0 | slice +5.3 ps at FF (1.0: +4.1); top +3.8 ps (1.0: +4.5, worse); flat +1.8 ps at FF (1.0: +4.1, worse) | release-1.1, make flat |
 | scan shift at 100 MHz | setup and hold at least 0 | flat +403.2 ps at SS, +3.3 ps hold at FF; the scan enable's own transition misses its 5.0 ns budget by 2,233 ps (1.0: 1,989, worse; open items) | release-1.1, make flat, make bus-plan |
@@ -95,6 +105,19 @@ takes the SRAM power as the specification states it.
 
 Each stands in `signoff/pending` with its figure and reason.
 
+- `first_write_queued`: a block that starts after a pause with another
+  descriptor behind it writes first 29 cycles after its last line with rows
+  of two lines and 26 with rows of one, against the 15 cycles that the
+  requirements allow without contention, although the descriptor behind
+  contends for nothing on its path. The long start hold of release 1.1, which
+  gives the promised streams their lead over the L1, counts against the
+  limit. The latency run has two such cases and fails with
+  `first_write_cycles` 29, so the bench check of both levels is open, and
+  the coverage and mutant checks, which need every run to pass, stop with an
+  error (rows `blu*:bench`, `blu*:coverage` and `blu*:mutants`). Meeting
+  both the limit and the stream rate needs the lead built without holding
+  the first write. An engine that needs the 15 cycles must send the next
+  descriptor only after the last write of the one before.
 - `opening_four_transposes`: a stream that opens with one descriptor of four
   16-row T32 blocks and nothing else in the BLU reaches 72.0 GB/s on 189 of
   200 L1 seeds (1.0: 63). Its first block may write at most 15 cycles after
