@@ -324,10 +324,10 @@ The first rule keeps a running stream going while the tail of the next block
 is still arriving. The start hold is explained under Throughput. The command
 carries two bits for it, ``cmd_other`` (another descriptor is behind the
 block) and ``cmd_single`` (the descriptor's pitch is a multiple of 64 and no
-row of its blocks crosses a line before clipping), and each buffer keeps them with its settings. The hold's condition is
-registered a cycle ahead, from the next buffer's ``pending`` bit and the two
-bits of the block, and a four-bit count of the cycles since the block became
-complete releases it.
+row of its blocks crosses a line before clipping), and each buffer keeps them
+with its settings. The hold's condition is registered a cycle ahead, from
+the next buffer's ``pending`` bit and the two bits of the block, and a
+four-bit count of the cycles since the block became complete releases it.
 
 Pipeline and latency
 --------------------
@@ -484,8 +484,8 @@ complete, whenever a block is commanded behind it:
   descriptor that waits behind contends for nothing on the block's path, so
   the hold counts against the 15 cycles of the first-write latency, and the
   first write comes 26 to 29 cycles after the last line. This misses the
-  requirement and is listed as open. We first built 12 cycles, as release 1.0 had.
-  Over the L1 seeds 1 to 1,000 of the ``opening`` run that paused for one
+  requirement and is listed as open. We first built 12 cycles, as release
+  1.0 had. Over the L1 seeds 1 to 1,000 of the ``opening`` run that paused for one
   cycle on 3 seeds, before the 32-row T32 block in the middle of the run.
   Holds of 15 cycles (the largest that the four-bit count gives) and of 24
   paused on none.
@@ -520,8 +520,8 @@ We ran each start rule on the RTL over the throughput probes (``make
 throughput-probes``, with the committed seeds and starts) and the latency run.
 The table gives the runs that reach 72.0 GB/s and the latency run's worst
 first write over the run's cases of lone descriptors, which leave out its
-cases of a descriptor queued behind (see Start hold). The rules other than 1.0's and 1.1's were copies of the RTL that
-were not kept.
+cases of a descriptor queued behind (see Start hold). The rules other than
+1.0's and 1.1's were copies of the RTL that were not kept.
 
 .. list-table::
    :header-rows: 1
