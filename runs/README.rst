@@ -477,3 +477,10 @@ sign-off check but the record (+5.351 ps of setup at SS, +3.836 ps of hold
 at TT). Two own checks fail on it: flat timing on the slice's ``lane_``
 output budget (623.2 ps against 560) and the four-state reset simulation,
 which Icarus Verilog cannot compile on the patched RTL.
+
+runs/release-1.1.rst also records the second clean build of release 1.1,
+which passed sign-off at both levels and every own check.
+runs/release-1.1-queued.rst records a third clean build, of commit aac77b0,
+after the latency run gained its cases of a descriptor queued behind: the
+same layouts and sign-off figures, and SIGNOFF OPEN at both levels on the
+latency run's rows alone.

@@ -60,7 +60,11 @@ allow without contention, so the latency run fails on release 1.1, a listed
 miss (`first_write_queued`). With it the sign-off's bench check is open at
 both levels, and its coverage and mutant checks, which need every run to
 pass, stop with an error and are open too. Release 1.1 is therefore not
-signed off as it stands. Its RTL and layouts are those of run release-1.1.
+signed off as it stands. A clean build of commit aac77b0 on a new host (run
+release-1.1-queued, runs/release-1.1-queued.rst) gave the layouts and every
+sign-off figure of run release-1.1, and ended in SIGNOFF OPEN at both levels
+(slice 24 checks pass, top 23), open only on the latency run's rows and the
+levels check that follows them at the top.
 
 The patch's changes since the first build: the address generator reads a
 queue entry whole (Icarus Verilog stopped on the member select), the top's
