@@ -116,17 +116,17 @@ throughput).
 
 The limit holds only when no other descriptor is in the BLU. Over the latency
 run's lone descriptors the testbench of release 1.1 measures 15 cycles at
-worst (release 1.0: 14). The 15 belong to the first block of a lone
-descriptor whose pitch is a multiple of 64 and whose rows each lie in one
-line, which starts with a block behind it and waits 4 cycles to give the
-write stream its lead (specification, Throughput). Rows of two lines take 14.
-A block that starts after a pause with another descriptor behind it waits 15
-cycles more, and its first write comes 26 cycles after its last line with
-rows of one line and 29 with rows of two. The latency run has such cases and
-fails with ``first_write_cycles`` 29 (``make v1.1-sim``), a listed miss
-(``first_write_queued``). An engine that needs the 15 cycles for a descriptor
-must send the next one only after the descriptor's last write
-(``rf_wr_last``).
+worst (release 1.0: 14). The 15 belong to the first block of a descriptor
+that is alone in the BLU, whose pitch is a multiple of 64 and no row of whose
+blocks crosses a line before clipping. It starts with a block behind it and
+waits 4 cycles to give the write stream its lead (specification, Throughput).
+Rows of two lines take 14. A block that starts after a pause with another
+descriptor behind it waits 15 cycles more, and its first write comes 26
+cycles after its last line with rows of one line and 29 with rows of two.
+The latency run has such cases and fails with ``first_write_cycles`` 29
+(``make v1.1-sim``), a listed miss (``first_write_queued``). An engine that
+needs the 15 cycles for a descriptor must send the next one only after the
+descriptor's last write (``rf_wr_last``).
 
 Clocking
 --------

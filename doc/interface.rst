@@ -368,7 +368,12 @@ line) waits after its last line when another block is behind it:
 
 - 15 cycles more when another descriptor is in the BLU behind it. A
   descriptor that finds the BLU idle gives its first block this long hold
-  when its next descriptor is accepted at the edge after it.
+  when its next descriptor is accepted at the edge after it. The last block
+  of a descriptor, which is the only block of a descriptor of one block,
+  never takes the 4-cycle hold. It takes the long hold when the next
+  descriptor is accepted 4 or more cycles before the block's last line, and
+  no hold when the next is accepted at or after that line. In the cycles
+  between, either can happen.
 - 4 cycles when its own descriptor is alone in the BLU, its pitch is a
   multiple of 64 and no row of its blocks crosses a line before clipping. Its
   first write then comes 15 cycles after its last line.
@@ -511,7 +516,7 @@ ports are driven from registers and drive registers, on both sides.
      - in
      - 1
      - the pitch is a multiple of 64 and no block of the descriptor has a row
-       that crosses a line (release 1.1)
+       that crosses a line before clipping (release 1.1)
    * - ``cmd_index``
      - in
      - 2

@@ -389,12 +389,13 @@ about 17 cycles, so both are required.
 Every block of a descriptor has its own buffer, so the blocks of a
 four-block descriptor drain as their rows complete and each meets the
 single-block latency. The exception is the start hold (see Throughput). Its
-short hold lets the first block of a lone descriptor whose rows lie in one
-line write 15 cycles after its last line instead of 11. Its long hold, for a
-block with another descriptor behind it, puts the first write 26 cycles after
-the last line with rows of one line and 29 with rows of two, above the 15
-cycles. That is the worst case that the testbench's latency run measures, and
-a listed miss.
+short hold puts the first write of a descriptor's first block 15 cycles after
+its last line instead of 11 when the descriptor is alone in the BLU, its pitch
+is a multiple of 64 and no row of its blocks crosses a line before clipping.
+Its long hold, for a block with another descriptor behind it, puts the first
+write 26 cycles after the last line with rows of one line and 29 with rows of
+two, above the 15 cycles. That is the worst case that the testbench's latency
+run measures, and a listed miss.
 
 Throughput
 ----------
@@ -510,8 +511,14 @@ release 1.1 adds (interface specification, Partition ports). The other bit is
 taken when the block is commanded. A stream whose packets come back to back
 has its second descriptor queued by then, and a descriptor that comes later
 finds its first block behind the last block of the one before, which is
-always marked. The hold applies to every block that starts after a pause, so a
-stream that stops for a late line starts again with a lead.
+always marked. A last block, which is the only block of a descriptor of one
+block, therefore never takes the short hold. It takes the long hold when the
+next descriptor's first block is commanded before it is complete, which
+happens when the next descriptor is accepted 4 or more cycles before the
+block's last line, and no hold when the next is accepted at or after that
+line. In the cycles between, either can happen. The hold applies to every
+block that starts after a pause, so a stream that stops for a late line
+starts again with a lead.
 
 Alternatives
 ~~~~~~~~~~~~
@@ -572,7 +579,8 @@ cases of a descriptor queued behind (see Start hold). The rules other than
      - 20
      - 18
    * - 1.1: 15 cycles when another descriptor is behind, 4 in a lone
-       descriptor of one-line rows
+       descriptor whose pitch is a multiple of 64 and whose unclipped rows
+       lie in one line
      - 200
      - 189
      - 40
