@@ -543,9 +543,13 @@ From the sign-off list of the project (``signoff/pending``):
   requirements describe two descriptors;
 - ``opening_four_transposes``: a stream that opens with one descriptor of
   four 16-row T32 blocks and nothing else in the BLU falls below one
-  register a cycle on 11 of 200 L1 seeds (64.901 GB/s at worst), since its
-  first block may wait only 4 cycles within its latency; every other probe
-  stream reaches 72.0 GB/s in release 1.1 (``make v1.1-throughput-probes``).
+  register a cycle on 11 of 200 L1 seeds, since its first block may wait
+  only 4 cycles within its latency; every other probe stream reaches
+  72.0 GB/s in release 1.1 (``make v1.1-throughput-probes``). With lines
+  that return in 32 to 40 cycles it falls to 64.0 GB/s at worst, when the
+  second block's last line comes 24 cycles after the first's (specification,
+  Throughput, The open case). An L1 that delays lines beyond 40 cycles can
+  cost more.
 
 - ``scan_enable_budget``: ``scan_en`` reaches the SE pins of slice 3 7.0 ns
   after the port through a chain of 44 top buffers, so a change of

@@ -635,6 +635,22 @@ pauses for at least 3 cycles. Closing it would need a shorter path from the
 L1 to the register file, or a first block that may wait longer than 15 cycles
 when its own descriptor has more blocks.
 
+With an L1 that takes every request at once and returns every line 32 to 40
+cycles after its request, the stream pauses at most once, for at most 8
+cycles, and falls to 64.0 GB/s (64 writes in 72 cycles) at worst. The requests
+go out one a cycle, 16 to a block, so block b's last line comes at most
+16b + 8 cycles after block 0's. Without an earlier pause, block b - 1's last
+register comes 30 + 16(b - 1) cycles after block 0's last line, so block b's
+last line is at most 4 cycles later than a straight follow-on allows. Block b
+then starts after a pause and takes the 4-cycle hold again, so its first write
+comes 15 cycles after its last line, and at most 8 cycles are idle. A block
+after it has its last line less than 20 cycles after block b's and follows
+straight on. The worst case has every line of block 0 at 32 cycles and every
+line of block 1 at 40, whose last line then comes 24 cycles after block 0's.
+An L1 that returns at most one line a cycle, as the testbench's does, can
+delay a line that falls due with others beyond 40 cycles, and the stream can
+then pause longer.
+
 Reset
 -----
 

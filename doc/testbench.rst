@@ -579,7 +579,9 @@ before the rate check. In each of the 11 runs of ``opening_four_transposes``
 that stay below 72.0 the longest pause is 5 to 7 cycles, before the second or
 the third block. A block that starts after a pause takes the start hold
 again, so a pause is 4 cycles longer than the late line alone would make
-it.
+it. The probe's worst, 64.901 GB/s, is the worst of its 200 seeds, not of
+the stream: with lines that return in 32 to 40 cycles the stream falls to
+64.0 GB/s at worst (specification, Throughput, The open case).
 
 The listed-miss rule was seen to work both ways: with ``late_transposes``
 added to ``PROBE_MISSES`` the target failed on its passing probe, and on

@@ -124,7 +124,9 @@ Each stands in `signoff/pending` with its figure and reason.
   descriptor only after the last write of the one before.
 - `opening_four_transposes`: a stream that opens with one descriptor of four
   16-row T32 blocks and nothing else in the BLU reaches 72.0 GB/s on 189 of
-  200 L1 seeds (1.0: 63). Its first block may write at most 15 cycles after
+  200 L1 seeds (1.0: 63). With lines that return in 32 to 40 cycles it falls
+  to 64.0 GB/s at worst, when the second block's last line comes 24 cycles
+  after the first's. Its first block may write at most 15 cycles after
   its last line, and at seed 88 the second block's last line comes 3 cycles
   too late for that (specification, Throughput, The open case). It is a
   listed miss of `make throughput-probes`. Closing it needs a shorter path
